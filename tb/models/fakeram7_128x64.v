@@ -1,0 +1,22 @@
+// Simulation model of fakeram7_128x64: a write stores the word, a read returns it on the next edge
+module fakeram7_128x64 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [6:0]  addr_in,
+  input      [63:0]  wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
