@@ -33,18 +33,20 @@ module sge_reg_slice #(
   end
 
   // Data
+  // The data registers load without looking at in_valid, so that a late valid drives
+  // only the control flops and not the whole width.
   always_ff @(posedge clk) begin
     if (load) begin
       if (skid_valid) begin
         out_data <= skid_data;
-      end else if (in_valid) begin
+      end else begin
         out_data <= in_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!load && in_valid && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
