@@ -1,0 +1,786 @@
+==========================
+Mahimahi-SGE specification
+==========================
+
+Mahimahi-SGE gathers rows of an embedding table and pools them.
+Software describes a batch of bags in a descriptor.
+Each bag is a list of row indices.
+For each bag the block reads every listed row from memory, adds the rows element by element in FP32, and writes the
+128 sums back to memory.
+An accelerator carries four of these blocks, one per memory stack, next to its tensor cores.
+
+The block is built on ASAP7 for a 1.1 GHz core clock at SS, 0.63 V, 100 C.
+It has four identical slices, each a hardened partition of about 70,000 cells, and a top of about 30,000 cells.
+The slices share a switched supply, VDD_SW, which the board regulator cuts when no embedding work is scheduled.
+The top stays on VDD_AO.
+
+Design
+======
+
+Units
+-----
+
+Each slice pools its own share of every descriptor's bags.
+It reads rows over its own AXI4 read port, so the four slices together read four beats a cycle.
+Inside a slice the work flows through five units.
+
+======================  ====================================  ==============================================
+Unit                    Memories                              Job
+======================  ====================================  ==============================================
+``sge_index_walker``    ``u_list_ram0``, ``u_list_ram1``      Reads the offset and index lists of its range
+                        (``fakeram7_128x64``)                 and turns each index into a row address.
+``sge_req_table``       none                                  Holds 64 outstanding row reads. The ARID is the
+                                                              entry number. Rows retire in index order.
+``sge_reasm_buf``       ``u_reasm_ram0`` to ``u_reasm_ram3``  Holds the returned beats of 64 rows until each
+                        (``fakeram_256x128``)                 row can be read out in order.
+``sge_pool_adder``      ``u_acc_ram0`` to ``u_acc_ram7``      Widens BF16 to FP32 and accumulates up to
+                        (``fakeregfile_64x64``)               eight bags at once, one per slot.
+``sge_chain``           none                                  Passes work outward and results inward.
+======================  ====================================  ==============================================
+
+The top holds everything that must stay powered or that all slices share.
+
+======================  ====================================  ==============================================
+Unit                    Memories                              Job
+======================  ====================================  ==============================================
+``sge_apb_bridge``      none                                  APB4 slave on ``pclk``, with the crossing to
+                                                              ``clk``.
+``sge_regs``            none                                  Registers, interrupts and error capture.
+``sge_desc_queue``      ``u_desc_ram`` (``fakeram_256x64``)   64 descriptors of four 64-bit words.
+``sge_dispatch``        none                                  Splits each descriptor over the slices.
+``sge_out_stage``       ``u_stage_ram0``, ``u_stage_ram1``    Merges the result chains and writes bags over
+                        (``fakeram_256x128``)                 the write port, with a 256-beat spill array.
+``sge_axi_wr``          none                                  AW, W and B channel registers.
+``sge_axr_port`` x4     none                                  Register slices of each read port, always on.
+``sge_pwr_ctrl``        none                                  Power states, isolation, slice reset and root
+                                                              clock gates.
+``sge_iso_clamp``       none                                  One AND2 clamp per slice output bit.
+======================  ====================================  ==============================================
+
+That gives 14 memories in each slice and 3 in the top, 59 in all.
+The adder width ``LANES`` is 16, and 8 is also legal.
+The build sets it once, after the first synthesis, to the value whose slice comes nearest 70,000 cells.
+
+A gather
+--------
+
+We follow one descriptor of six bags through the block.
+
+1. Software writes the descriptor into DESC_STAGE0..7 and writes PUSH.
+   The descriptor lands in the next queue slot.
+2. With the power state ON and ``dispatch_en`` 1, ``sge_dispatch`` pops the descriptor and gives it a free track
+   (0 to 3).
+   At most four descriptors are in flight, one per track.
+3. Dispatch splits the six bags into consecutive ranges.
+   Slice 0 gets bags 0 and 1, slice 1 bags 2 and 3, slice 2 bag 4 and slice 3 bag 5.
+   Each range travels as one work command.
+   The west chain enters ``u_slice1``, which keeps a command with ``hops`` 0 and passes one with ``hops`` 1 to
+   ``u_slice0``.
+   The east chain does the same through ``u_slice2`` to ``u_slice3``.
+4. Each slice's walker reads the offsets of its bags and the index bytes between them.
+   It decodes one index at a time and emits one item per row.
+5. The request table takes each item into the next of its 64 entries and issues an 8-beat row read with the entry as
+   ARID.
+   Beats of different rows may come back interleaved.
+   The reassembly buffer stores them by entry and beat.
+6. The table reads complete rows out in item order, one beat a cycle, into the pool adder.
+   The adder adds each row's 128 elements into the bag's accumulator slot, ``LANES`` elements a cycle.
+7. When a bag's last row is written back, the drain engine reads the slot into a 16-beat result buffer in cycles when
+   the accumulator read port is free.
+   The complete bag then goes onto the chain as 16 beats of eight FP32 sums.
+8. The chains carry the bags to the output stage, which writes each as one 16-beat burst to
+   ``out_base + 512 * bag``.
+9. After its bags, each range sends a token.
+   When all tokens of the descriptor are in and every write response has returned, the descriptor completes.
+   DONE_COUNT rises and IRQ_STATUS ``done`` is set.
+
+Clocks and modes
+----------------
+
+=========  ========  ================================  ==========================================================
+Clock      Port      Period                            Domain
+=========  ========  ================================  ==========================================================
+``clk``    ``clk``   0.909 ns (1.1 GHz) in func and    Everything but the pclk side of the APB bridge
+                     iso, 10 ns in shift
+``pclk``   ``pclk``  10 ns in every mode               The pclk side of ``sge_apb_bridge``, and ``irq``
+=========  ========  ================================  ==========================================================
+
+``pclk`` is asynchronous to ``clk``.
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode.
+Timing derates are 5% on cells and nets, early and late, and 10% on the SRAMs, whose views are typical only.
+Figures that rest on those SRAM views are estimates.
+
+=========  ======================================================================================================
+Mode       Setting
+=========  ======================================================================================================
+func       ``scan_en`` 0 and ``scan_mode`` 0. The power controller drives ``iso_en``.
+iso        As func, with ``iso_en`` held at 1 by case analysis: the clamps are closed and the slice clocks stopped.
+shift      ``scan_en`` 1 and ``scan_mode`` 1. Both clocks run at 10 ns and every port has 5 ns.
+=========  ======================================================================================================
+
+A slice has the func and shift modes only.
+Port budgets and the port list are in the Interface section.
+
+Only three signals cross between ``pclk`` and ``clk``.
+The APB request and acknowledge form a four-phase handshake through ``sge_sync`` synchronisers, and the held
+address, data and answer are read only under the synchronised handshake.
+The interrupt level crosses through one ``sge_sync``.
+``rail_good`` enters a ``sge_sync`` in the ``clk`` domain.
+
+Each slice's clock passes a root clock gate in the top (``u_cg_slice0`` to ``u_cg_slice3``), whose enable comes from a
+flop clocked by the ungated clock.
+A slice's clock runs in RESET, and in ON and DRAIN while the slice is busy, while its chain registers hold data, or
+while dispatch has a range for it.
+Dispatch raises that request at least one cycle before it presents the work.
+An inner slice (``u_slice1``, ``u_slice2``) also runs whenever its outer neighbour runs, because the neighbour's work
+and results pass through it.
+``u_cg_axr`` gates the read-port register slices.
+It runs while any slice clock runs or any read port has a burst outstanding.
+
+.. include:: ../doc/interface.rst
+
+Data formats
+============
+
+Addresses are 40-bit byte addresses.
+Every address sum in this section wraps modulo 2^40.
+
+Embedding table
+---------------
+
+The table holds rows of 128 BF16 elements, 256 bytes a row.
+Row r starts at ``table_base + r * 256``.
+Element e of a row is the 16-bit little-endian word at byte ``2e`` of the row.
+So beat j of a row read holds elements 16j to 16j+15, element e in bits ``[16 * (e mod 16) +: 16]``.
+
+Descriptor
+----------
+
+A descriptor is four 64-bit words.
+Reserved bits are ignored and should be written as 0.
+
+======  =======  ==============  ==================================================================
+Word    Bits     Field           Meaning
+======  =======  ==============  ==================================================================
+0       39:0     ``table_base``  Byte address of row 0. Bits 7:0 are ignored and taken as 0.
+1       39:0     ``off_base``    Byte address of ``offsets[0]``. Bits 1:0 are ignored.
+1       63:48    ``num_bags``    Number of bags, 0 to 65535.
+2       39:0     ``idx_base``    Byte address of the index list, any alignment.
+3       39:0     ``out_base``    Byte address of bag 0's result. Bits 8:0 are ignored.
+======  =======  ==============  ==================================================================
+
+Offset list
+-----------
+
+The offset list has ``num_bags + 1`` unsigned 32-bit little-endian words, row pointers in the CSR sense.
+Word b, at ``off_base + 4b``, is ``offsets[b]``.
+Bag b's indices are the bytes from ``idx_base + offsets[b]`` up to, not including, ``idx_base + offsets[b + 1]``.
+``offsets[0]`` need not be 0.
+A bag with ``offsets[b + 1] == offsets[b]`` is empty.
+``offsets[b + 1] < offsets[b]`` is a list error in bag b.
+
+Index list
+----------
+
+Each index is an unsigned LEB128 varint.
+A byte carries 7 bits of the value, least significant group first.
+Bit 7 of a byte is 1 when another byte of the same varint follows.
+A varint has at most 5 bytes.
+Bits 6:4 of a fifth byte should be 0, and the block ignores them, so the index is the value modulo 2^32.
+
+Two faults are list errors:
+
+* a fifth byte with bit 7 set (a varint of more than 5 bytes),
+* a bag whose byte range ends inside a varint.
+
+For example, the bag of indices 5, 300 and 70000 is the six bytes ``05 AC 02 F0 A2 04``.
+
+Results
+-------
+
+A bag's result is 128 FP32 sums, 512 bytes, at ``out_base + 512 * b``.
+Sum e is the little-endian word at byte ``4e``, so beat k of the burst holds sums 8k to 8k+7.
+
+Splitting a descriptor
+----------------------
+
+Dispatch splits ``num_bags`` bags into four consecutive ranges.
+With ``base = num_bags >> 2`` and ``rem = num_bags & 3``, slice s gets ``base + (s < rem ? 1 : 0)`` bags, starting
+after the bags of the slices below it.
+
+=========  ==========================================
+num_bags   Bags of slices 0, 1, 2, 3
+=========  ==========================================
+0          none: the descriptor completes at dispatch
+1          1, 0, 0, 0
+3          1, 1, 1, 0
+4          1, 1, 1, 1
+5          2, 1, 1, 1
+65535      16384, 16384, 16384, 16383
+=========  ==========================================
+
+A range of 0 bags is not sent.
+The work command of a range carries ``off_addr = off_base + 4 * first_bag`` and ``bag_count`` of at least 1.
+Slices 1 and 2 get ``hops`` 0, and slices 0 and 3 get ``hops`` 1.
+
+FP32 accumulation
+=================
+
+Each bag's sums start at +0.0.
+For each row of the bag in index order, every sum becomes ``fadd(sum, widen(element))``.
+``widen(x)`` is ``{x, 16'b0}``, so BF16 widens to FP32 exactly.
+An empty bag yields 128 words of 0x00000000.
+
+``fadd`` is IEEE 754 binary32 addition with round to nearest, ties to even, except for the rules that the table marks.
+The rules are applied from the top of the table down.
+
+=======================================================  =================================================
+Operands or exact sum                                    Result
+=======================================================  =================================================
+Either operand a NaN (marked)                            0x7FC00000
++Inf and -Inf (marked)                                   0x7FC00000
+One or both operands infinite                            That infinity
+A subnormal operand (marked, DAZ)                        Read as a zero of its own sign
+Both operands zero                                       -0 if both are -0, else +0
+One operand zero                                         The other operand, unchanged
+Exact sum 0 of two nonzero operands                      +0
+Magnitude after rounding 2^128 or more                   Infinity of the sum's sign
+Exact magnitude below 2^-126 (marked, FTZ)               Zero of the sum's sign
+Otherwise                                                The exact sum rounded to 24 bits, ties to even
+=======================================================  =================================================
+
+Because every operand after DAZ is a multiple of 2^-149, an exact sum below 2^-126 needs no rounding.
+So the flush does not depend on whether tininess is detected before or after rounding.
+The first row is added to +0.0 like any other, so a first element of -0.0 or a subnormal gives +0.0, and a NaN gives
+0x7FC00000.
+
+Some worked cases:
+
+==========================  ==========================  ============  ====================================
+a                           b                           fadd(a, b)    Rule
+==========================  ==========================  ============  ====================================
+0x3F800000 (1.0)            0x33800000 (2^-24)          0x3F800000    Tie, even mantissa kept
+0x3F800001                  0x33800000                  0x3F800002    Tie, odd mantissa rounds up
+0x7F7FFFFF (max)            0x73000000 (2^103)          0x7F800000    Tie rounds up and overflows
+0x3F800000                  0xBF800000                  0x00000000    Exact zero is +0
+0x80000000                  0x80000000                  0x80000000    -0 + -0
+0x00C00000                  0x80800000                  0x00000000    Exact sum 2^-127, flushed
+0x80C00000                  0x00800000                  0x80000000    Flushed to -0
+0x007FFFFF                  0x3F800000                  0x3F800000    DAZ
+0x7F800000                  0xFF800000                  0x7FC00000    Inf - Inf
+==========================  ==========================  ============  ====================================
+
+The reference model (``model/sge_model.py``) implements these rules with integer arithmetic.
+It also implements the formats above and the outcomes below.
+
+Bag outcomes
+============
+
+Normal operation
+----------------
+
+Every bag of a descriptor without errors is written exactly once.
+Each slice range sends one token after its bags, whose ``bag`` field counts the bags it wrote.
+A descriptor completes when the output stage has every token of its ranges (one per nonempty range, so
+``min(num_bags, 4)``) and a write response for every burst it issued.
+Completion adds 1 to DONE_COUNT and sets ``done``.
+A descriptor with ``num_bags`` 0 completes when it is dispatched, without any AXI4 traffic.
+
+An empty bag goes through the slice as one item (``ITEM_EMPTY``).
+It takes one table entry and no read, and leaves the adder as 16 beats of zeros in its turn.
+
+Errors
+------
+
+A descriptor with any error still completes, and it also counts as failed.
+A failure adds 1 to DONE_COUNT and to ERR_COUNT, sets ``done`` and ``error``, and records the queue slot and the cause
+in ERR_INFO.
+
+A row read error (cause 2) does not stop anything.
+The bag is pooled with the data as returned and written as usual, and its beats carry ``err`` on the chain.
+A testbench whose memory returns the table data with SLVERR sees the ordinary sums.
+
+A write error (cause 3) changes nothing but the descriptor's status.
+
+A list error (cause 1) stops one range.
+It is an error response on a list read, decreasing offsets, or a bad varint, and the failing bag is the first bag of
+the range that the fault touches.
+For a read error that is the first bag whose offset words or index bytes lie in the failed beat.
+The range then behaves as follows.
+
+* The walker issues no further list read and no further item, accepts the beats of its outstanding list reads and
+  drops them.
+* It ends the range with ``ITEM_END`` and ``err`` 1.
+  If a bag was partly pooled, ``ITEM_END`` frees its accumulator slot without output.
+* The range writes a prefix of the bags before the failing bag, each one complete and correct.
+  How long the prefix is depends on how far the walker had got when it found the fault, and the testbench must accept
+  any length from 0 to the number of bags before the failing bag.
+* The range writes no bag from the failing bag on.
+* Its token carries ``err`` 1 and the number of bags written.
+
+The other ranges of the descriptor run normally.
+The reference model gives, for each range, the largest prefix (``written_max``) and the bags that every correct run
+writes (``must_write``).
+
+A list error never stops the slice.
+It takes the next work command as soon as the range has ended, with every slot and entry free again.
+So even nine list errors in a row on one slice, more than its eight slots, leave it able to gather and to drain for a
+power-down.
+
+Power sequence and isolation
+============================
+
+States
+------
+
+The power controller ``sge_pwr_ctrl`` runs on the ungated ``clk``.
+All its outputs are registers.
+
+==========  ====  ========  ============================  =======================  ===========  ===============
+State       Code  iso_en    Slice clocks                  slice_rst_n              Read ports   Dispatch
+==========  ====  ========  ============================  =======================  ===========  ===============
+OFF         0     1         Stopped                       0                        Hold         No
+WAIT_RAIL   1     1         Stopped                       0                        Hold         No
+RESET       2     1         Running                       0, then 1 for the last   Hold         No
+                                                          4 cycles
+ON          3     0         By activity                   1                        Open         If
+                                                                                                ``dispatch_en``
+DRAIN       4     0         By activity                   1                        Open         No new
+                                                                                                descriptors
+ISOLATE     5     1         Stopped from the next cycle   0 from the next cycle    Hold         No
+==========  ====  ========  ============================  =======================  ===========  ===============
+
+========================  ====================================================  ===============================
+From                      Event                                                 To
+========================  ====================================================  ===============================
+any                       ``rst_n`` low                                         OFF
+OFF, ISOLATE              POWER_UP                                              WAIT_RAIL
+WAIT_RAIL                 synchronised ``rail_good`` 1                          RESET
+RESET                     ``slice_rst_n`` has been 1 for 4 cycles               ON
+ON                        POWER_DOWN                                            DRAIN
+DRAIN                     ``drained``                                           ISOLATE
+RESET, ON, DRAIN          synchronised ``rail_good`` 0                          ISOLATE, ``rail_fault`` set
+ISOLATE                   synchronised ``rail_good`` 0 and no POWER_UP          OFF
+========================  ====================================================  ===============================
+
+In RESET the slice clocks run with ``slice_rst_n`` low for at least 16 cycles and until every read port's count of
+outstanding bursts is zero.
+Then ``slice_rst_n`` rises.
+Four cycles later ``iso_en`` falls and the state is ON.
+With ``rail_good`` already high, ON follows a POWER_UP after at least 21 ``clk`` cycles.
+
+Every command outside its states is ignored.
+The Order and collisions table of the Interface section lists the cases where a command meets a rail event.
+
+Isolation
+---------
+
+Every slice output that reaches the top passes one clamp before any top register or port.
+The outputs are the read-port AR fields and ``rready``, ``busy``, ``chain_busy``, ``scan_out``, and for the inner
+slices ``wk_in_ready``, ``rs_out_valid`` and ``rs_out_data``.
+A clamp is an ``AND2x2_ASAP7_75t_R`` whose second input is ``iso_n``, a VDD_AO register that is always the complement
+of ``iso_en``.
+So every clamped output is 0 while ``iso_en`` is 1.
+The chain nets between two slices need no clamp, because both ends lose power together.
+In ``scan_mode`` the clamps on ``scan_out`` are held transparent.
+
+Power-down
+----------
+
+1. Software writes POWER_DOWN in ON.
+   The state goes to DRAIN and dispatch takes no new descriptor.
+   Descriptors still in the queue stay there for the next power-up.
+2. The descriptors in flight finish normally.
+3. When ``drained`` is 1 the state goes to ISOLATE and ``iso_en`` rises.
+   In the next cycle the slice clocks stop and ``slice_rst_n`` falls.
+4. Software sees ``pwr_state`` 5 and tells the regulator to cut VDD_SW.
+5. ``rail_good`` falls and the state goes to OFF.
+
+``drained`` covers work in the chains and walkers, outstanding reads, slots in use, results in the adders' buffers and
+in the chain registers, the output stage and outstanding write responses.
+So no result is lost between DRAIN and ISOLATE.
+
+Rail loss mid-gather
+--------------------
+
+When the regulator drops VDD_SW without a POWER_DOWN, the block isolates the slices on its own.
+
+1. ``rail_good`` falls.
+   After two ``clk`` edges in its synchroniser the state goes to ISOLATE at the next edge, and ``iso_en`` rises with
+   it.
+   ``rail_fault`` is set.
+2. In the next cycle the slice clocks stop and ``slice_rst_n`` falls.
+3. The read ports hold.
+   Their outstanding bursts complete on the pins and are dropped (Interface, Read ports on hold).
+4. The output stage completes every burst whose AW it has queued, 16 beats with ``wlast`` on the last.
+   Beats it no longer has go out as filler beats, with ``wstrb`` 0 and data of no meaning.
+   It drops the other bags that it holds only in part.
+   Whether a bag that it holds whole is written with data or with filler beats is free.
+   Every beat written with ``wstrb`` all ones carries the correct sums for its address.
+5. Each descriptor in flight completes as failed with cause 4, once every burst it issued has its write response.
+6. The state goes to OFF while ``rail_good`` stays low.
+   Descriptors in the queue wait for the next POWER_UP.
+
+The regulator must drop ``rail_good`` at least 5 ``clk`` cycles (4.5 ns) before VDD_SW leaves its operating range, so
+that the clamps close while the slice outputs are still driven.
+It must raise ``rail_good`` only when VDD_SW is back in range.
+In the four-state isolation test every slice output and every slice register is unknown from 5 cycles after
+``rail_good`` falls until the slice is reset again.
+Every top register and output must stay known, and the next power-up and gather must match the reference model.
+
+Resets
+======
+
+The block has two reset inputs and one internal slice reset.
+Each acts on its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Reset
+     - Clears
+     - Leaves
+     - Minimum length
+   * - ``rst_n``
+     - The ``clk`` domain: registers, queue pointers, dispatch, output stage, read ports, the ``clk`` side of the APB
+       bridge, and the power controller, which goes to OFF and so resets and isolates the slices
+     - The ``pclk`` side of the APB bridge. ``irq`` falls within 5 ``pclk`` cycles, because IRQ_STATUS clears
+     - 40 ns with both clocks running (4 ``pclk`` cycles, 45 ``clk`` cycles)
+   * - ``presetn``
+     - The ``pclk`` side of the APB bridge: its state, request, ``pready``, ``pslverr``, ``prdata`` and ``irq``
+     - Everything in the ``clk`` domain
+     - 40 ns with both clocks running (4 ``pclk`` cycles, 45 ``clk`` cycles)
+   * - ``slice_rst_n``
+     - Every control flop of the four slices
+     - The top
+     - 16 ``clk`` cycles (14.5 ns) with the slice clocks running, and until every read port's count is zero
+
+Each reset is asserted asynchronously.
+``rst_n`` is released through a two-flop synchroniser in the ``clk`` domain, and ``presetn`` through one in the
+``pclk`` domain (``u_preset_sync``).
+``slice_rst_n`` is a ``clk`` register of ``sge_pwr_ctrl``, low whenever ``rst_n`` is low and in every state but ON,
+DRAIN and the last 4 cycles of RESET.
+It is released synchronously.
+
+``rst_n`` alone
+---------------
+
+The ``clk`` domain returns to its reset state.
+An APB access in progress is not lost.
+The pclk side keeps its request up and holds ``pready`` low until the ``clk`` side, out of reset, performs the access
+and acknowledges it.
+The access then acts on the reset state.
+If the pclk side has already seen the acknowledge when the reset starts, the access completes, and its effect is then
+cleared by the reset.
+
+The minimum length makes sure that no access is performed twice.
+A completed access must drop its request before the ``clk`` side leaves reset.
+The pclk side can sample a stale acknowledge for up to 2 ``pclk`` edges after the reset clears it, needs 1 edge more to
+drop its request, and the assertion can fall at any phase of ``pclk``, which costs 1 cycle more.
+That is 4 ``pclk`` cycles, 40 ns, which is 45 ``clk`` cycles.
+The ``clk`` domain's own synchroniser needs 2 ``clk`` edges, which the 40 ns cover.
+
+The first APB access after ``rst_n`` rises is performed normally, with up to 2 extra ``clk`` cycles for the release.
+No AXI4 transfer happens until software has pushed a descriptor and powered the slices up.
+
+``presetn`` alone
+-----------------
+
+The pclk side of the bridge returns to idle, and an APB access in progress is abandoned.
+If the ``clk`` side had already received the request, it completes the access and then drops its acknowledge when it
+sees the request fall.
+So a write in progress may or may not take effect.
+Registers, descriptors and the power state are untouched, and gathers go on.
+
+The minimum length covers the bridge's synchronisers in both clocks.
+The ``clk`` side needs 2 ``clk`` edges to see the request fall, up to 2 more to finish an access it has begun, and 1
+to drop its acknowledge, 5 ``clk`` cycles (4.5 ns) in all, which fit within 1 ``pclk`` cycle.
+``u_preset_sync`` must see ``presetn`` low at 2 ``pclk`` edges, and the phase of the assertion costs 1 cycle more.
+That is 4 ``pclk`` cycles, 40 ns, which is 45 ``clk`` cycles.
+
+After ``presetn`` rises the bridge waits 2 ``pclk`` cycles for ``u_preset_sync`` and then until its acknowledge
+synchroniser, which resets to 1, shows the acknowledge low.
+An access that starts in the first cycle after the release has up to 4 extra wait states.
+
+``slice_rst_n``
+---------------
+
+The slices return to their reset state, and the top is untouched.
+The slices hold no synchroniser, and every control flop in them resets asynchronously, so the reset takes effect
+without a clock.
+RESET holds it for 16 cycles with the slice clocks running.
+Two of those cycles start the gated clock (the enable flop, then the gate's latch), and one more releases the reset
+on a running clock.
+The remaining cycles are margin for the read ports, whose outstanding bursts usually return within them.
+The reset stays low beyond 16 cycles while any read port's count is not zero.
+Four cycles after the release the clamps open, so every slice output register shows its first value before the top
+looks at it.
+
+A slice in reset takes no transfer.
+The read port in the top, which is awake, drops the beats of outstanding bursts, dispatch sends no work outside ON,
+and the clamps hold the slice's chain outputs at 0.
+The first AR after the release can appear in the first cycle of ON.
+
+Performance
+===========
+
+Throughput
+----------
+
+=============================================  ================  ================  ============================
+Figure                                         LANES 16          LANES 8           Rule
+=============================================  ================  ================  ============================
+Cycles per row, one slice                      8                 16                128 / LANES
+Cycles per row, the block                      2                 4                 32 / LANES
+Read-port beats per cycle for rows             1                 0.5               8 beats per row
+Rows per bag for the write port at full rate   8 or more         4 or more         16 beats per bag
+Rows per bag for the inner chain link          4 or more         2 or more         two slices share the link
+Round trip hidden by 64 entries                440 cycles        952 cycles        64 x (128 / LANES) - 72
+Accumulator read to write-back                 7 cycles at most  7 cycles at most  a word recurs every 8 cycles at LANES 16
+=============================================  ================  ================  ============================
+
+The workload run of the top testbench measures the block's rate as ``FIGURE cycles_per_row`` and prints
+``FIGURE lanes``.
+The goal is ``cycles_per_row * lanes / 32`` at most 1.02.
+
+At LANES 16 rows alone fill each read port, so list beats take their share of it.
+The 2% allowance covers list traffic of at most 2% of the port's beats.
+A row costs 8 beats, and its index costs ``i / 32`` beats for an average index of ``i`` bytes, plus ``4 / 32`` beats of
+offset per bag.
+For bags of ``R`` rows the limit is ``i / 32 + 4 / (32 R) <= 0.16``.
+At the workload's average of 16 rows per bag that allows indices of up to 4.8 bytes on average, so any list of
+varints of 4 bytes or fewer.
+Indices of 2 to 3 bytes cost about 1%.
+
+The write port takes one beat a cycle and a bag needs 16.
+At LANES 16 the block finishes a bag of R rows every 2R cycles, so cut-through keeps full rate for bags of 8 rows or
+more.
+The workload uses bags of 16 rows on average and covers bags of 0, 1 and 64 rows.
+
+Latency
+-------
+
+An entry of the request table is held from its allocation until its row leaves the reassembly buffer.
+The memory's round trip is the time from the AR handshake at the port to the first R beat of that burst.
+The slice's own stages add at most 72 cycles to it: the AR queue and register slices, the 8 beats of the burst, the
+write buffer, the in-order wait behind the row ahead, and the 8 read-out cycles.
+At full rate a slice starts a row every ``128 / LANES`` cycles, so 64 entries cover 512 cycles at LANES 16.
+That hides a mean round trip of up to 440 cycles (400 ns).
+A longer mean round trip ``T`` lowers a slice's rate to ``64 / (T + 72)`` rows a cycle.
+The testbench covers round trips of 50 to 400 cycles and one of 600 cycles, where a slice needs 10.5 cycles a row.
+
+The accumulator path from read to write-back is at most 7 cycles, checked by an assertion in ``sge_pool_adder``.
+At LANES 16 a bag's row takes 8 cycles and the next row reads the same accumulator word 8 cycles later.
+A read in the cycle of the write would return the old word, so the write must land by the seventh cycle.
+
+Idle power and threshold voltage
+--------------------------------
+
+With the rails on and no descriptors queued, standard-cell power must be at most 15% of standard-cell power at full
+gather.
+Both figures are taken at the typical corner (0.70 V) that sign-off's power check uses, at 0.909 ns.
+Full gather is every slice pooling at full rate, with the activity of the workload run.
+Idle is state ON with ``dispatch_en`` 1, an empty queue and every descriptor completed.
+At idle every slice gate and ``u_cg_axr`` are off, so the idle power is the top's clock tree up to the gates and the
+few registers that stay clocked.
+
+SLVT cells may be at most 35% of all cells, counted over the four slices and the top together.
+
+Physical design
+===============
+
+Floorplan
+---------
+
+The die is a rectangle of 2:1.
+The slices sit in a row along the south edge: ``u_slice0``, ``u_slice1``, the spine, ``u_slice2``, ``u_slice3``.
+``u_slice0`` and ``u_slice1`` are placed R0, and ``u_slice2`` and ``u_slice3`` MY, so each slice's inner edge faces the
+spine and all four use the same GDS.
+A north strip runs the full width above the slices.
+
+We size the floorplan from the cell and macro areas.
+The cell area is an estimate of 0.133 um\ :sup:`2` a cell, taps included, until the first synthesis.
+
+============================  ===========================================  ==================
+Item                          Derivation                                   Size
+============================  ===========================================  ==================
+Slice cells                   70,000 x 0.133 um\ :sup:`2`                  9,310 um\ :sup:`2`
+Slice macros                  2 x 361.2 + 4 x 1,404.5 + 8 x 234.1          8,213 um\ :sup:`2`
+Slice area at 63%             (9,310 + 8,213) / 0.63                       27,814 um\ :sup:`2`
+Top cells                     30,000 x 0.133 um\ :sup:`2`                  3,990 um\ :sup:`2`
+Top macros                    702.2 + 2 x 1,404.5                          3,511 um\ :sup:`2`
+Top region at 62%             (3,990 + 3,511) / 0.62                       12,099 um\ :sup:`2`
+============================  ===========================================  ==================
+
+The macro areas come from the kit's views: ``fakeram_256x128`` 16.72 x 84.0 um, ``fakeram_256x64`` 16.72 x 42.0 um,
+``fakeram7_128x64`` 16.72 x 21.6 um, ``fakeregfile_64x64`` 8.36 x 28.0 um.
+
+The outline then follows from three equations.
+With slice width ``W`` and height ``H``, channel ``c``, spine ``S``, north strip ``n`` and core margin ``m``:
+
+* ``W * H`` is the slice area,
+* the top region is the north strip plus the spine, ``n * (4W + 2c + S) + S * H``,
+* the die is twice as wide as it is tall, ``4W + 2c + S + 2m = 2 (H + n + 2m)``.
+
+We fix ``n`` at 8 um, enough for a register slice of 337 bits above each slice, ``c`` at 10 um and ``m`` at 2 um.
+The solution, rounded to 0.1 um, is:
+
+========================  =====================  ======================================================
+Item                      Size                   Note
+========================  =====================  ======================================================
+Die                       512.0 x 256.0 um       2:1
+Core                      508.0 x 252.0 um       2 um margin on every side
+Slice                     113.8 x 244.0 um       63.1% utilisation at the estimate
+Spine                     32.8 x 244.0 um        Top region 12,067 um\ :sup:`2`, 62.2% at the estimate
+North strip               508.0 x 8.0 um         Full width, above the slices and the spine
+Plain channels            10.0 um                Between ``u_slice0`` and ``u_slice1``, and between
+                                                 ``u_slice2`` and ``u_slice3``, at most 12 um
+========================  =====================  ======================================================
+
+From the die's south-west corner the slices span x = 2.0 to 115.8 um, 125.8 to 239.6 um, 272.4 to 386.2 um and 396.2
+to 510.0 um, and y = 2.0 to 246.0 um.
+The spine spans x = 239.6 to 272.4 um and the north strip y = 246.0 to 254.0 um.
+The floorplan script rounds every edge to the placement grid (0.054 um across, 0.27 um rows).
+Utilisation at the final layout is cells with taps plus macros over the core: at least 63% in a slice, and at least
+62% in the top over its own region (the core less the slice footprints and the channels).
+The sizes are set again from the first synthesis by the same equations.
+
+Plain channels hold no cells.
+The chain ports of facing slice edges sit at the same heights, so the chain wires cross a channel straight.
+
+The north strip holds, above each slice, its read port's register slices and clamps, its root clock gate above the
+slice's clock pin, and the clock trunk.
+The APB wires run along it to the spine.
+The spine holds the registers, the descriptor queue, dispatch, the output stage, the write port and the power
+controller.
+Its three memories are stacked (42 + 84 + 84 = 210 um tall, 16.72 um wide), pins facing the logic, which leaves
+16 um beside them.
+
+Inside a slice the read-port pins and the clock come in on the north edge.
+The reassembly memories sit near the north edge, with the list memories beside them.
+The eight accumulator memories sit in one row with their lane pairs below them.
+Results leave on the inner edge.
+
+The north edge of the top carries 1,847 pins: 369 for each slice's read and scan ports and 371 for the write port,
+the top's scan ports, ``clk`` and ``rst_n``.
+A slice's 369 pins lie above that slice, one every 0.31 um.
+The write port's 371 pins lie above the spine.
+Pins on M5 and M7 at twice the routing pitch (0.096 um and 0.128 um) give 598 places in 32.8 um, enough for them.
+
+Power grid and bumps
+--------------------
+
+A slice carries VDD_SW and VSS on rails in M1 and M2 and straps on M5, M6 and M7, with pins on M7.
+The top carries both rails on M8 and M9 straps over the whole die.
+Over the slices these are VDD_SW and VSS, and elsewhere VDD_AO and VSS.
+VDD_AO straps also run along the north strip.
+M8 connects to each slice's M7 pins.
+
+Bumps sit on a 50 um grid, aligned so that one row lies on the north strip (y = 250.0 um) and one column on the spine
+(x = 256.0 um).
+That gives 11 columns at x = 6, 56, ... 506 um and 5 rows at y = 50, 100, 150, 200, 250 um.
+Counting columns i from 0 at the west and rows j from 0 at the north, a bump is a supply bump where ``i + j`` is even
+and VSS where it is odd.
+A supply bump is VDD_AO in the north row and in the spine column, and VDD_SW over the slices.
+Each bump feeds the M9 strap under it as a ``power.sources`` point.
+
+==========================  =======  ======  =======  =====
+Region                      VDD_AO   VDD_SW  VSS      Total
+==========================  =======  ======  =======  =====
+North row                   6        0       5        11
+Spine column, below it      2        0       2        4
+``u_slice0``, 3 columns     0        6       6        12
+``u_slice1``, 2 columns     0        4       4        8
+``u_slice2``, 2 columns     0        4       4        8
+``u_slice3``, 3 columns     0        6       6        12
+Total                       8        20      27       55
+==========================  =======  ======  =======  =====
+
+The north row puts a VDD_AO bump above each read port's register slices: at x = 6 and 106 um over ``u_slice0``, 206 um
+over ``u_slice1``, 306 um over ``u_slice2``, and 406 and 506 um over ``u_slice3``.
+Fed only along M8 in the 8 um strip from the spine, the farthest one would drop about 90 mV.
+
+Static IR drop must stay within 3% per rail at 1.25 times full-gather power.
+That is 2.4% at full-gather power, 16.8 mV at 0.70 V.
+The drops of the two levels add, so we share the budget out.
+
+==========================  ===================  =============================================================
+Level                       Budget               Path
+==========================  ===================  =============================================================
+Top                         0.6% (4.2 mV)        From the bumps through M9 and M8 to each slice's M7 pins
+Slice                       1.8% (12.6 mV)       From the M7 pins through the straps and vias to the cell rails
+VDD_AO cells of the top     2.4% (16.8 mV)       From the bumps to the top's own cells
+==========================  ===================  =============================================================
+
+The slice gets the larger share because its current passes the thin lower layers and their vias.
+Sign-off checks each level against 2.4%.
+A project script adds the top's worst drop at each slice's pins to the slice's own worst drop, per rail, and checks
+the sum against 2.4%.
+
+Full-gather power counts each SRAM at the specification's estimate: 6 mW per ``fakeram_256x128``, 4 mW per
+``fakeram_256x64`` and 3 mW for the smaller shapes.
+That is 54 mW of SRAM power in each slice and 16 mW in the top.
+Sign-off adds these figures to the SRAM views, so the views given to it are copies of the kit's Liberty without their
+power groups, made by a committed script at build time.
+
+Test
+====
+
+Scan uses mux-D flops (``SDFH``), swapped in after the floorplan and stitched by location after the first global
+placement.
+Chains never cross a power domain.
+
+==================  ===========  ================  ======================================
+Level               Chains       Flops per chain   Ports
+==================  ===========  ================  ======================================
+Slice               16 at most   1,200 at most     ``scan_in[15:0]``, ``scan_out[15:0]``
+Top, ``clk``        4            1,200 at most     ``scan_in_t``, ``scan_out_t``
+Top, ``pclk``       1            1,200 at most     ``scan_in_p``, ``scan_out_p``
+==================  ===========  ================  ======================================
+
+The kit's scan flop has no reset pin.
+Flops with an asynchronous reset therefore stay off the chains, which is one reason why datapath flops carry no reset.
+Every root clock gate takes ``scan_en`` on its test enable, so the slices shift whatever their gate's enable is.
+In ``scan_mode`` the clamps on ``scan_out`` are held transparent.
+
+Test points are chosen on the synthesised netlist from the controllability and observability (SCOAP) measures of
+Design for Testability, section 10.3.
+We expect them around the clamps and the root clock gates.
+The clamps' ``iso_n`` input and the gates' enable flops carry a reset, so they stay off the chains and are hard to
+control in capture.
+A control point driven from a scan flop under ``scan_mode`` makes each of them controllable, and the logic that feeds
+the enable flops gets an observation point.
+A scan shift simulation through every chain and a short four-state simulation after reset check the result.
+
+Protocol models
+===============
+
+Two small Murphi models check the rules that the read ports and the reassembly banks depend on.
+They are in ``model/murphi/`` and run with Rumur outside CI.
+
+``read_port.m`` models one slice's row reads across a rail loss, with 2 entries, 2 beats a burst and up to 4 bursts
+in the memory.
+The memory returns beats in order per ID and in any order across IDs.
+It checks that every beat a slice takes belongs to the request that now holds its entry, that rows retire in order,
+and that the system never deadlocks.
+With the flush rule (``FLUSH`` true) it passes, 106 states.
+Without it, the plan that the second review broke, it fails in five steps: a row read is issued and accepted, the
+rail is lost, the slice powers up, and a beat of the old read reaches the new table.
+That trace is the reason for the rules in Read ports on hold, and the testbench's power run repeats it.
+The model fixes two choices that the rules rest on.
+The port keeps an AR that it has presented until the memory accepts it, and the slice leaves reset only when no burst
+is outstanding and no AR is pending.
+The model leaves out list reads, burst lengths above 2 and the register slices.
+
+``reasm_banks.m`` models the reassembly banks cycle by cycle, with 5 entries, 4 beats a row and 2-beat write buffers.
+Five entries is the smallest size at which both write buffers fill.
+It checks that no write buffer overflows, that the reader reads only beats already in the array, and that a complete
+head row retires within 12 cycles.
+With ``rready`` low while either write buffer is full it passes, 196,010 states in 2 s.
+With ``rready`` held at 1 a 2-beat buffer overflows.
+The model fixes when ``rready`` falls: while either bank's write buffer is full, judged before that cycle's writes
+drain.
+The model leaves out the data, the head lookup pipeline and the adder's back-pressure.
+
+.. include:: ../doc/design_review.rst
