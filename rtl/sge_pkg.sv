@@ -1,7 +1,7 @@
 package sge_pkg;
 
   // Sizing
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int CYCLES_PER_BEAT = 16 / LANES;
 
   // Buses
