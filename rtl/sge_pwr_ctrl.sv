@@ -177,21 +177,23 @@ module sge_pwr_ctrl (
 
   // Clock enables
   // An inner slice carries its outer neighbour's work and results, so it runs whenever that neighbour runs.
+  // An outer slice also runs while its inner neighbour's chain holds data, which may be work on its way out.
   assign needs_clock = (state == RESET) || powered;
 
   for (genvar s = 0; s < 4; s++) begin : g_run
     assign slice_run[s] = needs_clock && (slice_busy[s] || slice_chain_busy[s] || dispatch_wake[s] || state == RESET);
   end
 
-  assign slice_clock_next[0] = slice_run[0];
+  assign slice_clock_next[0] = slice_run[0] || (needs_clock && slice_chain_busy[1]);
   assign slice_clock_next[1] = slice_run[1] || slice_run[0];
   assign slice_clock_next[2] = slice_run[2] || slice_run[3];
-  assign slice_clock_next[3] = slice_run[3];
+  assign slice_clock_next[3] = slice_run[3] || (needs_clock && slice_chain_busy[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_clock_en <= '0;
-      axr_clock_en <= 1'b0;
+      // The read ports' clock runs in reset, so that their flops see a clock edge with reset low.
+      axr_clock_en <= 1'b1;
     end else begin
       slice_clock_en <= slice_clock_next;
       axr_clock_en <= (|slice_clock_next) || !(&axr_idle);

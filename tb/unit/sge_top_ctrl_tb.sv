@@ -767,12 +767,27 @@ module sge_top_ctrl_tb;
       end
 
       clock_enable_case(one, 4'h0, 4'h0, 4'hF, expected, 1'b1);
+
+      // An inner slice's chain data may be work on its way out, so its outer neighbour runs too.
+      if (s == 1) begin
+        expected = 4'b0011;
+      end
+
+      if (s == 2) begin
+        expected = 4'b1100;
+      end
+
       clock_enable_case(4'h0, one, 4'h0, 4'hF, expected, 1'b1);
+
+      if (s == 1 || s == 2) begin
+        expected = one;
+      end
+
       clock_enable_case(4'h0, 4'h0, one, 4'hF, expected, 1'b1);
       clock_enable_case(4'h0, 4'h0, 4'h0, ~one, 4'h0, 1'b1);
     end
 
-    clock_enable_case(4'b0010, 4'b0100, 4'h0, 4'hF, 4'b0110, 1'b1);
+    clock_enable_case(4'b0010, 4'b0100, 4'h0, 4'hF, 4'b1110, 1'b1);
     clock_enable_case(4'b0001, 4'h0, 4'b1000, 4'hF, 4'hF, 1'b1);
     clock_enable_case(4'h0, 4'h0, 4'h0, 4'hF, 4'h0, 1'b0);
   endtask
@@ -795,7 +810,7 @@ module sge_top_ctrl_tb;
     #1;
     rst_n = 1'b1;
     cycles(1);
-    expect_power("after reset", OFF, 1'b0, 4'h0, 1'b0);
+    expect_power("after reset", OFF, 1'b0, 4'h0, 1'b1);
     check(iso_en === 1'b1 && rail_fault_pulse === 1'b0, "OFF outputs after reset");
 
     // Ignored commands and rail changes in OFF
