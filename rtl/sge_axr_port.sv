@@ -82,7 +82,9 @@ module sge_axr_port (
   // AR
   assign ar_in_valid = slice_arvalid && active && !hold;
   assign slice_arready = ar_in_ready && active && !hold;
-  assign ar_in_data = {slice_arid, slice_araddr, slice_arlen, slice_arsize, slice_arburst, slice_arcache, slice_arprot};
+  // The payload is zeroed while the slice's arvalid is low: a slice's unreset address flops must not reach
+  // the pins, where they would stay unknown while the read-port clock is stopped.
+  assign ar_in_data = slice_arvalid ? {slice_arid, slice_araddr, slice_arlen, slice_arsize, slice_arburst, slice_arcache, slice_arprot} : '0;
 
   sge_reg_slice #(
     .WIDTH(AR_W)
