@@ -1,0 +1,229 @@
+# Mahimahi-SGE: synthesis, sign-off views, benches and sign-off runs
+
+SHELL := /bin/bash
+BUILD := build
+LEVELS := sge_slice sge_top
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+.PHONY: all synth-slice synth-top synth-unit views early-slice early-top bench mutants model-test validate test clean FORCE
+
+all: synth-slice synth-top
+
+# Sources in the order that the design files give
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+FILES_sge_slice := $(call design_files,sge_slice)
+FILES_sge_top := $(call design_files,sge_top)
+
+# The top holds the four slices as hardened blocks.
+BOXES_sge_slice :=
+BOXES_sge_top := sge_slice
+
+SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+
+# Cores for each sign-off run
+SIGNOFF_JOBS ?= 8
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
+
+# Content stamps
+# A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only when they change,
+# so a stage reruns on content alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+
+FORCE:
+
+# Synthesis
+synth-slice: $(BUILD)/synth/sge_slice/synth.v
+synth-top: $(BUILD)/synth/sge_top/synth.v
+
+$(STAMPS)/synth-%.sha256: FORCE
+	$(call stamp,$(FILES_$*) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_THREADS) $(BOXES_$*))
+
+$(BUILD)/synth/%/synth.v: $(STAMPS)/synth-%.sha256
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FILES_$*) > $(@D)/files.f
+	$(call synthesise,$*,$(@D),$(@D)/files.f,constraints/$*_func.sdc,$(BOXES_$*))
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# One unit alone against the core clock, for its owner: make synth-unit UNIT=sge_pool_adder
+UNIT ?= sge_fifo
+UNIT_FILES := rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+synth-unit:
+	@mkdir -p $(BUILD)/synth/unit/$(UNIT)
+	@printf '%s\n' $(UNIT_FILES) > $(BUILD)/synth/unit/$(UNIT)/files.f
+	$(call synthesise,$(UNIT),$(BUILD)/synth/unit/$(UNIT),$(BUILD)/synth/unit/$(UNIT)/files.f,constraints/sge_unit.sdc,)
+	@grep -h "FLOW-040" $(BUILD)/synth/unit/$(UNIT)/synth.log
+
+# Sign-off views of the SRAMs
+VIEWS := $(SRAMS:%=$(BUILD)/views/%.lib)
+
+views: $(VIEWS)
+
+$(STAMPS)/views.sha256: FORCE
+	$(call stamp,flow/macro_views.tcl $(SRAMS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib),)
+
+$(VIEWS) &: $(STAMPS)/views.sha256
+	tclsh flow/macro_views.tcl $(BUILD)/views $(SRAMS)
+
+# Sign-off inputs of a level besides its netlist
+signoff_inputs = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json $(wildcard constraints/*.sdc)
+
+# Constraints and taps on the synthesised netlist
+early-slice: $(STAMPS)/early-sge_slice.passed
+early-top: $(STAMPS)/early-sge_top.passed
+
+$(STAMPS)/early-%.sha256: $(BUILD)/synth/%/synth.v $(VIEWS) FORCE
+	$(call stamp,$(BUILD)/synth/$*/synth.v $(VIEWS) $(call signoff_inputs,$*),)
+
+$(STAMPS)/early-%.passed: $(STAMPS)/early-%.sha256
+	$(SIGNOFF) signoff/$*.toml --early $(BUILD)/synth/$*/synth.v --out $(BUILD)/early/$*
+	@touch $@
+
+# Benches of both levels on the RTL
+BENCH_INPUTS = $(sort $(shell find rtl tb -type f) $(wildcard ../shared/lock/signoff/*))
+
+bench: $(LEVELS:%=$(STAMPS)/bench-%.passed)
+
+$(STAMPS)/bench-%.sha256: $(VIEWS) FORCE
+	$(call stamp,$(BENCH_INPUTS) $(VIEWS) $(call signoff_inputs,$*),)
+
+$(STAMPS)/bench-%.passed: $(STAMPS)/bench-%.sha256
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/checks/$*.bench
+	@touch $@
+
+# Mutants of each level whose bench passes and whose mutants meet the bar, as in MUTANT_LEVELS="sge_slice"
+MUTANT_LEVELS ?=
+
+mutants: $(MUTANT_LEVELS:%=$(STAMPS)/mutants-%.passed)
+
+$(STAMPS)/mutants-%.sha256: $(STAMPS)/bench-%.passed FORCE
+	$(call stamp,$(BENCH_INPUTS) $(VIEWS) $(call signoff_inputs,$*),)
+
+$(STAMPS)/mutants-%.passed: $(STAMPS)/mutants-%.sha256
+	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/checks/$*.mutants
+	@touch $@
+
+# Reference model
+model-test:
+	python3 -m pytest -q model/
+
+# Configurations
+validate:
+	@for level in $(LEVELS); do signoff validate signoff/$$level.toml || exit 1; done
+
+# What CI runs; every stage runs, and the last line counts them
+TEST_STAGES := model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top
+
+test:
+	@passed=0; failed=0; \
+	for stage in $(TEST_STAGES); do \
+	  if $(MAKE) --no-print-directory -k $$stage; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$stage"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/early $(BUILD)/checks $(STAMPS)
+
+# Physical design: outline, floorplan and placement of both levels
+PNR := $(BUILD)/pnr
+PNR_LIBRARY := flow/common.tcl flow/lib/level.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl tools/tools.mk
+PNR_SETTINGS = $(PNR_VERSION) $(PNR_THREADS)
+SLICE_PNR := $(PNR)/sge_slice
+TOP_PNR := $(PNR)/sge_top
+CORNERS := slow typical fast
+
+.PHONY: place-slice place-top slice-views pictures check-floorplan check-floorplan-bad
+
+place-slice: $(SLICE_PNR)/placed.def
+place-top: $(TOP_PNR)/placed.def
+slice-views: $(CORNERS:%=$(SLICE_PNR)/sge_slice_%.lib)
+
+# Outline of both levels, solved from both netlists
+$(STAMPS)/pnr-outline.sha256: $(BUILD)/synth/sge_slice/synth.v $(BUILD)/synth/sge_top/synth.v FORCE
+	$(call stamp,$(BUILD)/synth/sge_slice/synth.v $(BUILD)/synth/sge_top/synth.v flow/outline.tcl flow/sge_slice/setup.tcl flow/sge_top/setup.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+$(PNR)/outline.tcl: $(STAMPS)/pnr-outline.sha256
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/outline.tcl,$(PNR)/outline.log)
+	@cat $(PNR)/outline.txt
+
+# Slice: floorplan, placement with its abstract, and a timing view per corner
+$(STAMPS)/pnr-floorplan-sge_slice.sha256: $(PNR)/outline.tcl $(VIEWS) FORCE
+	$(call stamp,$(PNR)/outline.tcl $(BUILD)/synth/sge_slice/synth.v $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_slice/setup.tcl flow/sge_slice/floorplan.tcl flow/sge_slice/pdn.tcl flow/scan_swap.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+$(SLICE_PNR)/floorplan.odb $(SLICE_PNR)/floorplan.def &: $(STAMPS)/pnr-floorplan-sge_slice.sha256
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/sge_slice/floorplan.tcl,$(SLICE_PNR)/floorplan.log)
+	@grep -h "^floorplan:" $(SLICE_PNR)/floorplan.log
+
+$(STAMPS)/pnr-place-sge_slice.sha256: $(SLICE_PNR)/floorplan.odb FORCE
+	$(call stamp,$(SLICE_PNR)/floorplan.odb $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_slice/setup.tcl flow/sge_slice/place.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+$(SLICE_PNR)/placed.odb $(SLICE_PNR)/placed.def $(SLICE_PNR)/sge_slice.lef &: $(STAMPS)/pnr-place-sge_slice.sha256
+	$(call place_and_route,flow/sge_slice/place.tcl,$(SLICE_PNR)/place.log)
+	@grep -h "^placed:\|^worst setup" $(SLICE_PNR)/place.log
+
+$(STAMPS)/pnr-views-sge_slice.sha256: $(SLICE_PNR)/placed.odb FORCE
+	$(call stamp,$(SLICE_PNR)/placed.odb $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_slice/setup.tcl flow/sge_slice/views.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+# One session a corner
+$(SLICE_PNR)/sge_slice_%.lib: $(STAMPS)/pnr-views-sge_slice.sha256
+	VIEW_CORNER=$* $(call place_and_route,flow/sge_slice/views.tcl,$(SLICE_PNR)/views_$*.log)
+
+# Top: floorplan and placement on the slice's placed abstract
+TOP_SLICE_VIEWS := $(SLICE_PNR)/sge_slice.lef $(SLICE_PNR)/sge_slice_slow.lib
+
+$(STAMPS)/pnr-floorplan-sge_top.sha256: $(PNR)/outline.tcl $(TOP_SLICE_VIEWS) $(VIEWS) FORCE
+	$(call stamp,$(PNR)/outline.tcl $(BUILD)/synth/sge_top/synth.v $(TOP_SLICE_VIEWS) $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_top/setup.tcl flow/sge_top/floorplan.tcl flow/sge_top/pdn.tcl flow/scan_swap.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+$(TOP_PNR)/floorplan.odb $(TOP_PNR)/floorplan.def &: $(STAMPS)/pnr-floorplan-sge_top.sha256
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/sge_top/floorplan.tcl,$(TOP_PNR)/floorplan.log)
+	@grep -h "^floorplan:" $(TOP_PNR)/floorplan.log
+
+$(STAMPS)/pnr-place-sge_top.sha256: $(TOP_PNR)/floorplan.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call stamp,$(TOP_PNR)/floorplan.odb $(TOP_SLICE_VIEWS) $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_top/setup.tcl flow/sge_top/place.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+
+$(TOP_PNR)/placed.odb $(TOP_PNR)/placed.def &: $(STAMPS)/pnr-place-sge_top.sha256
+	$(call place_and_route,flow/sge_top/place.tcl,$(TOP_PNR)/place.log)
+	@grep -h "^placed:\|^worst setup" $(TOP_PNR)/place.log
+
+# Pictures of the placed levels, cells coloured by unit
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+PICTURES := doc/images/sge_slice_placed.png doc/images/sge_top_placed.png
+
+pictures: $(PICTURES)
+
+doc/images/sge_slice_placed.png: $(SLICE_PNR)/placed.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ --width 500 --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+
+doc/images/sge_top_placed.png: $(TOP_PNR)/placed.def $(SLICE_PNR)/sge_slice.lef scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ --width 1100 --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(SLICE_PNR)/sge_slice.lef
+
+# The placed levels against the floorplan and scan targets
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
+
+check-floorplan: $(SLICE_PNR)/placed.def $(TOP_PNR)/placed.def
+	$(FLOORPLAN_CHECK) sge_slice $(SLICE_PNR)/placed.def
+	$(FLOORPLAN_CHECK) sge_top $(TOP_PNR)/placed.def
+
+# A placed slice with faults in every group must fail the check.
+check-floorplan-bad:
+	@if $(FLOORPLAN_CHECK) sge_slice tests/cases/floorplan_bad/placed.def --outline tests/cases/floorplan_bad/outline.tcl; then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "the check failed the bad floorplan, as it must"; \
+	fi

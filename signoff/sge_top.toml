@@ -1,0 +1,103 @@
+include = "signoff/sge_top.limits.toml"
+design = "designs/sge_top.json"
+
+[files]
+synth = "build/synth/sge_top/synth.v"
+def = "build/layout/sge_top/final.def"
+gds = "build/layout/sge_top/final.gds"
+
+# The slice partition, from its own layout
+[[macro]]
+name = "sge_slice"
+lef = "build/layout/sge_slice/sge_slice.lef"
+gds = "build/layout/sge_slice/final.gds"
+lib = { slow = "build/layout/sge_slice/sge_slice_slow.lib", typical = "build/layout/sge_slice/sge_slice_typical.lib", fast = "build/layout/sge_slice/sge_slice_fast.lib" }
+
+# SRAMs of both levels: the project's models, and the kit's timing without power groups (made by flow/macro_views.tcl)
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+lib = { typical = "build/views/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+lib = { typical = "build/views/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+lib = { typical = "build/views/fakeram7_128x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_top_func.sdc"]
+
+[[mode]]
+name = "iso"
+sdc = ["constraints/sge_top_iso.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_top_shift.sdc"]
+
+# Scan data ports in the functional modes
+# They carry nothing there, and take the budget of the interface beside them: AXI4 on the north edge, APB on the west.
+[[timing.port]]
+name = ["scan_in_s*", "scan_out_s*", "scan_in_t", "scan_out_t"]
+modes = ["func", "iso"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["scan_in_p", "scan_out_p"]
+modes = ["func", "iso"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_good"]
+reason = "the regulator's rail-good enters a two-flop synchroniser in the power controller"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "iso"]
+reason = "each reset asserts at once and releases through a two-flop synchroniser in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "while the chains shift, the scan muxes ahead of the reset synchronisers carry chain data; func and iso judge the reset structure"
+
+# APB bridge handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request*", "u_apb.acknowledge*", "u_regs.irq_pending*"]
+reason = "request, acknowledge and the interrupt level are single registers, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_*", "u_apb.answer_*"]
+reason = "the held transfer is captured only after the synchronised request rises, and the answer only after the synchronised acknowledge"
+
+# Scan flops and chains are added after placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in_*", "scan_out_*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement"
+
+# AXI4 fields that the write port fixes
+[[allow]]
+what = "constant_output"
+names = ["axw_awlen", "axw_awsize", "axw_awburst", "axw_awcache", "axw_awprot", "axw_awaddr[8]", "axw_awaddr[7]", "axw_awaddr[6]", "axw_awaddr[5]", "axw_awaddr[4]", "axw_awaddr[3]", "axw_awaddr[2]", "axw_awaddr[1]", "axw_awaddr[0]"]
+reason = "every bag is one INCR burst of 16 beats of 32 bytes at a 512-byte aligned address, with awcache 0011 and awprot 000"
