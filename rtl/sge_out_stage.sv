@@ -89,6 +89,7 @@ module sge_out_stage
   logic                  token_event;
   logic [TRK_W-1:0]      token_trk;
   logic                  token_err;
+  logic                  token_list_err;
 
   // AW address and queue
   logic                  aw_staged;
@@ -136,6 +137,7 @@ module sge_out_stage
   logic [TRACKS-1:0]     burst_opened;
   logic [TRACKS-1:0]     burst_closed;
   logic [TRACKS-1:0]     row_error;
+  logic [TRACKS-1:0]     list_error;
   logic [TRACKS-1:0]     write_error;
   logic [TRACKS-1:0]     rail_lost;
   logic [TRACKS-1:0]     closing;
@@ -258,6 +260,7 @@ module sge_out_stage
     if (take_token) begin
       token_trk <= head.trk;
       token_err <= head.err;
+      token_list_err <= head.data[0];
     end
   end
 
@@ -440,6 +443,7 @@ module sge_out_stage
       outstanding <= '0;
       tokens <= '0;
       row_error <= '0;
+      list_error <= '0;
       write_error <= '0;
       rail_lost <= '0;
       closing <= '0;
@@ -453,12 +457,15 @@ module sge_out_stage
         if (trk_alloc[k]) begin
           tokens[k] <= 3'd0;
           row_error[k] <= 1'b0;
+          list_error[k] <= 1'b0;
           write_error[k] <= 1'b0;
           rail_lost[k] <= 1'b0;
         end else begin
           if (token_event && token_trk == TRK_W'(k)) begin
             tokens[k] <= tokens[k] + 3'd1;
-            if (token_err) begin
+            if (token_err && token_list_err) begin
+              list_error[k] <= 1'b1;
+            end else if (token_err) begin
               row_error[k] <= 1'b1;
             end
           end
@@ -497,11 +504,13 @@ module sge_out_stage
     for (int k = 0; k < TRACKS; k++) begin
       if (pick[k]) begin
         pick_slot = trk_slot[k];
-        pick_failed = rail_lost[k] || write_error[k] || row_error[k];
+        pick_failed = rail_lost[k] || write_error[k] || list_error[k] || row_error[k];
         if (rail_lost[k]) begin
           pick_cause = 3'd4;
         end else if (write_error[k]) begin
           pick_cause = 3'd3;
+        end else if (list_error[k]) begin
+          pick_cause = 3'd1;
         end else begin
           pick_cause = 3'd2;
         end
@@ -534,14 +543,14 @@ module sge_out_stage
     end else begin
       out_empty <= !west_valid && !east_valid && !locked && !merge_valid && spill_empty && fifo_count == 2'd0
         && !read_pending && !aw_event && !aw_staged && !token_event && aw_empty && w_owed == 10'd0 && outstanding == '0
-        && !fill;
+        && (!fill || iso_en);
     end
   end
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) take_beat |-> head.beat == beat_count)
     else $error("sge_out_stage: beat %0d of a bag arrives as beat %0d", beat_count, head.beat);
-  assert property (@(posedge clk) disable iff (!rst_n) take_token |-> head.beat == 4'd0 && head.data == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) take_token |-> head.beat == 4'd0 && head.data[DATA_W-1:1] == '0)
     else $error("sge_out_stage: token beat with beat or data set");
   assert property (@(posedge clk) disable iff (!rst_n) !(aw_staged && aw_full))
     else $error("sge_out_stage: AW queue overflow");

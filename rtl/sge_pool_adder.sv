@@ -160,12 +160,14 @@ module sge_pool_adder import sge_pkg::*; #(
   item_kind_e        job_kind;
   logic [SLOT_W-1:0] job_slot;
   logic              job_err;
+  logic              job_list_err;
   logic [BAG_W-1:0]  job_bag;
 
   assign job_push = accept && (closes_bag || is_empty || is_end);
   assign job_kind = in_beat.kind;
   assign job_slot = is_empty ? free_slot : open_slot;
   assign job_err = is_end ? (in_beat.err || range_err) : (is_row && bag_err);
+  assign job_list_err = is_end && in_beat.err;
   assign job_bag = is_end ? range_bags : in_beat.bag;
 
   // Input stage: the accumulator read
@@ -438,6 +440,7 @@ module sge_pool_adder import sge_pkg::*; #(
   logic             meta_token;
   logic             meta_zero;
   logic             meta_err;
+  logic             meta_list_err;
   logic [TRK_W-1:0] meta_trk;
   logic [BAG_W-1:0] meta_bag;
   logic             meta_full;
@@ -456,6 +459,7 @@ module sge_pool_adder import sge_pkg::*; #(
     .job_kind(job_kind),
     .job_slot(job_slot),
     .job_err(job_err),
+    .job_list_err(job_list_err),
     .job_trk(in_beat.trk),
     .job_bag(job_bag),
     .job_count(job_count),
@@ -475,6 +479,7 @@ module sge_pool_adder import sge_pkg::*; #(
     .meta_token(meta_token),
     .meta_zero(meta_zero),
     .meta_err(meta_err),
+    .meta_list_err(meta_list_err),
     .meta_trk(meta_trk),
     .meta_bag(meta_bag),
     .fill_valid(fill_valid),
@@ -493,6 +498,7 @@ module sge_pool_adder import sge_pkg::*; #(
     .meta_token(meta_token),
     .meta_zero(meta_zero),
     .meta_err(meta_err),
+    .meta_list_err(meta_list_err),
     .meta_trk(meta_trk),
     .meta_bag(meta_bag),
     .meta_full(meta_full),

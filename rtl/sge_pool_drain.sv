@@ -13,6 +13,7 @@ module sge_pool_drain import sge_pkg::*; #(
   input  item_kind_e                   job_kind,
   input  logic [SLOT_W-1:0]            job_slot,
   input  logic                         job_err,
+  input  logic                         job_list_err,
   input  logic [TRK_W-1:0]             job_trk,
   input  logic [BAG_W-1:0]             job_bag,
   output logic [4:0]                   job_count,
@@ -38,6 +39,7 @@ module sge_pool_drain import sge_pkg::*; #(
   output logic                         meta_token,
   output logic                         meta_zero,
   output logic                         meta_err,
+  output logic                         meta_list_err,
   output logic [TRK_W-1:0]             meta_trk,
   output logic [BAG_W-1:0]             meta_bag,
   output logic                         fill_valid,
@@ -50,6 +52,7 @@ module sge_pool_drain import sge_pkg::*; #(
     item_kind_e        kind;
     logic [SLOT_W-1:0] slot;
     logic              err;
+    logic              list_err;
     logic [TRK_W-1:0]  trk;
     logic [BAG_W-1:0]  bag;
   } job_t;
@@ -65,6 +68,7 @@ module sge_pool_drain import sge_pkg::*; #(
   assign job_in.kind = job_kind;
   assign job_in.slot = job_slot;
   assign job_in.err = job_err;
+  assign job_in.list_err = job_list_err;
   assign job_in.trk = job_trk;
   assign job_in.bag = job_bag;
 
@@ -156,6 +160,7 @@ module sge_pool_drain import sge_pkg::*; #(
   assign meta_token = token_step;
   assign meta_zero = empty_step;
   assign meta_err = head.err;
+  assign meta_list_err = head.list_err;
   assign meta_trk = head.trk;
   assign meta_bag = head.bag;
 

@@ -17,6 +17,7 @@ module sge_pool_result import sge_pkg::*; (
   input  logic             meta_token,
   input  logic             meta_zero,
   input  logic             meta_err,
+  input  logic             meta_list_err,
   input  logic [TRK_W-1:0] meta_trk,
   input  logic [BAG_W-1:0] meta_bag,
   output logic             meta_full,
@@ -38,6 +39,7 @@ module sge_pool_result import sge_pkg::*; (
     logic             token;
     logic             zero;
     logic             err;
+    logic             list_err;
     logic [TRK_W-1:0] trk;
     logic [BAG_W-1:0] bag;
   } meta_t;
@@ -50,6 +52,7 @@ module sge_pool_result import sge_pkg::*; (
   assign meta_in.token = meta_token;
   assign meta_in.zero = meta_zero;
   assign meta_in.err = meta_err;
+  assign meta_in.list_err = meta_list_err;
   assign meta_in.trk = meta_trk;
   assign meta_in.bag = meta_bag;
 
@@ -123,7 +126,8 @@ module sge_pool_result import sge_pkg::*; (
   assign res.trk = head.trk;
   assign res.bag = head.bag;
   assign res.beat = send_beat;
-  assign res.data = (head.token || head.zero) ? '0 : entry[send_beat[3:1]][256 * send_beat[0] +: 256];
+  // A token's data bit 0 tells a list error from a row error.
+  assign res.data = head.token ? DATA_W'(head.list_err) : head.zero ? '0 : entry[send_beat[3:1]][256 * send_beat[0] +: 256];
 
   assign busy = !meta_empty || (entry_reserved != 8'd0);
 

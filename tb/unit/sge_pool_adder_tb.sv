@@ -351,6 +351,7 @@ module sge_pool_adder_tb import sge_pkg::*; #(
     result.err = range_err;
     result.trk = trk;
     result.bag = BAG_W'(bag_rows.size());
+    result.data = DATA_W'(end_err);
     expected.push_back(result);
   endtask
 
