@@ -51,8 +51,11 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
-      "+test=chain"
-    ]
+      "+test=chain",
+      "+test=latency",
+      "+test=stalls"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "spec/sge_spec.rst",
   "model": "model/sge_model.py",

@@ -83,7 +83,8 @@
       "+test=power",
       "+test=latency",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "spec/sge_spec.rst",
   "model": "model/sge_model.py",
