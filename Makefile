@@ -227,3 +227,20 @@ check-floorplan-bad:
 	else \
 	  echo "the check failed the bad floorplan, as it must"; \
 	fi
+
+# Protocol models, outside CI (Debian package rumur)
+MURPHI_MODELS := $(wildcard model/murphi/*.m)
+
+.PHONY: model
+
+model:
+	@mkdir -p $(BUILD)/murphi
+	@for m in $(MURPHI_MODELS); do \
+	  name=$$(basename $$m .m); \
+	  rumur $$m --output $(BUILD)/murphi/$$name.c || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $(BUILD)/murphi/$$name $(BUILD)/murphi/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(BUILD)/murphi/$$name > $(BUILD)/murphi/$$name.log 2>&1; status=$$?; \
+	  grep -h "rules fired in" $(BUILD)/murphi/$$name.log | sed "s/^/$$name: /"; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/murphi/$$name.log; then echo "$$name: FAIL"; exit 1; fi; \
+	  echo "$$name: PASS"; \
+	done
