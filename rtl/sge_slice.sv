@@ -102,10 +102,22 @@ module sge_slice
   logic              adder_busy;
   logic              chain_holds;
 
+  // Reset synchroniser
+  // slice_rst_n comes from a top register across the partition edge; releasing it through two flops here
+  // keeps the slice's reset tree off the port's budget.
+  logic              core_rst_n;
+
+  sge_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(core_rst_n)
+  );
+
   // Index walker
   sge_index_walker u_walker (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .work_valid(work_valid),
     .work_ready(work_ready),
     .work(work),
@@ -126,7 +138,7 @@ module sge_slice
   // Request table and reassembly buffer
   sge_req_table u_table (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item(item),
@@ -151,7 +163,7 @@ module sge_slice
     .LANES_P(LANES)
   ) u_adder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .in_valid(beat_valid),
     .in_ready(beat_ready),
     .in_beat(beat),
@@ -164,7 +176,7 @@ module sge_slice
   // Chain
   sge_chain u_chain (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .wk_in_valid(wk_in_valid),
     .wk_in_ready(wk_in_ready),
     .wk_in(work_t'(wk_in_data)),
@@ -206,7 +218,7 @@ module sge_slice
     .WIDTH(AR_W)
   ) u_ar_slice (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .in_valid(ar_valid),
     .in_ready(ar_ready),
     .in_data(ar_data),
@@ -228,7 +240,7 @@ module sge_slice
     .WIDTH(R_W)
   ) u_r_slice (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .in_valid(axr_rvalid),
     .in_ready(axr_rready),
     .in_data({axr_rid, axr_rdata, axr_rresp, axr_rlast}),
@@ -246,8 +258,8 @@ module sge_slice
   assign r_ready = r_id[6] || row_r_ready;
 
   // Status
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       busy <= 1'b0;
       chain_busy <= 1'b0;
     end else begin
