@@ -1,0 +1,22 @@
+# sge_slice: settings of its physical flow
+
+set level sge_slice
+set pnr_dir build/pnr/sge_slice
+set netlist build/synth/sge_slice/synth.v
+set func_sdc constraints/sge_slice_func.sdc
+
+# Utilisation at the floorplan: cells with taps, plus macros, over the core
+set target_utilisation 0.63
+
+# Core inside the outline (um): 16 sites at each side, 4 rows at the top and bottom
+set core_margin_x 0.864
+set core_margin_y 1.08
+
+# Signals route on M2 to M6; the supply grid ends in pins on M7.
+set signal_layers {M2 M6}
+set supply_pin_layer M7
+
+# Scan: chains by clock port, flops per chain, and the ports that chain k takes by index
+set scan_chains {clk 16}
+set scan_chain_limit 1200
+set scan_ports {clk {scan_in scan_out}}

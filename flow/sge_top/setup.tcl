@@ -1,0 +1,25 @@
+# sge_top: settings of its physical flow
+
+set level sge_top
+set pnr_dir build/pnr/sge_top
+set netlist build/synth/sge_top/synth.v
+set func_sdc constraints/sge_top_func.sdc
+
+# The top's region is the core less the slices and the channels between them.
+set target_utilisation 0.62
+
+# North strip above the slices, channels between the outer and inner slices, and core margin (um)
+set north_strip 8.0
+set channel 10.0
+set core_margin 2.16
+
+# Signals route on M2 to M7; M8 and M9 carry both rails.
+set signal_layers {M2 M7}
+
+# Scan: the clk chains and the pclk chain, flops per chain, and the ports that chain k takes by index
+set scan_chains {clk 4 pclk 1}
+set scan_chain_limit 1200
+set scan_ports {clk {scan_in_t scan_out_t} pclk {scan_in_p scan_out_p}}
+
+# The slice partition, from its placed database
+set slice_views [list sge_slice build/pnr/sge_slice/sge_slice.lef build/pnr/sge_slice/sge_slice_slow.lib]

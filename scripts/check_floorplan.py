@@ -1,0 +1,508 @@
+"""Holds a placed level and the flow's settings to the specification's floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+# The specification's targets
+TARGETS = {
+    "sge_slice": {
+        "utilisation": 0.63,
+        "signal_layers": ["M2", "M6"],
+        "supply_pin_layers": {"M7"},
+        "chains": {"clk": 16},
+        "chain_limit": 1200,
+    },
+    "sge_top": {
+        "utilisation": 0.62,
+        "signal_layers": ["M2", "M7"],
+        "supply_pin_layers": {"M9"},
+        "chains": {"clk": 4, "pclk": 1},
+        "chain_limit": 1200,
+        "channel": 12.0,
+        "slice_orientations": ["N", "N", "FN", "FN"],
+    },
+}
+
+# A memory's pins face at least this much free core (um).
+PIN_ROOM = 5.0
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def tcl_settings(path):
+    """Values of the plain 'set name value' lines of a Tcl file."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set (\w+) (.+?)\s*$", line)
+            if match:
+                value = match.group(2)
+                value = re.sub(r"^\[list (.*)\]$", r"\1", value)
+                values[match.group(1)] = value.strip("{}\"")
+    return values
+
+
+def read_lef(paths):
+    """Size, class and output pins of every LEF macro."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macros[name]["block"] = words[1] == "BLOCK"
+                elif words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    macros[name]["outputs"].add(pin)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return macros
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(value) / design["units"] for value in die.groups()]
+
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "placed": bool(place),
+            "x": int(place.group(2)) / design["units"] if place else 0.0,
+            "y": int(place.group(3)) / design["units"] if place else 0.0,
+            "orient": place.group(4) if place else "N",
+        }
+    design["components"] = components
+
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
+    for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
+        body = match.group(3)
+        layer = re.search(r"\+ LAYER (\S+)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        use = re.search(r"\+ USE (\w+)", body)
+        pins[match.group(1)] = {
+            "net": match.group(2),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / design["units"] if place else None,
+            "y": int(place.group(2)) / design["units"] if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["pins"] = pins
+
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    for match in re.finditer(r"- (\S+)(.*?);", section.group(1) if section else "", re.S):
+        head = match.group(2).split("+")[0]
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
+    design["nets"] = nets
+
+    blockages = []
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    if section:
+        for match in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1), re.S):
+            blockages.append([int(value) / design["units"] for value in match.groups()])
+    design["blockages"] = blockages
+    return design
+
+
+def box_of(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def bus_order(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+class Netlist:
+    """Pins on each net, drivers and the port of each net, from the DEF and the LEF's directions."""
+
+    def __init__(self, design, macros):
+        self.design = design
+        self.pins_of_net = design["nets"]
+        self.net_of = {}
+        self.driver = {}
+        self.port_of_net = {}
+        for net, pins in self.pins_of_net.items():
+            for component, pin in pins:
+                if component == "PIN":
+                    self.port_of_net[net] = pin
+                    continue
+                self.net_of[(component, pin)] = net
+                master = design["components"].get(component, {}).get("master")
+                if master in macros and pin in macros[master]["outputs"]:
+                    self.driver[net] = (component, pin)
+
+    def clock_root(self, component, pin="CLK"):
+        net = self.net_of.get((component, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in self.port_of_net:
+                return self.port_of_net[net]
+            if net not in self.driver:
+                return None
+            source, _ = self.driver[net]
+            master = self.design["components"][source]["master"]
+            if master.startswith("ICG"):
+                net = self.net_of.get((source, "CLK"))
+            elif re.match(r"(BUF|INV|HB)", master):
+                net = self.net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+
+def check_utilisation(report, level, design, macros, setup, outline):
+    x0, y0, x1, y1 = design["die"]
+    cells = 0.0
+    memories = 0.0
+    slices = 0.0
+    for component in design["components"].values():
+        width, height = macros[component["master"]]["size"]
+        if component["master"] == "sge_slice":
+            slices += width * height
+        elif macros[component["master"]]["block"]:
+            memories += width * height
+        elif not component["master"].startswith(("FILLER", "DECAP")):
+            cells += width * height
+    if level == "sge_slice":
+        margin_x = float(setup["core_margin_x"])
+        margin_y = float(setup["core_margin_y"])
+        area = (x1 - x0 - 2 * margin_x) * (y1 - y0 - 2 * margin_y)
+        where = "core"
+    else:
+        margin = float(setup["core_margin"])
+        channels = 2 * float(outline["channel"]) * float(outline["slice_height"])
+        area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin) - slices - channels
+        where = "top region"
+    utilisation = (cells + memories) / area
+    target = TARGETS[level]["utilisation"]
+    report.check("utilisation", utilisation >= target,
+                 f"{100 * utilisation:.2f}% of the {where} ({area:.1f} um2), target {100 * target:.0f}%")
+    report.check("settings/utilisation", float(setup["target_utilisation"]) >= target,
+                 f"the floorplan aims at {100 * float(setup['target_utilisation']):.0f}%")
+
+
+def check_outline(report, level, design, outline):
+    x0, y0, x1, y1 = design["die"]
+    if level == "sge_slice":
+        expected = (float(outline["slice_width"]), float(outline["slice_height"]))
+        report.check("outline", abs(x1 - x0 - expected[0]) < 1e-3 and abs(y1 - y0 - expected[1]) < 1e-3,
+                     f"{x1 - x0:.3f} x {y1 - y0:.3f} um, outline {expected[0]:.3f} x {expected[1]:.3f} um")
+    else:
+        report.check("outline", abs((x1 - x0) - 2 * (y1 - y0)) < 1e-3, f"{x1 - x0:.3f} x {y1 - y0:.3f} um, 2:1")
+
+
+def check_macros(report, level, design, macros, setup):
+    components = design["components"]
+    x0, y0, x1, y1 = design["die"]
+    blocks = {name: c for name, c in components.items() if macros[c["master"]]["block"]}
+    boxes = {name: box_of(c, macros) for name, c in blocks.items()}
+
+    inside = all(b[0] >= x0 and b[1] >= y0 and b[2] <= x1 and b[3] <= y1 for b in boxes.values())
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(boxes[a], boxes[b])]
+    report.check("macros/placement", inside and not clashes and all(c["placed"] for c in blocks.values()),
+                 f"{len(blocks)} macros placed inside the die, {len(clashes)} overlaps")
+
+    # Memories' pins lie on the west side in N and the east side in FN; they must face open core.
+    memories = {name: c for name, c in blocks.items() if c["master"].startswith("fake")}
+    if level == "sge_slice":
+        core = (x0 + float(setup["core_margin_x"]), x1 - float(setup["core_margin_x"]))
+    else:
+        core = (x0 + float(setup["core_margin"]), x1 - float(setup["core_margin"]))
+    faults = []
+    for name, component in memories.items():
+        box = boxes[name]
+        if component["orient"] not in ("N", "FN"):
+            faults.append(f"{name} in {component['orient']}")
+            continue
+        if component["orient"] == "N":
+            room = (box[0] - PIN_ROOM, box[1], box[0], box[3])
+            edge_room = box[0] - core[0]
+        else:
+            room = (box[2], box[1], box[2] + PIN_ROOM, box[3])
+            edge_room = core[1] - box[2]
+        blocked = [other for other in boxes if other != name and overlap(room, boxes[other])]
+        if edge_room < PIN_ROOM or blocked:
+            faults.append(f"{name} has its pins against {'the core edge' if edge_room < PIN_ROOM else blocked[0]}")
+    report.check("macros/orientation", not faults,
+                 f"{len(memories)} memories, pins facing {PIN_ROOM} um of core" if not faults else "; ".join(faults[:4]))
+
+    # Keep-outs: no cell over a macro, nor in a channel
+    cells = [(name, box_of(c, macros)) for name, c in components.items() if not macros[c["master"]]["block"]]
+    keepouts = list(boxes.values()) + design["blockages"]
+    intruders = [name for name, box in cells if any(overlap(box, keepout) for keepout in keepouts)]
+    report.check("keep-outs", not intruders,
+                 f"{len(keepouts)} macro and blockage areas free of cells" if not intruders
+                 else f"{len(intruders)} cells inside, such as {intruders[0]}")
+
+    if level == "sge_top":
+        slices = sorted((c["x"], name) for name, c in blocks.items() if c["master"] == "sge_slice")
+        order = [name for _, name in slices]
+        orientations = [blocks[name]["orient"] for name in order]
+        report.check("slices/order", order == [f"u_slice{index}" for index in range(4)]
+                     and orientations == TARGETS[level]["slice_orientations"],
+                     f"{' '.join(f'{n} {o}' for n, o in zip(order, orientations))}")
+        channels = []
+        for west, east in ((order[0], order[1]), (order[2], order[3])):
+            gap = boxes[east][0] - boxes[west][2]
+            covered = any(b[0] <= boxes[west][2] + 1e-3 and b[2] >= boxes[east][0] - 1e-3 for b in design["blockages"])
+            channels.append((gap, covered))
+        report.check("channels", all(gap <= TARGETS[level]["channel"] and covered for gap, covered in channels),
+                     ", ".join(f"{gap:.3f} um{'' if covered else ' without a blockage'}" for gap, covered in channels)
+                     + f", at most {TARGETS[level]['channel']} um")
+
+
+def pin_edge(pin, die):
+    x0, y0, x1, y1 = die
+    distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, level, design, macros):
+    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    die = design["die"]
+    unplaced = [name for name, pin in pins.items() if pin["x"] is None]
+    report.check("pins/placed", not unplaced, f"{len(pins)} signal pins" if not unplaced else f"{unplaced[:3]} unplaced")
+    if unplaced:
+        return
+    edge = {name: pin_edge(pin, die) for name, pin in pins.items()}
+
+    faults = []
+    if level == "sge_slice":
+        for name in pins:
+            if re.match(r"(wk_in|rs_out)_", name):
+                wanted = "east"
+            elif re.match(r"(wk_out|rs_in)_", name):
+                wanted = "west"
+            else:
+                wanted = "north"
+            if edge[name] != wanted:
+                faults.append(f"{name} on the {edge[name]} edge, not {wanted}")
+        partners = [("wk_in_", "wk_out_"), ("rs_out_", "rs_in_")]
+        for inner, outer in partners:
+            for name in pins:
+                if name.startswith(inner):
+                    other = outer + name[len(inner):]
+                    if other in pins and abs(pins[name]["y"] - pins[other]["y"]) > 1e-3:
+                        faults.append(f"{name} and {other} at different heights")
+    else:
+        slices = sorted((c["x"], name) for name, c in design["components"].items() if c["master"] == "sge_slice")
+        spans = {name: (c_x, c_x + macros["sge_slice"]["size"][0]) for c_x, name in slices}
+        west = ("pclk", "presetn", "irq", "rail_good", "scan_en", "scan_mode", "scan_in_p", "scan_out_p")
+        slice_tops = max(c["y"] + macros["sge_slice"]["size"][1]
+                         for c in design["components"].values() if c["master"] == "sge_slice")
+        for name, pin in pins.items():
+            if name.startswith("apb_") or name in west:
+                if edge[name] != "west" or pin["y"] < slice_tops:
+                    faults.append(f"{name} not on the west edge above the slices")
+                continue
+            if edge[name] != "north":
+                faults.append(f"{name} on the {edge[name]} edge, not north")
+                continue
+            match = re.match(r"(?:axr(\d)_|scan_(?:in|out)_s(\d))", name)
+            if match:
+                index = match.group(1) or match.group(2)
+                low, high = spans[f"u_slice{index}"]
+                if not low <= pin["x"] <= high:
+                    faults.append(f"{name} not above u_slice{index}")
+            elif not spans["u_slice1"][1] <= pin["x"] <= spans["u_slice2"][0]:
+                faults.append(f"{name} not above the spine")
+        # The network's order along the north edge
+        groups = ["axr0_", "axr1_", ("clk", "rst_n"), "axw_", "axr2_", "axr3_"]
+        extents = []
+        for group in groups:
+            xs = [pin["x"] for name, pin in pins.items()
+                  if (name in group if isinstance(group, tuple) else name.startswith(group))]
+            extents.append((min(xs), max(xs)) if xs else None)
+        for (first, second), label in zip(zip(extents, extents[1:]), zip(groups, groups[1:])):
+            if first and second and first[1] >= second[0]:
+                faults.append(f"{label[0]} not west of {label[1]}")
+    report.check("pins/sides", not faults, f"{len(pins)} pins on their edges" if not faults else "; ".join(faults[:4]))
+
+
+def check_layers(report, level, design, setup):
+    low, high = TARGETS[level]["signal_layers"]
+    settings = setup["signal_layers"].split()
+    report.check("settings/layers", settings == [low, high], f"signals on {settings[0]} to {settings[1]}")
+    number = lambda layer: int(layer[1:])
+    wrong = [name for name, pin in design["pins"].items()
+             if pin["use"] not in ("POWER", "GROUND") and pin["layer"]
+             and not number(low) <= number(pin["layer"]) <= number(high)]
+    supply = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+    report.check("pins/layers", not wrong and supply <= TARGETS[level]["supply_pin_layers"] and supply,
+                 f"signal pins within {low} to {high}, supply pins on {', '.join(sorted(supply)) or 'none'}"
+                 if not wrong else f"{wrong[:3]} outside {low} to {high}")
+
+
+def check_chains(report, level, design, macros, setup):
+    components = design["components"]
+    netlist = Netlist(design, macros)
+    target = TARGETS[level]
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+
+    chains_setting = dict(zip(setup["scan_chains"].split()[::2], map(int, setup["scan_chains"].split()[1::2])))
+    report.check("settings/scan", all(chains_setting.get(root, 0) <= count for root, count in target["chains"].items())
+                 and set(chains_setting) <= set(target["chains"]) and int(setup["scan_chain_limit"]) <= target["chain_limit"],
+                 f"chains {setup['scan_chains']}, at most {setup['scan_chain_limit']} flops each")
+
+    loads = defaultdict(list)
+    for net, pins in netlist.pins_of_net.items():
+        for component, pin in pins:
+            if pin == "SI" and component in scan_flops:
+                loads[net].append(component)
+
+    # Nets that a net reaches through repair buffers
+    def through_buffers(net):
+        reached = [net]
+        for current in reached:
+            for component, pin in netlist.pins_of_net.get(current, []):
+                master = components.get(component, {}).get("master", "")
+                if pin == "A" and master.startswith("BUF"):
+                    output = netlist.net_of.get((component, "Y"))
+                    if output and output not in reached and len(reached) < 64:
+                        reached.append(output)
+        return reached
+
+    chains = []
+    on_chain = defaultdict(int)
+    faults = []
+    for port, pin in design["pins"].items():
+        if not re.match(r"scan_in(_[tp])?(\[\d+\])?$", port):
+            continue
+        net = pin["net"]
+        members = []
+        out = None
+        while len(members) <= 100000:
+            reached = through_buffers(net)
+            following = [flop for each in reached for flop in loads.get(each, [])]
+            ports = [netlist.port_of_net[each] for each in reached if each in netlist.port_of_net]
+            if len(following) != 1:
+                out = next((name for name in ports if name.startswith("scan_out")), None)
+                break
+            flop = following[0]
+            members.append(flop)
+            on_chain[flop] += 1
+            net = netlist.net_of.get((flop, "QN"))
+        if not members:
+            continue
+        if out is None:
+            faults.append(f"the chain from {port} ends on no scan_out port")
+        roots = {netlist.clock_root(flop) for flop in members}
+        chains.append((port, out, len(members), roots))
+
+    count = defaultdict(int)
+    for port, out, length, roots in chains:
+        if len(roots) != 1:
+            faults.append(f"the chain from {port} mixes clocks {sorted(map(str, roots))}")
+        for root in roots:
+            count[root] += 1
+        if length > target["chain_limit"]:
+            faults.append(f"the chain from {port} holds {length} flops")
+    for root, number in count.items():
+        if number > target["chains"].get(root, 0):
+            faults.append(f"{number} chains on {root}, at most {target['chains'].get(root, 0)}")
+    missing = [flop for flop in scan_flops if on_chain[flop] != 1]
+    if missing:
+        faults.append(f"{len(missing)} scan flops not on exactly one chain, such as {missing[0]}")
+    synchronisers = [flop for flop in on_chain if re.search(r"\.stage1\b", flop)]
+    if synchronisers:
+        faults.append(f"a chain holds the synchroniser stage {synchronisers[0]}")
+
+    # Every scan enable reaches the scan_en port through buffers alone
+    unreached = []
+    for flop in scan_flops:
+        net = netlist.net_of.get((flop, "SE"))
+        for _ in range(16):
+            if net is None or netlist.port_of_net.get(net) == "scan_en" or net not in netlist.driver:
+                break
+            source, _ = netlist.driver[net]
+            if not components[source]["master"].startswith("BUF"):
+                break
+            net = netlist.net_of.get((source, "A"))
+        if netlist.port_of_net.get(net) != "scan_en":
+            unreached.append(flop)
+    if unreached:
+        faults.append(f"{len(unreached)} scan enables not on the scan_en tree, such as {unreached[0]}")
+
+    longest = max((length for _, _, length, _ in chains), default=0)
+    summary = ", ".join(f"{number} on {root}" for root, number in sorted(count.items(), key=lambda item: str(item[0])))
+    report.check("scan/chains", not faults,
+                 f"{len(scan_flops)} scan flops in chains {summary}, longest {longest}" if not faults
+                 else "; ".join(faults[:4]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("def_file")
+    parser.add_argument("--outline", default="build/pnr/outline.tcl")
+    parser.add_argument("--setup")
+    args = parser.parse_args()
+
+    setup = tcl_settings(args.setup or f"flow/{args.level}/setup.tcl")
+    outline = tcl_settings(args.outline)
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    lefs = [os.path.join(kit, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
+    lefs += [os.path.join(kit, f"{name}.lef") for name in
+             ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64")]
+    if args.level == "sge_top":
+        lefs.append(setup["slice_views"].split()[1])
+    macros = read_lef(lefs)
+    design = read_def(args.def_file)
+
+    report = Report()
+    print(f"{args.level}: {args.def_file}")
+    check_outline(report, args.level, design, outline)
+    check_utilisation(report, args.level, design, macros, setup, outline)
+    check_macros(report, args.level, design, macros, setup)
+    check_pins(report, args.level, design, macros)
+    check_layers(report, args.level, design, setup)
+    check_chains(report, args.level, design, macros, setup)
+    print(f"{args.level}: {report.failures} failed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
