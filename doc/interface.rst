@@ -102,8 +102,8 @@ scan_en        in     1      none         Scan shift enable, 0 in functional use
 scan_mode      in     1      none         Scan test mode, 0 in functional use
 scan_in_s<N>   in     16     clk          Scan inputs of slice N's chains
 scan_out_s<N>  out    16     clk          Scan outputs of slice N's chains
-scan_in_t      in     4      clk          Scan inputs of the top's ``clk`` chains
-scan_out_t     out    4      clk          Scan outputs of the top's ``clk`` chains
+scan_in_t      in     8      clk          Scan inputs of the top's ``clk`` chains
+scan_out_t     out    8      clk          Scan outputs of the top's ``clk`` chains
 scan_in_p      in     1      pclk         Scan input of the ``pclk`` chain
 scan_out_p     out    1      pclk         Scan output of the ``pclk`` chain
 =============  =====  =====  ===========  ========================================================

@@ -21,7 +21,7 @@ package sge_pkg;
   localparam int ROW_BEATS = 8;
   localparam int RESULT_BEATS = 16;
   localparam int CHAINS_SLICE = 16;
-  localparam int CHAINS_TOP = 4;
+  localparam int CHAINS_TOP = 8;
 
   // ARID bit 6 marks a list read; bits 5:0 name the request-table entry.
   localparam logic [ID_W-1:0] LIST_ID = 7'h40;

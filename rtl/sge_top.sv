@@ -70,9 +70,9 @@ module sge_top
 
   // Top scan chains are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]     scan_in_t,
+  input  logic [7:0]     scan_in_t,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]     scan_out_t,
+  output logic [7:0]     scan_out_t,
 
   // Read port 2
   output logic           axr2_arvalid,
@@ -1041,7 +1041,7 @@ module sge_top
   );
 
   // Scan outputs of the top until the chains are stitched
-  assign scan_out_t = 4'd0;
+  assign scan_out_t = 8'd0;
   assign scan_out_p = 1'b0;
 
 endmodule

@@ -735,7 +735,7 @@ Chains never cross a power domain.
 Level               Chains       Flops per chain   Ports
 ==================  ===========  ================  ======================================
 Slice               16 at most   1,200 at most     ``scan_in[15:0]``, ``scan_out[15:0]``
-Top, ``clk``        4            1,200 at most     ``scan_in_t``, ``scan_out_t``
+Top, ``clk``        8            1,200 at most     ``scan_in_t``, ``scan_out_t``
 Top, ``pclk``       1            1,200 at most     ``scan_in_p``, ``scan_out_p``
 ==================  ===========  ================  ======================================
 

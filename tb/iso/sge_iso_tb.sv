@@ -55,8 +55,8 @@ module sge_iso_tb;
   logic         scan_mode = 1'b0;
   logic         scan_in_p = 1'b0;
   logic         scan_out_p;
-  logic [3:0]   scan_in_t = '0;
-  logic [3:0]   scan_out_t;
+  logic [7:0]   scan_in_t = '0;
+  logic [7:0]   scan_out_t;
   logic [15:0]  scan_in_s [4] = '{default: '0};
   logic [15:0]  scan_out_s [4];
 
