@@ -123,7 +123,7 @@ validate:
 	@for level in $(LEVELS); do signoff validate signoff/$$level.toml || exit 1; done
 
 # What CI runs; every stage runs, and the last line counts them
-TEST_STAGES := model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top
+TEST_STAGES := model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top place-top check-floorplan check-floorplan-bad early-placed
 
 test:
 	@passed=0; failed=0; \
@@ -244,3 +244,16 @@ model:
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/murphi/$$name.log; then echo "$$name: FAIL"; exit 1; fi; \
 	  echo "$$name: PASS"; \
 	done
+
+# Constraints and taps on the placed levels
+.PHONY: early-placed
+
+early-placed: $(STAMPS)/early-placed-sge_slice.passed $(STAMPS)/early-placed-sge_top.passed
+
+$(STAMPS)/early-placed-sge_slice.passed: $(SLICE_PNR)/placed.def
+	$(SIGNOFF) signoff/sge_slice.toml --early $< --out $(BUILD)/early/sge_slice.placed
+	@touch $@
+
+$(STAMPS)/early-placed-sge_top.passed: $(TOP_PNR)/placed.def
+	$(SIGNOFF) signoff/sge_top.toml --early $< --out $(BUILD)/early/sge_top.placed
+	@touch $@

@@ -19,7 +19,7 @@ TARGETS = {
         "utilisation": 0.62,
         "signal_layers": ["M2", "M7"],
         "supply_pin_layers": {"M9"},
-        "chains": {"clk": 4, "pclk": 1},
+        "chains": {"clk": 8, "pclk": 1},
         "chain_limit": 1200,
         "channel": 12.0,
         "slice_orientations": ["N", "N", "FN", "FN"],

@@ -17,7 +17,7 @@ set core_margin 2.16
 set signal_layers {M2 M7}
 
 # Scan: the clk chains and the pclk chain, flops per chain, and the ports that chain k takes by index
-set scan_chains {clk 4 pclk 1}
+set scan_chains {clk 8 pclk 1}
 set scan_chain_limit 1200
 set scan_ports {clk {scan_in_t scan_out_t} pclk {scan_in_p scan_out_p}}
 
