@@ -24,17 +24,17 @@ Each figure names the commit and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps | sge_slice placed: worst setup -19.0 ps, all in reset recovery from the `rst_n` port, worst clk-to-clk path +26.7 ps; sge_top placed: +42.2 ps | commit "Physical flow through placement at both levels", `make place-top` |
+| Core clock, slow corner | 909 ps | placed worst setup: sge_slice +32.2 ps, sge_top +4.5 ps | commit "Eight top chains in the flow and its check", `make place-top` (build/pnr/LEVEL/place.log) |
 | Placed slack within 5% of the period | -45 ps | both levels within it | as above |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb, `make bench`, commit "Top and slice testbenches" |
 | Slice throughput | 16 cycles per row at LANES 8 | 16.01 | `+test=workload` of sge_slice_tb |
 | Accumulator read to write-back | at most 7 cycles | 7, asserted in RTL | `sge_pool_adder` assertion, every bench run |
-| Cells per slice | about 70,000 | 69,829 at LANES 8 (80,047 at LANES 16) | first full synthesis, `make synth-slice` |
-| Cells at the top | about 30,000 | 26,331 | `make synth-top` |
+| Cells per slice | about 70,000 | 69,829 at LANES 8 at the first synthesis (80,047 at LANES 16); 70,115 now | first full synthesis, `make synth-slice` |
+| Cells at the top | about 30,000 | 26,267 | `make synth-top` |
 | SLVT share | at most 35% | 2.0% slice, 1.0% top (synthesis) | `make synth-slice synth-top`, build/synth/LEVEL/cells.txt |
-| Utilisation, slice | at least 63% | 63.00% at the floorplan, 64.25% placed | `make place-slice` |
-| Utilisation, top region | at least 62% | 62.35% at the floorplan, 65.43% placed | `make place-top` |
-| Outline | 2:1, slices in a row | 553.176 x 276.588 um | build/pnr/outline.txt |
+| Utilisation, slice | at least 63% | 63.03% at the floorplan, 64.27% placed | `make place-slice` |
+| Utilisation, top region | at least 62% | 62.29% at the floorplan, 65.59% placed | `make place-top` |
+| Outline | 2:1, slices in a row | die 553.608 x 276.804 um, slice 124.200 x 264.870 um, spine 32.472 um | build/pnr/outline.txt |
 | Channels between slices | at most 12 um | 10.008 um | build/pnr/outline.txt |
 | Every crossing matches a clamp in the UPF | all | 912 clamped bits, 0 failures on the synthesised top | `python3 scripts/check_clamps.py --netlist build/synth/sge_top/synth.v` |
 | Four-state isolation test | every top register and output known | pass on 4 seeds (RTL) | `tb/iso/run_iso.sh` |
@@ -53,7 +53,7 @@ The Murphi protocol models need the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: model tests, both benches through `signoff --only lock,design,bench`, `--early` on both synthesised levels |
+| `make test` | What CI runs: model tests, both benches through `signoff --only lock,design,bench`, `--early` on both synthesised levels, placement of both levels, the floorplan check and its failing case, `--early` on both placed levels |
 | `make model-test` | Reference-model tests (pytest) |
 | `make bench` | Both benches on the RTL through `signoff` |
 | `tb/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
