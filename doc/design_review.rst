@@ -30,20 +30,20 @@ First review
      - Serious
      - An inner slice's clock runs whenever its outer neighbour's runs and while its chain registers hold data.
      - ``+test=outer_only``, ``+test=inner_first``
-     - Planned
+     - Passes
    * - DR-2
      - Bags of 8 rows need two accesses a cycle of the single-port staging array.
      - Serious
      - Cut-through from the chain ends to W. The spill array takes only the beats that the write port refuses.
      - ``+test=bags`` (rate with bags of 8 rows), ``+test=backpressure``
-     - Planned
+     - Passes (the rate with bags of 8 rows is measured in ``+test=backpressure``)
    * - DR-3
      - A bag's last row gives 512 bits a cycle to a 256-bit chain, which stalls the adder 8 to 24 cycles a bag.
      - Serious
      - Every row is written back. A drain engine reads finished slots in free read cycles into a 16-beat result
        buffer (DR-20).
      - ``+test=workload`` with both slices of each chain loaded, goal ``row_rate_vs_plan`` at most 1.02
-     - Planned
+     - Passes: 0.985 at LANES 8
    * - DR-4
      - R beats of two IDs interleave, or a list beat leaves a gap, and the write parity drifts against the reader's,
        so a row takes up to 16 cycles.
@@ -51,7 +51,7 @@ First review
      - A write buffer of 2 to 4 beats per bank, where the read always wins. List beats go to their own FIFO.
      - RTL assertions ``a_read_wins`` (``sge_reasm_bank``) and ``a_reader_no_wait`` (``sge_req_table``), every
        bench run (R beats interleaved across IDs), Murphi model ``reasm_banks.m``
-     - Model passes, bench planned
+     - Passes: model, assertions and bench
    * - DR-5
      - A clamp of 1 on ``rready`` lets the read port take R beats in reset that no one records.
      - Serious
@@ -59,20 +59,20 @@ First review
        and it takes and drops the R beats itself (DR-17).
      - ``+test=power`` presents R beats while the slices are isolated, and an assertion in ``sge_axr_port`` checks
        that no beat reaches a slice on hold
-     - Planned
+     - Passes: bench and the four-state isolation test
    * - DR-6
      - Bags of 3, 0 and 5 rows. The empty bag gives no result and the descriptor never completes.
      - Serious
      - An empty bag gives 16 beats of zeros. A descriptor of no bags completes at dispatch.
      - ``+test=bags`` (empty bags and an empty descriptor)
-     - Planned
+     - Passes
    * - DR-7
      - VDD_SW drops mid-gather and ``iso_en`` stays 0 until software acts.
      - Serious
      - A synchronised ``rail_good`` low in RESET, ON or DRAIN isolates in the next cycle, sets ``rail_fault`` and
        fails the descriptors in flight with cause 4.
      - Four-state isolation run ``+test=power``, with ``rail_good`` dropped mid-gather
-     - Planned
+     - Passes: ``+test=power`` and the four-state isolation test
    * - DR-8
      - The read-port register slices in the north strip, fed along 8 um of M8 from the spine, drop about 90 mV
        against a budget of 17 mV.
@@ -86,37 +86,37 @@ First review
      - Serious
      - At LANES 8 macro m holds lane m, two chunks a word, written by halves through ``wmask``.
      - Every bench run at LANES 8 and at LANES 16
-     - Planned
+     - Passes at LANES 8 in every bench run; LANES 16 in the adder's unit bench only
    * - DR-10
      - At LANES 16 rows alone fill the read port, so list beats cost rate.
      - Lesser
      - The goal allows 2%. The Performance section gives the index size that fits.
      - ``+test=workload`` (``FIGURE cycles_per_row``, ``FIGURE lanes``)
-     - Planned
+     - Passes: 0.985 at LANES 8
    * - DR-11
      - The kit's SRAM models OR each write into the old word, one model is missing and one has the wrong ports.
      - Lesser
      - The project's own models in ``tb/models/``.
      - Every simulation
-     - Models written, runs planned
+     - Passes: the project's models in every simulation
    * - DR-12
      - 64 entries hide only about 440 cycles of round trip.
      - Lesser
      - The Performance section states the limit and the rate beyond it.
      - ``+test=latency`` (50 to 400 cycles and 600)
-     - Planned
+     - Passes: 4.00 cycles per row up to 400 cycles
    * - DR-13
      - An error response on a list read leaves garbage offsets.
      - Lesser
      - The range stops, issues no row read from the bad list and fails the descriptor with cause 1 (DR-21).
      - ``+test=errors``
-     - Planned
+     - Passes
    * - DR-14
      - The top's 62% asks for a spine of about 33 um, not 40.
      - Lesser
      - The Floorplan section derives 32.8 um.
      - Floorplan check script in CI (utilisation, channels, outline)
-     - Planned
+     - Passes: ``make check-floorplan`` in CI
    * - DR-15
      - The idle-power target names no corner, and the read-port register slices run at idle.
      - Lesser
@@ -128,7 +128,7 @@ First review
      - Lesser
      - Sign-off gets copies of the SRAM Liberty without power groups, made at build time (``flow/macro_views.tcl``).
      - Sign-off power report shows each SRAM at the specification's figure
-     - Planned
+     - Views written; sign-off power not run yet
 
 Second review
 -------------
@@ -153,14 +153,14 @@ Second review
        their R beats while on hold, and RESET keeps the slice in reset until every count is zero.
      - Murphi model ``read_port.m`` (fails in five steps without the rule, passes with it), and ``+test=power``, which
        repeats the trace
-     - Model passes, bench planned
+     - Passes: model, bench and the four-state isolation test
    * - DR-18
      - The rail is lost during a result burst. The chain beats stop and the AXI4 write burst is never finished.
      - Serious. Held: the plan's output stage had no way to end a burst without data.
      - The output stage completes the issued burst with ``wstrb`` 0 beats and ``wlast``, drops partial bags and
        fails the descriptors in flight with cause 4.
      - ``+test=power``, rail dropped while the write port applies back-pressure
-     - Planned
+     - Passes
    * - DR-19
      - POWER_DOWN ends while finished bags still sit in a result buffer, a chain register or the output stage, and
        they are lost.
@@ -168,18 +168,18 @@ Second review
      - ``drained`` covers work, reads, slots, buffered results, chain data, the output stage and write responses.
        DRAIN waits for it before ISOLATE.
      - ``+test=power``, POWER_DOWN with bags in the buffers and chains
-     - Planned
+     - Passes
    * - DR-20
      - With the chain busy, the 8-beat result buffer fills after 4 of a bag's 8 reads. The other free read cycles
        of the first row are lost, slots stay in use and the adder stalls at the next bag.
      - Serious. Held: a bag needs 8 free read cycles and a first row gives exactly 8.
      - A 16-beat result buffer, which holds a whole bag. A bag asks for the chain only when all 16 beats are in it.
      - ``+test=workload`` with both slices of each chain loaded
-     - Planned
+     - Passes
    * - DR-21
      - A list read error stops a range in the middle of a bag, and the partly pooled bag keeps its slot. After eight
        such errors no slot is free, and ``busy`` never falls, so a POWER_DOWN never ends.
      - Serious. Held: the plan stopped the range but freed nothing.
      - ``ITEM_END`` frees the open slot before the range's token.
      - ``+test=errors``: nine list errors in a row on one slice, then a gather and a POWER_DOWN that reaches ISOLATE
-     - Planned
+     - Passes
