@@ -1,0 +1,58 @@
+# Equivalence of each level's last netlist with its RTL: eqcheck jobs and their make targets
+# Included at the end of the Makefile; needs BUILD, STAMPS, PNR, FILES_<level> and BOXES_<level>.
+
+EQUIV := $(BUILD)/equiv
+EQUIV_THREADS := 2
+
+# The last netlist of the flow
+EQUIV_STAGE := placed
+
+# Slow-corner Liberty of every flavour, then each level's SRAMs
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_KIT_LIBS := $(foreach flavour,LVT RVT SLVT,\
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz)
+
+EQUIV_MACROS_sge_slice := fakeram7_128x64 fakeram_256x128 fakeregfile_64x64
+EQUIV_MACROS_sge_top := fakeram_256x64 fakeram_256x128
+
+equiv_libs = $(EQUIV_KIT_LIBS) $(EQUIV_MACROS_$(1):%=$(EQUIV_LIB_DIR)/%.lib)
+
+# Scan outputs: stitched in the netlist, tied low in the RTL
+EQUIV_SCAN_OUT_sge_slice := scan_out
+EQUIV_SCAN_OUT_sge_top := scan_out_t scan_out_p
+
+EQUIV_SCRIPTS := tools/equiv.mk tools/equiv_stages.tcl tools/synth.tcl flow/common.tcl scripts/drop_ports.py
+
+.PHONY: equiv-slice equiv-top
+
+equiv-slice: $(STAMPS)/equiv-sge_slice.passed
+equiv-top: $(STAMPS)/equiv-sge_top.passed
+
+$(STAMPS)/equiv-%.sha256: $(PNR)/%/$(EQUIV_STAGE).v FORCE
+	$(call stamp,$(PNR)/$*/$(EQUIV_STAGE).v $(FILES_$*) $(wildcard constraints/*.sdc) tools/equiv/$*.yaml $(EQUIV_SCRIPTS),$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>/dev/null))
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the resolved folder
+# with its inputs in in/. The stages of a synthesis run with the same script guide its search.
+$(STAMPS)/equiv-%.passed: $(STAMPS)/equiv-%.sha256
+	rm -rf $(EQUIV)/$*
+	@mkdir -p $(EQUIV)/$*/in $(EQUIV)/$*/synth
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(call equiv_libs,$*)) $(addprefix --blackbox ,$(BOXES_$*)) \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUT_$*)) --findings $(EQUIV)/$*/in/ref.findings \
+	  -o $(EQUIV)/$*/in/ref.v $(FILES_$*) > $(EQUIV)/$*/ref.log 2>&1
+	@printf '%s\n' $(FILES_$*) > $(EQUIV)/$*/synth/files.f
+	$(GATESYN) tools/equiv_stages.tcl $(EQUIV)/$*/in/stages $* $(EQUIV)/$*/synth $(EQUIV)/$*/synth/files.f \
+	  constraints/$*_func.sdc $(SIGNOFF_HOME) $(EQUIV_THREADS) "$(BOXES_$*)" > $(EQUIV)/$*/synth/synth.log 2>&1
+	python3 scripts/drop_ports.py $(PNR)/$*/$(EQUIV_STAGE).v $(EQUIV)/$*/in/net.v --top $* \
+	  $(addprefix --port ,$(EQUIV_SCAN_OUT_$*))
+	sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(call equiv_libs,$*) | sed 's/, $$//')|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv/$*.yaml > $(EQUIV)/$*/job.yaml
+	cd $(realpath $(EQUIV))/$* && start=$$(date +%s) && \
+	  { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
+	  echo "$*: eqcheck exit $$status in $$(( $$(date +%s) - start )) s" && \
+	  grep -h "Verdict" eqcheck.out | sed 's/.*Verdict: //' && \
+	  test $$status -eq 0
+	@touch $@
