@@ -257,3 +257,33 @@ $(STAMPS)/early-placed-sge_slice.passed: $(SLICE_PNR)/placed.def
 $(STAMPS)/early-placed-sge_top.passed: $(TOP_PNR)/placed.def
 	$(SIGNOFF) signoff/sge_top.toml --early $< --out $(BUILD)/early/sge_top.placed
 	@touch $@
+
+# Netlist of each level's last stage, for the equivalence check and the scan flush test
+$(PNR)/%/placed.v: $(PNR)/%/placed.odb flow/lib/write_netlist.tcl
+	NETLIST_LEVEL=$* $(call place_and_route,flow/lib/write_netlist.tcl,$(PNR)/$*/write_netlist.log)
+
+# Equivalence of the placed levels with the RTL
+include tools/equiv.mk
+
+TEST_STAGES += equiv-slice equiv-top
+
+# Scan flush of the placed levels in shift mode
+SCAN := $(BUILD)/scan
+SCAN_RUN := tb/scan/run_scan.sh
+
+.PHONY: scan-flush scan-flush-bad
+
+scan-flush: $(PNR)/sge_slice/placed.v $(PNR)/sge_top/placed.v
+	$(SCAN_RUN) sge_slice $(PNR)/sge_slice/placed.v $(PNR)/sge_slice/scan_chains.txt $(SCAN)/sge_slice
+	$(SCAN_RUN) sge_top $(PNR)/sge_top/placed.v $(PNR)/sge_top/scan_chains.txt $(SCAN)/sge_top
+
+# A slice with the scan input of its 9,600th scan flop tied low must fail the flush on that chain alone.
+SCAN_CUT := 9600
+
+scan-flush-bad: $(PNR)/sge_slice/placed.v
+	@status=0; $(SCAN_RUN) sge_slice $< $(PNR)/sge_slice/scan_chains.txt $(SCAN)/sge_slice_cut $(SCAN_CUT) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^scan flush sge_slice: 1 chains FAIL" $(SCAN)/sge_slice_cut/run.log; then \
+	  echo "the flush failed the cut chain, as it must"; \
+	else \
+	  echo "the flush did not fail the cut chain alone"; exit 1; \
+	fi

@@ -1,0 +1,122 @@
+// Shift-mode flush of the scan chains of one clock
+// The chain lengths come from the chain list of the layout (+chains=FILE), in the order of its lines for this
+// clock. Each chain takes random bits; every bit must leave the chain after as many clocks as the chain has
+// flops, inverted once for each flop, since the scan flops have QN alone.
+module scan_flush_domain #(
+  parameter string CLOCK = "clk",
+  parameter int CHAINS = 1,
+  parameter int EXTRA = 256
+) (
+  input  logic              clk,
+  input  logic              start,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out,
+  output logic              done,
+  output int                failed_chains
+);
+
+  localparam int MAX_LENGTH = 4096;
+
+  int length [CHAINS];
+  int longest;
+  int cycle;
+  int errors [CHAINS];
+  int checked [CHAINS];
+  bit pattern [CHAINS][MAX_LENGTH + EXTRA];
+
+  // Chain lengths
+  initial begin
+    string path;
+    string clock_name;
+    string in_name;
+    string out_name;
+    int fd;
+    int count;
+    int chain;
+
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "no +chains=FILE");
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot read %s", path);
+    end
+
+    chain = 0;
+    longest = 0;
+    while ($fscanf(fd, "%s %s %s %d\n", clock_name, in_name, out_name, count) == 4) begin
+      if (clock_name == CLOCK) begin
+        if (chain >= CHAINS) begin
+          $fatal(1, "%s has more than %0d chains", CLOCK, CHAINS);
+        end
+        if (count > MAX_LENGTH) begin
+          $fatal(1, "chain %s has %0d flops, more than %0d", in_name, count, MAX_LENGTH);
+        end
+        length[chain] = count;
+        longest = count > longest ? count : longest;
+        chain++;
+      end
+    end
+    $fclose(fd);
+    if (chain != CHAINS) begin
+      $fatal(1, "%s has %0d chains in %s, not %0d", CLOCK, chain, path, CHAINS);
+    end
+
+    foreach (pattern[k, t]) begin
+      pattern[k][t] = 1'($urandom);
+    end
+  end
+
+  // Shift
+  // Bit t enters at the rising edge of cycle t. After edge c the last flop holds bit c - length + 1.
+  // Inputs change and outputs are read at the falling edge.
+  initial begin
+    scan_in = '0;
+    done = 1'b0;
+    failed_chains = 0;
+    cycle = 0;
+    foreach (errors[k]) begin
+      errors[k] = 0;
+      checked[k] = 0;
+    end
+
+    wait (start);
+    @(negedge clk);
+    for (int k = 0; k < CHAINS; k++) begin
+      scan_in[k] = pattern[k][0];
+    end
+
+    while (cycle < longest + EXTRA - 1) begin
+      @(negedge clk);
+      for (int k = 0; k < CHAINS; k++) begin
+        int first;
+        first = cycle - length[k] + 1;
+        if (first >= 0 && first < EXTRA) begin
+          logic expected;
+          expected = pattern[k][first] ^ logic'(length[k] % 2);
+          checked[k]++;
+          if (scan_out[k] !== expected) begin
+            if (errors[k] < 4) begin
+              $display("%s chain %0d: bit %0d came out %b after %0d clocks, expected %b", CLOCK, k, first, scan_out[k],
+                       length[k], expected);
+            end
+            errors[k]++;
+          end
+        end
+        scan_in[k] = pattern[k][cycle + 1];
+      end
+      cycle++;
+    end
+
+    for (int k = 0; k < CHAINS; k++) begin
+      if (errors[k] == 0 && checked[k] == EXTRA) begin
+        $display("%s chain %0d: %0d flops, %0d bits out as shifted in: PASS", CLOCK, k, length[k], checked[k]);
+      end else begin
+        $display("%s chain %0d: %0d flops, %0d of %0d bits wrong: FAIL", CLOCK, k, length[k], errors[k], checked[k]);
+        failed_chains++;
+      end
+    end
+    done = 1'b1;
+  end
+
+endmodule
