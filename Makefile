@@ -176,7 +176,7 @@ $(SLICE_PNR)/placed.odb $(SLICE_PNR)/placed.def $(SLICE_PNR)/sge_slice.lef &: $(
 	@grep -h "^placed:\|^worst setup" $(SLICE_PNR)/place.log
 
 $(STAMPS)/pnr-views-sge_slice.sha256: $(SLICE_PNR)/placed.odb FORCE
-	$(call stamp,$(SLICE_PNR)/placed.odb $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_slice/setup.tcl flow/sge_slice/views.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+	$(call stamp,$(SLICE_PNR)/placed.odb $(VIEWS) $(wildcard constraints/*.sdc) flow/sge_slice/setup.tcl flow/sge_slice/views.tcl flow/lib/stages.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
 
 # One session a corner
 $(SLICE_PNR)/sge_slice_%.lib: $(STAMPS)/pnr-views-sge_slice.sha256
@@ -227,6 +227,102 @@ check-floorplan-bad:
 	else \
 	  echo "the check failed the bad floorplan, as it must"; \
 	fi
+
+# Clock tree, routing and GDS of both levels
+# Each stage reads the last one's database. The finish writes what sign-off reads under build/layout/LEVEL.
+LAYOUT := $(BUILD)/layout
+SLICE_LAYOUT := $(LAYOUT)/sge_slice
+TOP_LAYOUT := $(LAYOUT)/sge_top
+STAGE_LIBRARY := $(PNR_LIBRARY) flow/lib/stages.tcl
+SLICE_VIEWS := $(SLICE_LAYOUT)/sge_slice.lef $(CORNERS:%=$(SLICE_LAYOUT)/sge_slice_%.lib)
+
+# GDS by KLayout with the platform's layer map, the kit's cells merged in
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+def_to_gds = $(PYTHON_EXE) scripts/def_to_gds.py $(1) $(2) --tech $(KIT)/KLayout/asap7.lyt --cells $(KIT_GDS) --allow-empty 'fake.*' --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3)
+
+.PHONY: route-slice route-top gds-slice gds-top routed-pictures
+
+route-slice: $(SLICE_PNR)/routed.odb
+route-top: $(TOP_PNR)/routed.odb
+gds-slice: $(SLICE_LAYOUT)/final.gds $(SLICE_VIEWS)
+gds-top: $(TOP_LAYOUT)/final.gds
+
+# Stages of one level: $(call stage_inputs,LEVEL,INPUT,SCRIPT)
+stage_inputs = $(2) $(VIEWS) $(wildcard constraints/*.sdc) flow/$(1)/setup.tcl flow/$(1)/$(3) $(STAGE_LIBRARY)
+
+# Slice
+$(STAMPS)/pnr-clock-sge_slice.sha256: $(SLICE_PNR)/placed.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_slice,$(SLICE_PNR)/placed.odb,clock.tcl),$(PNR_SETTINGS))
+
+$(SLICE_PNR)/clock.odb: $(STAMPS)/pnr-clock-sge_slice.sha256
+	$(call place_and_route,flow/sge_slice/clock.tcl,$(SLICE_PNR)/clock.log)
+	@grep -h "^clock: setup" $(SLICE_PNR)/clock.log
+
+$(STAMPS)/pnr-route-sge_slice.sha256: $(SLICE_PNR)/clock.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_slice,$(SLICE_PNR)/clock.odb,route.tcl),$(PNR_SETTINGS))
+
+$(SLICE_PNR)/routed.odb: $(STAMPS)/pnr-route-sge_slice.sha256
+	$(call place_and_route,flow/sge_slice/route.tcl,$(SLICE_PNR)/route.log)
+	@grep -h "^global\|^routed:" $(SLICE_PNR)/route.log
+
+$(STAMPS)/pnr-finish-sge_slice.sha256: $(SLICE_PNR)/routed.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_slice,$(SLICE_PNR)/routed.odb,finish.tcl),$(PNR_SETTINGS))
+
+$(SLICE_PNR)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/sge_slice.lef &: $(STAMPS)/pnr-finish-sge_slice.sha256
+	@mkdir -p $(SLICE_LAYOUT)
+	$(call place_and_route,flow/sge_slice/finish.tcl,$(SLICE_PNR)/finish.log)
+	@grep -h "^final:" $(SLICE_PNR)/finish.log
+
+# The slice's pins are copied onto drawn metal, so that the top's wires meet metal at the slice's edge.
+$(SLICE_LAYOUT)/final.gds: $(SLICE_LAYOUT)/final.def scripts/def_to_gds.py
+	$(call def_to_gds,$<,$@,$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef) --pins-drawn > $(SLICE_LAYOUT)/gds.log 2>&1
+	@tail -1 $(SLICE_LAYOUT)/gds.log
+
+# Timing views of the routed slice, one session a corner
+$(STAMPS)/layout-views-sge_slice.sha256: $(SLICE_PNR)/final.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_slice,$(SLICE_PNR)/final.odb,views.tcl),$(PNR_SETTINGS))
+
+$(SLICE_LAYOUT)/sge_slice_%.lib: $(STAMPS)/layout-views-sge_slice.sha256
+	VIEW_STAGE=final VIEW_CORNER=$* $(call place_and_route,flow/sge_slice/views.tcl,$(SLICE_LAYOUT)/views_$*.log)
+
+# Top, on the routed slice's abstract and views
+$(STAMPS)/pnr-clock-sge_top.sha256: $(TOP_PNR)/placed.odb $(SLICE_VIEWS) FORCE
+	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/placed.odb $(SLICE_VIEWS) flow/lib/floorplan.tcl flow/sge_top/ties.tcl,clock.tcl),$(PNR_SETTINGS))
+
+$(TOP_PNR)/clock.odb: $(STAMPS)/pnr-clock-sge_top.sha256
+	$(call place_and_route,flow/sge_top/clock.tcl,$(TOP_PNR)/clock.log)
+	@grep -h "^ties:\|^clock: setup" $(TOP_PNR)/clock.log
+
+$(STAMPS)/pnr-route-sge_top.sha256: $(TOP_PNR)/clock.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/clock.odb $(SLICE_VIEWS),route.tcl),$(PNR_SETTINGS))
+
+$(TOP_PNR)/routed.odb: $(STAMPS)/pnr-route-sge_top.sha256
+	$(call place_and_route,flow/sge_top/route.tcl,$(TOP_PNR)/route.log)
+	@grep -h "^global\|^routed:" $(TOP_PNR)/route.log
+
+$(STAMPS)/pnr-finish-sge_top.sha256: $(TOP_PNR)/routed.odb FORCE
+	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/routed.odb $(SLICE_VIEWS),finish.tcl),$(PNR_SETTINGS))
+
+$(TOP_PNR)/final.odb $(TOP_LAYOUT)/final.def &: $(STAMPS)/pnr-finish-sge_top.sha256
+	@mkdir -p $(TOP_LAYOUT)
+	$(call place_and_route,flow/sge_top/finish.tcl,$(TOP_PNR)/finish.log)
+	@grep -h "^final:" $(TOP_PNR)/finish.log
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(SLICE_LAYOUT)/final.gds $(SLICE_LAYOUT)/sge_slice.lef scripts/def_to_gds.py
+	$(call def_to_gds,$<,$@,$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(SLICE_LAYOUT)/sge_slice.lef) --block sge_slice $(SLICE_LAYOUT)/final.gds > $(TOP_LAYOUT)/gds.log 2>&1
+	@tail -1 $(TOP_LAYOUT)/gds.log
+
+# Pictures of the routed levels
+ROUTED_PICTURES := doc/images/sge_slice_routed.png doc/images/sge_top_routed.png
+
+routed-pictures: $(ROUTED_PICTURES)
+
+doc/images/sge_slice_routed.png: $(SLICE_LAYOUT)/final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ --width 500 --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+
+doc/images/sge_top_routed.png: $(TOP_LAYOUT)/final.def $(SLICE_LAYOUT)/sge_slice.lef scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ --width 1100 --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(SLICE_LAYOUT)/sge_slice.lef
 
 # Protocol models, outside CI (Debian package rumur)
 MURPHI_MODELS := $(wildcard model/murphi/*.m)

@@ -47,9 +47,11 @@ place_memory [lindex $reasm 2] [expr {$inner_x + $reasm_width}] $reasm_y MY
 place_memory [lindex $reasm 3] [expr {$core_x1 - $reasm_width}] $reasm_y R0
 
 # List buffers under the middle pair, back to back, their pins facing the same channels
+# One memory step below the pair: a reassembly memory's lowest pin sits 0.06 um above its lower edge, and
+# with the list buffer abutting there the router found no legal way into it.
 set lists [instances_of fakeram7_128x64]
 lassign [master_size fakeram7_128x64] list_width list_height
-set list_y [expr {$reasm_y - $list_height}]
+set list_y [expr {$reasm_y - $list_height - $memory_step}]
 
 place_memory [lindex $lists 0] $inner_x $list_y R0
 place_memory [lindex $lists 1] [expr {$inner_x + $list_width}] $list_y MY

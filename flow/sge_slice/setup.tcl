@@ -20,3 +20,13 @@ set supply_pin_layer M7
 set scan_chains {clk 16}
 set scan_chain_limit 1200
 set scan_ports {clk {scan_in scan_out}}
+
+# After placement
+# The clock tree's skew limit (ps), the hold margin that flat timing takes from the block (ps), the setup slack at
+# global route below which detailed routing does not start (ps), and the router's time limit (s).
+set clock_max_skew 25
+set clock_max_sink_slew 55
+set hold_margin 8
+set route_gate_setup -20
+set route_time_limit 2700
+set layout_dir build/layout/sge_slice

@@ -23,3 +23,20 @@ set scan_ports {clk {scan_in_t scan_out_t} pclk {scan_in_p scan_out_p}}
 
 # The slice partition, from its placed database
 set slice_views [list sge_slice build/pnr/sge_slice/sge_slice.lef build/pnr/sge_slice/sge_slice_slow.lib]
+
+# After placement
+# The clock tree's skew limit (ps), the hold margin (ps), the setup slack at global route below which detailed
+# routing does not start (ps), and the router's time limit (s).
+set clock_max_skew 25
+set clock_max_sink_slew 55
+set hold_margin 8
+set hold_buffer_percent 40
+set route_gate_setup -20
+set route_time_limit 2700
+set layout_dir build/layout/sge_top
+
+# The routed slice: its abstract, and a timing view per corner from its routed database
+set slice_layout build/layout/sge_slice
+set routed_slice [list sge_slice $slice_layout/sge_slice.lef [dict create \
+  slow $slice_layout/sge_slice_slow.lib typical $slice_layout/sge_slice_typical.lib \
+  fast $slice_layout/sge_slice_fast.lib]]
