@@ -213,9 +213,9 @@ while {[llength $loads] > 24} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set name "scan_en_tree_${level_index}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffer and net take different names: a netlist that names an instance like a net is not legal Verilog.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level_index}_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level_index}_$index"]
     [$buffer findITerm Y] connect $net
     foreach load $group {
       set iterm [lindex $load 2]

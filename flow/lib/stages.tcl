@@ -311,8 +311,14 @@ proc route_level {} {
   budgets_on_parasitics -global_routing
   report_stage $pnr_dir global_first
 
+  # A level may give hold repair a larger share of buffers than the default 20% of its instances.
+  set hold_args [list -hold_margin $hold_margin]
+  if {[info exists ::hold_buffer_percent]} {
+    lappend hold_args -max_buffer_percent $::hold_buffer_percent
+  }
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold {*}$hold_args
+  repair_timing -setup
   detailed_placement
   check_placement -verbose
 

@@ -33,11 +33,10 @@ set ::clock_tree_built 1
 budgets_on_parasitics -placement
 report_stage $pnr_dir tree
 
-# The top's registers sit some 525 ps down the tree at the slow corner, behind the slices' own latency, and the
-# 5% derates on that latency cost the port and shift paths up to 55 ps of hold: hold repair gets a larger share of
-# buffers than the default 20%, and setup is repaired again for the cells that it moved.
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Setup alone is repaired here. The top's registers sit some 650 ps down the tree at the slow corner, behind the
+# slices' own latency, and the 5% derates on that latency take up to 83 ps from each port path at the slow corner
+# and 37 ps at the fast one. Hold buffers placed on estimated wires here cost the read-port inputs 41 ps of setup
+# once the wires were routed globally, so hold is repaired first on the global routes.
 repair_timing -setup
 detailed_placement
 check_placement -verbose
