@@ -102,8 +102,8 @@ $(STAMPS)/bench-%.passed: $(STAMPS)/bench-%.sha256
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/checks/$*.bench
 	@touch $@
 
-# Mutants of each level whose bench passes and whose mutants meet the bar, as in MUTANT_LEVELS="sge_slice"
-MUTANT_LEVELS ?=
+# Coverage and mutants of each level whose bench passes: both must meet their bars
+MUTANT_LEVELS ?= sge_slice sge_top
 
 mutants: $(MUTANT_LEVELS:%=$(STAMPS)/mutants-%.passed)
 
@@ -111,7 +111,7 @@ $(STAMPS)/mutants-%.sha256: $(STAMPS)/bench-%.passed FORCE
 	$(call stamp,$(BENCH_INPUTS) $(VIEWS) $(call signoff_inputs,$*),)
 
 $(STAMPS)/mutants-%.passed: $(STAMPS)/mutants-%.sha256
-	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/checks/$*.mutants
+	$(SIGNOFF) signoff/$*.toml --only coverage,mutants --out $(BUILD)/checks/$*.mutants
 	@touch $@
 
 # Reference model
@@ -359,6 +359,8 @@ $(PNR)/%/placed.v: $(PNR)/%/placed.odb flow/lib/write_netlist.tcl
 	NETLIST_LEVEL=$* $(call place_and_route,flow/lib/write_netlist.tcl,$(PNR)/$*/write_netlist.log)
 
 # Equivalence of the placed levels with the RTL
+NETLIST_sge_slice ?= $(PNR)/sge_slice/placed.v
+NETLIST_sge_top ?= $(PNR)/sge_top/placed.v
 include tools/equiv.mk
 
 TEST_STAGES += equiv-slice equiv-top

@@ -53,6 +53,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The partition reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset asserts at once and releases through the slice's own two-flop synchroniser, u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "while the chains shift, the scan mux ahead of the reset synchroniser carries chain data; func judges the reset structure"
+
 # Scan flops are swapped in and stitched after placement.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -65,3 +78,14 @@ reason = "scan flops and chains are added after placement"
 what = "constant_output"
 names = ["axr_arsize", "axr_arburst", "axr_arcache", "axr_arprot"]
 reason = "every read is an INCR burst of 32-byte beats with arcache 0011 and arprot 000"
+
+# Coverage: default arms of state machines whose enumerations leave codes unused
+[[coverage.exclude]]
+module = "sge_walker_decoder"
+text = ["default: begin"]
+reason = "state takes only the five codes of decode_state_e; no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "sge_walker_fetch"
+text = ["default: begin"]
+reason = "state takes only the five codes of fetch_state_e; no input leads to the three unused codes"

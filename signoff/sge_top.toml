@@ -101,3 +101,19 @@ reason = "scan flops and chains are added after placement"
 what = "constant_output"
 names = ["axw_awlen", "axw_awsize", "axw_awburst", "axw_awcache", "axw_awprot", "axw_awaddr[8]", "axw_awaddr[7]", "axw_awaddr[6]", "axw_awaddr[5]", "axw_awaddr[4]", "axw_awaddr[3]", "axw_awaddr[2]", "axw_awaddr[1]", "axw_awaddr[0]"]
 reason = "every bag is one INCR burst of 16 beats of 32 bytes at a 512-byte aligned address, with awcache 0011 and awprot 000"
+
+# Coverage: default arms of state machines whose enumerations leave codes unused
+[[coverage.exclude]]
+module = "sge_walker_decoder"
+text = ["default: begin"]
+reason = "state takes only the five codes of decode_state_e; no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "sge_walker_fetch"
+text = ["default: begin"]
+reason = "state takes only the five codes of fetch_state_e; no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "sge_pwr_ctrl"
+text = ["default: begin"]
+reason = "state takes only the six codes of state_e; no input leads to the two unused codes"

@@ -117,6 +117,7 @@ class Run:
         self.list_errors = set()
         self.write_errors = []
         self.expected = []
+        self.expected_index = {}
         self.flags = []
         self.out_next = OUT_REGION
         self.private_tables = 0
@@ -235,11 +236,14 @@ class Run:
             raise ValueError("%s: more than %d expected bags" % (self.name, EXP_BAGS))
 
     def add_bag(self, result, flags):
+        """Flags of one bag; bags with equal results share one expected entry."""
         if result is None:
             self.flags.append((NO_DATA << 8) | flags)
-        else:
-            self.flags.append((len(self.expected) << 8) | flags)
+            return
+        if result not in self.expected_index:
+            self.expected_index[result] = len(self.expected)
             self.expected.append(model.result_beats(result))
+        self.flags.append((self.expected_index[result] << 8) | flags)
 
     def bag_has_row_error(self, entry, bag):
         return any(model.row_address(entry["table_base"], index) in self.row_errors
@@ -316,6 +320,27 @@ class Run:
         entry["written_max"] = written
         entry["list_beats"] = 0 if stop is not None else self.range_list_beats(descriptor, first_bag, bag_count)
         entry["cause"] = model.CAUSE_LIST if stop is not None else (model.CAUSE_ROW if row_error else 0)
+
+    # Rows in the image
+    def cancel_table(self, count):
+        """Rows x, y and -x for count bags [x, y, -x]. Each element of y is near 2^-d of its x, d from 1 to 25, so
+        the last addition leaves only the low places of x + y, which the adder normalises by 2 to 24 places."""
+        rng = self.rng
+        table_base = self.place(3 * count * model.ROW_BYTES, align=model.ROW_BYTES)
+        bags = []
+        for bag in range(count):
+            x = []
+            y = []
+            for element in range(model.ELEMENTS):
+                exponent = rng.randrange(100, 150)
+                depth = 1 + (element // 8 + 7 * bag + rng.randrange(2)) % 25
+                x.append((rng.randrange(2) << 15) | (exponent << 7) | rng.randrange(128))
+                y.append((rng.randrange(2) << 15) | ((exponent - depth) << 7) | rng.randrange(128))
+            minus_x = [value ^ 0x8000 for value in x]
+            for number, row in enumerate((x, y, minus_x)):
+                self.memory.image.write_row(table_base, 3 * bag + number, row)
+            bags.append([3 * bag, 3 * bag + 1, 3 * bag + 2])
+        return table_base, bags
 
     # Files
     def write(self, folder):
@@ -412,6 +437,9 @@ def top_outer_only():
         run.descriptor([run.random_bag(size)], group=0)
     for size in (8, 0, 32, 16):
         run.descriptor([run.random_bag(size)], group=1)
+    # More of group 0: u_slice0's table idles at entries 54, 61, 10 and 31 of its second and third laps
+    for size in (33, 6, 12, 20):
+        run.descriptor([run.random_bag(size)], group=0)
     return run
 
 
@@ -538,6 +566,13 @@ def slice_errors():
 def slice_latency():
     run = Run("slice", "latency", 204)
     slice_range(run, [run.random_bag(16) for _ in range(48)], trk=1)
+
+    # Group 1, mostly empty bags while rows come slowly and out of order: the head retires an empty bag with the row
+    # after it still on its way and entries further on complete. Three bags of rows, repeated, give three results.
+    kinds = [[]] * 6 + [run.random_bag(size) for size in (1, 2, 3)]
+    slice_range(run, [run.rng.choice(kinds) for _ in range(400)], group=1, trk=0)
+    table_base, bags = run.cancel_table(4)
+    slice_range(run, bags, group=1, trk=2, table_base=table_base)
     return run
 
 
@@ -555,6 +590,10 @@ def slice_chain():
         if number % 3 != 2:
             slice_range(run, [run.random_bag(size) for size in run.sizes_around(12, 10)], trk=number % 2)
         slice_range(run, [run.random_bag(4) for _ in range(3)], hops=1 + number % 3, trk=number % 4)
+
+    # Group 1: forwarded work that the bench holds at wk_out until four of them wait in the chain
+    for hops in (1, 2, 3, 1, 2):
+        slice_range(run, [run.random_bag(2) for _ in range(2)], group=1, hops=hops, trk=hops)
     return run
 
 

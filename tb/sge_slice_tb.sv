@@ -81,6 +81,7 @@ module sge_slice_tb;
   int rs_out_percent;
   int wk_out_percent;
   bit rs_out_stall;
+  bit wk_out_stall;
 
   sge_slice dut (.*);
 
@@ -168,6 +169,7 @@ module sge_slice_tb;
       @(posedge clk);
     end
     wk_in_valid <= 1'b0;
+    wk_in_data <= WORK_W'(idle_junk(cycle));
   endtask
 
   // Forwarded work: in order, hops one less
@@ -243,6 +245,7 @@ module sge_slice_tb;
           rs_in_data <= inject_queue.pop_front();
         end else begin
           rs_in_valid <= 1'b0;
+          rs_in_data <= RESULT_W'(idle_junk(cycle));
         end
       end
     end
@@ -367,7 +370,7 @@ module sge_slice_tb;
         end
       end
       rs_out_ready <= !rs_out_stall && $urandom_range(99) < rs_out_percent;
-      wk_out_ready <= $urandom_range(99) < wk_out_percent;
+      wk_out_ready <= ($urandom_range(99) < wk_out_percent) && !wk_out_stall;
     end
   end
 
@@ -430,14 +433,27 @@ module sge_slice_tb;
     end
   endtask
 
-  task automatic send_all();
+  task automatic send_group(input int group);
     for (int index = 0; index < int'(cfg[1]); index++) begin
-      if (range_word(index, 3)[33:32] != 2'd0) begin
-        forward_expected.push_back(index);
+      if (int'(range_word(index, 7)) == group) begin
+        if (range_word(index, 3)[33:32] != 2'd0) begin
+          forward_expected.push_back(index);
+        end
+        send_range(index);
       end
-      send_range(index);
     end
   endtask
+
+  function automatic int group_rows(input int group);
+    int rows;
+    rows = 0;
+    for (int index = 0; index < int'(cfg[1]); index++) begin
+      if (int'(range_word(index, 7)) == group && range_word(index, 3)[33:32] == 2'd0) begin
+        rows += int'(range_word(index, 6));
+      end
+    end
+    return rows;
+  endfunction
 
   // Runs
   task automatic run_workload();
@@ -448,7 +464,7 @@ module sge_slice_tb;
     low_cycle = -1;
     high_cycle = -1;
     measuring = 1'b1;
-    send_all();
+    send_group(0);
     wait_quiet(25.0, "workload");
     check_reads("workload");
     measuring = 1'b0;
@@ -466,17 +482,16 @@ module sge_slice_tb;
   task automatic run_latency();
     real rate;
     real expected;
-    watchdog_us = 40.0;
+    watchdog_us = 70.0;
     latency = 64 * 128 / LANES - 72 + 160;
     jitter = 8;
     interleave = 0;
-    measure_rows = int'(cfg[2]);
+    measure_rows = group_rows(0);
     low_cycle = -1;
     high_cycle = -1;
     measuring = 1'b1;
-    send_all();
+    send_group(0);
     wait_quiet(35.0, "latency");
-    check_reads("latency");
     measuring = 1'b0;
     if (low_cycle < 0 || high_cycle < 0 || high_rows <= low_rows) begin
       fail("rate window not reached");
@@ -494,6 +509,18 @@ module sge_slice_tb;
     if (rate > expected * 1.06) begin
       fail($sformatf("%0.2f cycles per row, specification %0.2f", rate, expected));
     end
+
+    sparse_phase();
+    check_reads("latency");
+  endtask
+
+  // Mostly empty bags while rows come slowly and out of order, then rows that cancel down to their last places
+  task automatic sparse_phase();
+    latency = 400;
+    jitter = 400;
+    rvalid_percent = 50;
+    send_group(1);
+    wait_quiet(30.0, "sparse");
   endtask
 
   task automatic run_stalls();
@@ -505,7 +532,7 @@ module sge_slice_tb;
     rs_out_percent = 30;
     fork
       begin
-        send_all();
+        send_group(0);
       end
       begin
         wait_cycles(2000);
@@ -525,7 +552,7 @@ module sge_slice_tb;
     arready_percent = 70;
     rvalid_percent = 80;
     rs_out_percent = 75;
-    send_all();
+    send_group(0);
     wait_quiet(35.0, "errors");
     if (u_mem.error_beats == 0) begin
       fail("no error response was taken");
@@ -539,7 +566,7 @@ module sge_slice_tb;
     build_injection();
     fork
       begin
-        send_all();
+        send_group(0);
       end
       begin
         wait_cycles(1500);
@@ -553,6 +580,19 @@ module sge_slice_tb;
     while (inject_queue.size() > 0 || inject_expected.size() > 0) begin
       wait_cycles(8);
     end
+
+    // Forwarded work held at wk_out until the chain's input skid is full
+    wk_out_stall = 1'b1;
+    fork
+      begin
+        send_group(1);
+      end
+      begin
+        wait_cycles(400);
+        wk_out_stall = 1'b0;
+      end
+    join
+    wait_quiet(5.0, "chain, forwarded work held");
     if (forward_expected.size() != 0) begin
       fail($sformatf("%0d works not forwarded", forward_expected.size()));
     end
@@ -581,6 +621,7 @@ module sge_slice_tb;
     rs_out_percent = 100;
     wk_out_percent = 100;
     rs_out_stall = 1'b0;
+    wk_out_stall = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;

@@ -324,7 +324,13 @@ module sge_tb_axi_mem
           rresp <= response_of(beat_address);
           rlast <= slot_beat[slot] == slot_len[slot];
         end else begin
+          logic [511:0] junk;
+          junk = idle_junk(cycle);
           rvalid <= 1'b0;
+          rid <= junk[6:0];
+          rdata <= junk[263:8];
+          rresp <= junk[265:264];
+          rlast <= junk[266];
         end
       end
 

@@ -49,6 +49,8 @@ module sge_tb_axi_wr
   int           desc_first [REGISTERED];
   int           desc_awid [REGISTERED];
   bit           desc_may [REGISTERED];
+  int           desc_bursts [REGISTERED];
+  int           desc_answered [REGISTERED];
   int           registered;
   int           written [longint];
 
@@ -67,6 +69,7 @@ module sge_tb_axi_wr
   int           w_complete;
   logic [1:0]   b_id [B_DEPTH];
   logic [1:0]   b_resp [B_DEPTH];
+  int           b_handle [B_DEPTH];
   longint       b_due [B_DEPTH];
   int           b_head;
   int           b_count;
@@ -139,6 +142,8 @@ module sge_tb_axi_wr
     desc_first[handle] = first;
     desc_awid[handle] = -1;
     desc_may[handle] = 1'b0;
+    desc_bursts[handle] = 0;
+    desc_answered[handle] = 0;
     registered++;
     return handle;
   endfunction
@@ -186,6 +191,11 @@ module sge_tb_axi_wr
       end
     end
     return bad;
+  endfunction
+
+  // Every bag written once and every burst answered
+  function automatic bit finished(input int handle);
+    return written_bags(handle) == desc_bags[handle] && desc_answered[handle] == desc_bursts[handle];
   endfunction
 
   function automatic bit idle();
@@ -302,6 +312,7 @@ module sge_tb_axi_wr
     if (handle < 0) begin
       fail($sformatf("burst to %h outside every descriptor's output window", address));
     end else begin
+      desc_bursts[handle]++;
       if (desc_awid[handle] < 0) begin
         desc_awid[handle] = int'(id);
       end else if (desc_awid[handle] != int'(id)) begin
@@ -327,6 +338,7 @@ module sge_tb_axi_wr
       int tail;
       tail = (b_head + b_count) % B_DEPTH;
       b_id[tail] = id;
+      b_handle[tail] = handle;
       b_resp[tail] = write_error_at(address) ? 2'b10 : 2'b00;
       b_due[tail] = cycle + longint'(b_delay);
       b_count++;
@@ -420,6 +432,9 @@ module sge_tb_axi_wr
         responses++;
         if (bresp != 2'b00) begin
           error_responses++;
+        end
+        if (b_handle[b_head] >= 0) begin
+          desc_answered[b_handle[b_head]]++;
         end
         b_head = (b_head + 1) % B_DEPTH;
         b_count--;

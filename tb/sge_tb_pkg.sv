@@ -58,6 +58,15 @@ package sge_tb_pkg;
     return x;
   endfunction
 
+  // Filler for data lines while their valid is low, the same in every run and drawn without $urandom
+  function automatic logic [511:0] idle_junk(input longint seed);
+    logic [511:0] junk;
+    for (int word = 0; word < 16; word++) begin
+      junk[32 * word +: 32] = mix32(32'(seed) ^ (32'(word) * 32'h9E37_79B9));
+    end
+    return junk;
+  endfunction
+
   // One BF16 element of the table, from its beat address and lane.
   // Rare codes give subnormals, infinities, NaNs, zeros, tiny and huge values.
   function automatic logic [15:0] table_element(input logic [39:0] address, input int lane);

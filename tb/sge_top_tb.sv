@@ -536,14 +536,37 @@ module sge_top_tb;
     end
   endtask
 
+  // Completion waits for every write response. While completion_first is set, DONE_COUNT beyond completion_base
+  // counts no more descriptors from completion_first on than have every bag written and answered.
+  int completion_first;
+  int completion_base;
+
+  task automatic check_completion(input int done, input string why);
+    int finished;
+    if (completion_first < 0) begin
+      return;
+    end
+    finished = 0;
+    for (int handle = completion_first; handle < handles; handle++) begin
+      if (u_wr.finished(handle) || desc_cause(handle_desc[handle]) != 0) begin
+        finished++;
+      end
+    end
+    if (done - completion_base > finished) begin
+      fail($sformatf("%s: DONE_COUNT %0d with %0d descriptors written and answered", why, done, finished));
+    end
+  endtask
+
   task automatic wait_done(input int target, input real limit_us, input string why);
     logic [31:0] done;
     real         start;
     start = $realtime;
     apb_read(REG_DONE_COUNT, done);
+    check_completion(int'(done), why);
     while (int'(done) < target && $realtime - start < limit_us * 1000.0) begin
       wait_pclk(20);
       apb_read(REG_DONE_COUNT, done);
+      check_completion(int'(done), why);
     end
     if (int'(done) != target) begin
       fail($sformatf("%s: DONE_COUNT %0d, expected %0d", why, done, target));
@@ -614,9 +637,12 @@ module sge_top_tb;
     first = handles;
     rows_before = rows_done();
     list_before = list_beats_read();
+    completion_first = first;
+    completion_base = done_expected;
     push_group(group, out_offset, count, rows);
     apb_write(REG_CTRL, 32'h1);
     wait_done(done_expected, limit_us, why);
+    completion_first = -1;
     wait_write_idle(5.0);
     check_results(first, why);
     check_reads(group, rows_before, list_before, why);
@@ -719,7 +745,12 @@ module sge_top_tb;
 
     watchdog_us = 80.0;
     power_up();
+
+    // Slow write responses, which completion must wait for
+    b_delay = 300;
     gather_group(0, 40'h0, 40.0, "bags");
+    b_delay = 4;
+
     apb_write(REG_IRQ_STATUS, 32'hF);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after clearing");
     start = $realtime;
@@ -898,7 +929,11 @@ module sge_top_tb;
       fail("irq not 0 after reset");
     end
 
-    // Read-write fields
+    // Read-write fields; a 1 written anywhere but PWR_CMD leaves the power state alone
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    expect_register(REG_IRQ_ENABLE, 32'h1, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    apb_write(REG_DESC_STAGE, 32'h1);
+    expect_register(REG_STATUS, 32'h0008_0000, 32'h000F_0000, "STATUS after writes of 1 to other registers");
     apb_write(REG_CTRL, 32'hFFFF_FFFE);
     expect_register(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL with bit 0 clear");
     apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFF5);
@@ -1345,6 +1380,7 @@ module sge_top_tb;
 
     failures = 0;
     handles = 0;
+    completion_first = -1;
     measuring = 1'b0;
     reset_cycles = 0;
     pclk_reset_seen = 1'b0;
