@@ -385,3 +385,8 @@ scan-flush-bad: $(PNR)/sge_slice/placed.v
 	else \
 	  echo "the flush did not fail the cut chain alone"; exit 1; \
 	fi
+
+# The project's own layout figures, and their failing cases
+include mk/measure.mk
+
+TEST_STAGES += measure-bad
