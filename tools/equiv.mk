@@ -1,11 +1,11 @@
 # Equivalence of each level's last netlist with its RTL: eqcheck jobs and their make targets
-# Included at the end of the Makefile; needs BUILD, STAMPS, PNR, FILES_<level> and BOXES_<level>.
+# Included at the end of the Makefile; needs BUILD, STAMPS, NETLIST_<level>, FILES_<level> and BOXES_<level>.
+
+$(if $(NETLIST_sge_slice),,$(error tools/equiv.mk needs NETLIST_sge_slice))
+$(if $(NETLIST_sge_top),,$(error tools/equiv.mk needs NETLIST_sge_top))
 
 EQUIV := $(BUILD)/equiv
 EQUIV_THREADS := 2
-
-# The last netlist of the flow
-EQUIV_STAGE := placed
 
 # Slow-corner Liberty of every flavour, then each level's SRAMs
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,8 +32,12 @@ EQUIV_SCRIPTS := tools/equiv.mk tools/equiv_stages.tcl tools/synth.tcl flow/comm
 equiv-slice: $(STAMPS)/equiv-sge_slice.passed
 equiv-top: $(STAMPS)/equiv-sge_top.passed
 
-$(STAMPS)/equiv-%.sha256: $(PNR)/%/$(EQUIV_STAGE).v FORCE
-	$(call stamp,$(PNR)/$*/$(EQUIV_STAGE).v $(FILES_$*) $(wildcard constraints/*.sdc) tools/equiv/$*.yaml $(EQUIV_SCRIPTS),$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>/dev/null))
+# The stamp holds the netlist's name and content, so another netlist reruns the check.
+$(STAMPS)/equiv-sge_slice.sha256: $(NETLIST_sge_slice)
+$(STAMPS)/equiv-sge_top.sha256: $(NETLIST_sge_top)
+
+$(STAMPS)/equiv-%.sha256: FORCE
+	$(call stamp,$(NETLIST_$*) $(FILES_$*) $(wildcard constraints/*.sdc) tools/equiv/$*.yaml $(EQUIV_SCRIPTS),$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>/dev/null))
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the resolved folder
 # with its inputs in in/. The stages of a synthesis run with the same script guide its search.
@@ -46,13 +50,13 @@ $(STAMPS)/equiv-%.passed: $(STAMPS)/equiv-%.sha256
 	@printf '%s\n' $(FILES_$*) > $(EQUIV)/$*/synth/files.f
 	$(GATESYN) tools/equiv_stages.tcl $(EQUIV)/$*/in/stages $* $(EQUIV)/$*/synth $(EQUIV)/$*/synth/files.f \
 	  constraints/$*_func.sdc $(SIGNOFF_HOME) $(EQUIV_THREADS) "$(BOXES_$*)" > $(EQUIV)/$*/synth/synth.log 2>&1
-	python3 scripts/drop_ports.py $(PNR)/$*/$(EQUIV_STAGE).v $(EQUIV)/$*/in/net.v --top $* \
+	python3 scripts/drop_ports.py $(NETLIST_$*) $(EQUIV)/$*/in/net.v --top $* \
 	  $(addprefix --port ,$(EQUIV_SCAN_OUT_$*))
 	sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(call equiv_libs,$*) | sed 's/, $$//')|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv/$*.yaml > $(EQUIV)/$*/job.yaml
 	cd $(realpath $(EQUIV))/$* && start=$$(date +%s) && \
 	  { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
-	  echo "$*: eqcheck exit $$status in $$(( $$(date +%s) - start )) s" && \
+	  echo "$*: eqcheck of $(NETLIST_$*): exit $$status in $$(( $$(date +%s) - start )) s" && \
 	  grep -h "Verdict" eqcheck.out | sed 's/.*Verdict: //' && \
 	  test $$status -eq 0
 	@touch $@

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit testbench of sge_req_table in Verilator and in the four-state simulator.
-# Usage: tb/unit/run_req_table.sh [verilator|poppy|all] [seed]
+# Usage: tools/unit/run_req_table.sh [verilator|poppy|all] [seed]
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."

@@ -1,0 +1,68 @@
+# Isolation test and clamp check on a netlist of the top, and the scan flush of each level's netlist
+# Included at the end of the Makefile; needs BUILD, PNR, NETLIST_sge_slice and NETLIST_sge_top.
+
+$(if $(NETLIST_sge_slice),,$(error tools/iso.mk needs NETLIST_sge_slice))
+$(if $(NETLIST_sge_top),,$(error tools/iso.mk needs NETLIST_sge_top))
+
+ISO_NETLIST := $(BUILD)/iso_netlist
+ISO_SEEDS ?= 1 2 3 4
+
+# The top's netlist for the isolation test and the clamp check
+ISO_TOP_NETLIST ?= $(NETLIST_sge_top)
+
+# Build folder of one netlist: build/pnr/sge_top/placed.v runs in build/iso_netlist/pnr_sge_top_placed.
+iso_folder = $(ISO_NETLIST)/$(subst /,_,$(patsubst $(BUILD)/%.v,%,$(1)))
+ISO_FOLDER := $(call iso_folder,$(ISO_TOP_NETLIST))
+
+.PHONY: iso-netlist clamps-netlist clamps-netlist-bad scan-flush scan-flush-bad
+
+# Four-state isolation test: the top's cells from the kit's models, the slices as their RTL
+iso-netlist: $(ISO_TOP_NETLIST)
+	SEEDS="$(ISO_SEEDS)" tools/iso/run_iso.sh --netlist $< --out $(ISO_FOLDER)
+
+# Every slice output reaching the top passes a clamp that the UPF names, with its value and enable
+clamps-netlist: $(ISO_TOP_NETLIST)
+	python3 scripts/check_clamps.py --netlist $< --build $(ISO_FOLDER)/clamps
+
+# The netlist with one clamp taken out must fail the check on that slice output and on the missing clamp.
+CLAMP_DROPPED := u_iso/g_s1_rs_out_data[17]/u_cell
+CLAMP_DROPPED_OUTPUT := u_slice1/rs_out_data[17]
+
+clamps-netlist-bad: $(ISO_TOP_NETLIST)
+	@mkdir -p $(ISO_FOLDER)/dropped
+	python3 scripts/drop_clamp.py $< $(ISO_FOLDER)/dropped/netlist.v --clamp '$(CLAMP_DROPPED)'
+	@status=0; python3 scripts/check_clamps.py --netlist $(ISO_FOLDER)/dropped/netlist.v \
+	  --build $(ISO_FOLDER)/dropped/clamps > $(ISO_FOLDER)/dropped/check.log 2>&1 || status=$$?; \
+	tail -1 $(ISO_FOLDER)/dropped/check.log; \
+	if [ $$status -ne 0 ] && grep -qF 'FAIL  $(CLAMP_DROPPED_OUTPUT): reaches' $(ISO_FOLDER)/dropped/check.log \
+	  && grep -qF 'names $(subst /,.,$(CLAMP_DROPPED)), which is not in the design' $(ISO_FOLDER)/dropped/check.log; then \
+	  echo "the check failed the netlist without $(CLAMP_DROPPED), as it must"; \
+	else \
+	  echo "the check did not fail $(CLAMP_DROPPED_OUTPUT) in the netlist without $(CLAMP_DROPPED)"; exit 1; \
+	fi
+
+# Scan flush of each level's netlist in shift mode
+# The chains are stitched after the first global placement and not again, so the placed chain lists hold.
+SCAN := $(BUILD)/scan
+SCAN_RUN := tb/scan/run_scan.sh
+SCAN_CHAINS_sge_slice := $(PNR)/sge_slice/scan_chains.txt
+SCAN_CHAINS_sge_top := $(PNR)/sge_top/scan_chains.txt
+
+# Build folder of one level's run: build/scan/sge_slice_placed, build/scan/sge_slice_final
+scan_folder = $(SCAN)/$(1)_$(notdir $(basename $(NETLIST_$(1))))
+
+scan-flush: $(NETLIST_sge_slice) $(NETLIST_sge_top)
+	$(SCAN_RUN) sge_slice $(NETLIST_sge_slice) $(SCAN_CHAINS_sge_slice) $(call scan_folder,sge_slice)
+	$(SCAN_RUN) sge_top $(NETLIST_sge_top) $(SCAN_CHAINS_sge_top) $(call scan_folder,sge_top)
+
+# A slice with the scan input of its 9,600th scan flop tied low must fail the flush on that chain alone.
+SCAN_CUT := 9600
+
+scan-flush-bad: $(NETLIST_sge_slice)
+	@rm -f $(call scan_folder,sge_slice)_cut/run.log
+	@status=0; $(SCAN_RUN) sge_slice $< $(SCAN_CHAINS_sge_slice) $(call scan_folder,sge_slice)_cut $(SCAN_CUT) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^scan flush sge_slice: 1 chains FAIL" $(call scan_folder,sge_slice)_cut/run.log; then \
+	  echo "the flush failed the cut chain, as it must"; \
+	else \
+	  echo "the flush did not fail the cut chain alone"; exit 1; \
+	fi
