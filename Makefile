@@ -269,7 +269,7 @@ $(SLICE_PNR)/routed.odb: $(STAMPS)/pnr-route-sge_slice.sha256
 $(STAMPS)/pnr-finish-sge_slice.sha256: $(SLICE_PNR)/routed.odb FORCE
 	$(call stamp,$(call stage_inputs,sge_slice,$(SLICE_PNR)/routed.odb,finish.tcl),$(PNR_SETTINGS))
 
-$(SLICE_PNR)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/sge_slice.lef &: $(STAMPS)/pnr-finish-sge_slice.sha256
+$(SLICE_PNR)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v $(SLICE_LAYOUT)/sge_slice.lef &: $(STAMPS)/pnr-finish-sge_slice.sha256
 	@mkdir -p $(SLICE_LAYOUT)
 	$(call place_and_route,flow/sge_slice/finish.tcl,$(SLICE_PNR)/finish.log)
 	@grep -h "^final:" $(SLICE_PNR)/finish.log
@@ -304,7 +304,7 @@ $(TOP_PNR)/routed.odb: $(STAMPS)/pnr-route-sge_top.sha256
 $(STAMPS)/pnr-finish-sge_top.sha256: $(TOP_PNR)/routed.odb FORCE
 	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/routed.odb $(SLICE_VIEWS),finish.tcl),$(PNR_SETTINGS))
 
-$(TOP_PNR)/final.odb $(TOP_LAYOUT)/final.def &: $(STAMPS)/pnr-finish-sge_top.sha256
+$(TOP_PNR)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v &: $(STAMPS)/pnr-finish-sge_top.sha256
 	@mkdir -p $(TOP_LAYOUT)
 	$(call place_and_route,flow/sge_top/finish.tcl,$(TOP_PNR)/finish.log)
 	@grep -h "^final:" $(TOP_PNR)/finish.log
@@ -354,37 +354,24 @@ $(STAMPS)/early-placed-sge_top.passed: $(TOP_PNR)/placed.def
 	$(SIGNOFF) signoff/sge_top.toml --early $< --out $(BUILD)/early/sge_top.placed
 	@touch $@
 
-# Netlist of each level's last stage, for the equivalence check and the scan flush test
+# Netlist of each level's placed stage; the finish writes build/layout/LEVEL/final.v
 $(PNR)/%/placed.v: $(PNR)/%/placed.odb flow/lib/write_netlist.tcl
 	NETLIST_LEVEL=$* $(call place_and_route,flow/lib/write_netlist.tcl,$(PNR)/$*/write_netlist.log)
 
-# Equivalence of the placed levels with the RTL
-NETLIST_sge_slice ?= $(PNR)/sge_slice/placed.v
-NETLIST_sge_top ?= $(PNR)/sge_top/placed.v
+# Netlist of each level for the equivalence check, the scan flush and the isolation test
+# NETLIST_STAGE=final takes the routed ones; NETLIST_sge_slice=FILE or NETLIST_sge_top=FILE takes any other.
+NETLIST_STAGE ?= placed
+netlist_of = $(if $(filter final,$(NETLIST_STAGE)),$(LAYOUT)/$(1)/final.v,$(PNR)/$(1)/placed.v)
+NETLIST_sge_slice ?= $(call netlist_of,sge_slice)
+NETLIST_sge_top ?= $(call netlist_of,sge_top)
+
+# Equivalence of each level's netlist with the RTL
 include tools/equiv.mk
 
+# Scan flush of each level's netlist; isolation test and clamp check on the top's netlist
+include tools/iso.mk
+
 TEST_STAGES += equiv-slice equiv-top
-
-# Scan flush of the placed levels in shift mode
-SCAN := $(BUILD)/scan
-SCAN_RUN := tb/scan/run_scan.sh
-
-.PHONY: scan-flush scan-flush-bad
-
-scan-flush: $(PNR)/sge_slice/placed.v $(PNR)/sge_top/placed.v
-	$(SCAN_RUN) sge_slice $(PNR)/sge_slice/placed.v $(PNR)/sge_slice/scan_chains.txt $(SCAN)/sge_slice
-	$(SCAN_RUN) sge_top $(PNR)/sge_top/placed.v $(PNR)/sge_top/scan_chains.txt $(SCAN)/sge_top
-
-# A slice with the scan input of its 9,600th scan flop tied low must fail the flush on that chain alone.
-SCAN_CUT := 9600
-
-scan-flush-bad: $(PNR)/sge_slice/placed.v
-	@status=0; $(SCAN_RUN) sge_slice $< $(PNR)/sge_slice/scan_chains.txt $(SCAN)/sge_slice_cut $(SCAN_CUT) || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^scan flush sge_slice: 1 chains FAIL" $(SCAN)/sge_slice_cut/run.log; then \
-	  echo "the flush failed the cut chain, as it must"; \
-	else \
-	  echo "the flush did not fail the cut chain alone"; exit 1; \
-	fi
 
 # The project's own layout figures, and their failing cases
 include mk/measure.mk

@@ -118,7 +118,7 @@ Case                       Change
 Four-state isolation test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tb/iso/run_iso.sh`` runs ``tb/iso/sge_iso_tb.sv`` on the RTL in the simulator, in four states, once for each
+``tools/iso/run_iso.sh`` runs ``tb/iso/sge_iso_tb.sv`` on the RTL in the simulator, in four states, once for each
 seed in ``SEEDS`` (1 to 4 unless set).
 ``tb/iso/gen_iso_lists.py`` lists the registers, register arrays and SRAM models of the top and of a slice from
 the elaborated RTL, and ``tb/iso/gen_iso_vectors.py`` writes the memory image, three descriptors and their

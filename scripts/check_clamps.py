@@ -511,8 +511,12 @@ def elaborate(design_file, netlist, build, libs):
     script.append("read_slang --ignore-assertions --top sge_top --blackboxed-module sge_slice " + " ".join(files))
     if netlist:
         # The RTL gives the black box its ports; the netlist then replaces the top.
+        # yosys refuses an instance named like a net, which placement's buffer trees make, so those are renamed.
+        readable = build / "netlist.v"
+        run([sys.executable, str(ROOT / "tb/scan/prepare_netlist.py"), str(netlist), str(readable)],
+            log=build / "prepare_netlist.log")
         script.append("delete sge_top")
-        script.append(f"read_verilog {netlist}")
+        script.append(f"read_verilog {readable}")
     script.append("hierarchy -top sge_top")
     target = build / ("netlist.json" if netlist else "rtl.json")
     script.append(f"write_json {target}")
@@ -648,13 +652,14 @@ def check(design, reference, upf, report):
                 if named[normal(clamp_name)] != strategy_name:
                     fail(f"{label}: clamp {clamp_name} belongs to {named[normal(clamp_name)]}, not {strategy_name}")
                     continue
-                if clamp["type"] not in upf["cells"][strategy_name]["lib_cells"]:
-                    fail(f"{label}: clamp {clamp_name} is a {clamp['type']}")
-                    continue
                 if normal(clamp_name) in used:
                     fail(f"{label}: clamp {clamp_name} also clamps {used[normal(clamp_name)]}")
                     continue
                 used[normal(clamp_name)] = label
+                if clamp["type"] not in upf["cells"][strategy_name]["lib_cells"]:
+                    fail(f"{label}: clamp {clamp_name} is a {clamp['type']}, not a cell that the UPF lists "
+                         f"({', '.join(upf['cells'][strategy_name]['lib_cells'])})")
+                    continue
 
                 # Exactly one clamp: the clamped net feeds no other clamp
                 output_pin = next(p for p, d in design.directions(clamp).items() if d == "output")
@@ -712,7 +717,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--upf", default="upf/sge_top.upf")
     parser.add_argument("--design", default="designs/sge_top.json", help="design file with the RTL file list")
-    parser.add_argument("--netlist", help="synthesised top netlist with the slices as black boxes")
+    parser.add_argument("--netlist", help="synthesised, placed or routed netlist of the top, the slices as instances")
     parser.add_argument("--case", help="negative case from tests/cases: the check must fail as the case says")
     parser.add_argument("--build", default="build/iso/clamps")
     arguments = parser.parse_args()

@@ -99,14 +99,22 @@ foreach slice {0 1 2 3} {
 set_isolation ISO_SW -domain PD_SW -applies_to outputs -location parent -elements $clamped \
   -isolation_supply SS_AO -clamp_value 0 -isolation_signal u_pwr/iso_n -isolation_sense low
 
-use_interface_cell CLAMP_SW -strategy ISO_SW -domain PD_SW -lib_cells {AND2x2_ASAP7_75t_R} -inst $clamps
+# Timing repair may size a clamp or change its threshold flavour; each is still an AND2 on the always-on supply.
+set clamp_cells {}
+foreach drive {x2 x4 x6} {
+  foreach flavour {R L SL} {
+    lappend clamp_cells AND2${drive}_ASAP7_75t_$flavour
+  }
+}
+
+use_interface_cell CLAMP_SW -strategy ISO_SW -domain PD_SW -lib_cells $clamp_cells -inst $clamps
 
 # The scan-out clamps take scan_iso_n = iso_n | scan_mode. They follow iso_n in functional mode and are
 # transparent in shift (scan_mode = 1), so each slice's chains can be shifted whatever the power state.
 set_isolation ISO_SW_SCAN -domain PD_SW -applies_to outputs -location parent -elements $scan_outputs \
   -isolation_supply SS_AO -clamp_value 0 -isolation_signal u_iso/scan_iso_n -isolation_sense low
 
-use_interface_cell CLAMP_SW_SCAN -strategy ISO_SW_SCAN -domain PD_SW -lib_cells {AND2x2_ASAP7_75t_R} \
+use_interface_cell CLAMP_SW_SCAN -strategy ISO_SW_SCAN -domain PD_SW -lib_cells $clamp_cells \
   -inst $scan_clamps
 
 # Chain nets between two slices

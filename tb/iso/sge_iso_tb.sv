@@ -655,6 +655,9 @@ module sge_iso_tb;
     checking = 1'b0;
 
     failures += read_failures();
+    if (CLAMPS_MISSING != 0) begin
+      fail($sformatf("%0d clamps that the UPF names are missing", CLAMPS_MISSING));
+    end
     $display("ISO figures: %0d cycles checked, %0d isolated, %0d with the slices unknown", cycles_checked,
              isolated_cycles, unknown_cycles_checked);
     $display("ISO figures: at most %0d top data items unknown with the slices on, %0d when the clamps closed",
@@ -665,6 +668,8 @@ module sge_iso_tb;
              TOP_ITEMS);
     $display("ISO figures: %0d slice registers, %0d array words and %0d SRAMs a slice unknown while off",
              SLICE_REGISTERS, SLICE_ARRAY_WORDS, SLICE_SRAMS);
+    $display("ISO figures: %0d clamps checked each isolated cycle, %0d that the UPF names missing", CLAMPS,
+             CLAMPS_MISSING);
     $display("ISO figures: isolated %0d clk edges after rail_good fell, irq %0d pclk cycles later",
              isolate_edges, rail_fault_pclks);
     $display("ISO figures: %0d R beats dropped while isolated, %0d W beats with data, %0d filler beats",

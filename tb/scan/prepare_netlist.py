@@ -1,7 +1,8 @@
-"""Copy of a netlist for Verilator, and a broken copy for the negative case.
+"""Copy of a netlist for Verilator and yosys, and a broken copy for the negative case.
 
-Instances that share a name with a net are renamed, since Verilator refuses them.
+Instances that share a name with a net are renamed, since Verilator and yosys refuse them.
 With --cut N the scan input of the Nth scan flop (in file order) is tied low, so one chain is cut there.
+With --chains FILE the netlist must hold as many scan flops as the chain list's chains together.
 """
 
 import argparse
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--cut", type=int)
+    parser.add_argument("--chains", help="chain list: clock, scan input, scan output and length on each line")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
@@ -49,6 +51,17 @@ def main():
     if args.cut is not None and args.cut >= scan_flops:
         raise SystemExit(f"the netlist has {scan_flops} scan flops, no flop {args.cut}")
     print(f"{renamed} instances renamed, {scan_flops} scan flops")
+
+    if args.chains:
+        with open(args.chains) as file:
+            rows = [line.split() for line in file if line.strip()]
+        if not rows or any(len(row) != 4 or not row[3].isdigit() for row in rows):
+            raise SystemExit(f"{args.chains}: lines other than 'clock scan_in scan_out length'")
+        listed = sum(int(row[3]) for row in rows)
+        if listed != scan_flops:
+            raise SystemExit(f"{args.chains} lists {listed} scan flops in {len(rows)} chains, "
+                             f"the netlist has {scan_flops}")
+        print(f"{len(rows)} chains of {listed} scan flops, as the chain list gives")
 
     with open(args.output, "w") as file:
         file.writelines(lines)

@@ -13,7 +13,7 @@ threads=${SCAN_THREADS:-2}
 
 mkdir -p "$out"
 python3 "$here/cell_models.py" "$out/cells.v"
-python3 "$here/prepare_netlist.py" "$netlist" "$out/netlist.v" ${cut:+--cut "$cut"}
+python3 "$here/prepare_netlist.py" "$netlist" "$out/netlist.v" --chains "$chains" ${cut:+--cut "$cut"}
 
 # Memories from the project's models; the top's slices as empty boxes
 sources=("$out/cells.v" tb/models/fakeram7_128x64.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v

@@ -1,25 +1,26 @@
-// Sequential cells of the kit for Verilator, which reads no UDP tables
+// Sequential cells of the kit for Verilator, which reads no UDP tables, and for four-state runs
 // Written for the RVT flavour; the model script copies them to the other flavours.
+// An unknown clock, clear or set makes the state unknown where it could change it.
 
 module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
   output reg QN;
   input D, CLK;
 
-  always @(posedge CLK) QN <= ~D;
+  always @(posedge CLK) QN <= CLK === 1'b1 ? ~D : (QN === ~D ? QN : 1'bx);
 endmodule
 
 module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
   output reg QN;
   input D, CLK;
 
-  always @(posedge CLK) QN <= ~D;
+  always @(posedge CLK) QN <= CLK === 1'b1 ? ~D : (QN === ~D ? QN : 1'bx);
 endmodule
 
 module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
   output reg QN;
   input D, CLK;
 
-  always @(posedge CLK) QN <= ~D;
+  always @(posedge CLK) QN <= CLK === 1'b1 ? ~D : (QN === ~D ? QN : 1'bx);
 endmodule
 
 // The clear (RESETN) wins where both act, as in the kit's model.
@@ -28,9 +29,10 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   input D, RESETN, SETN, CLK;
 
   always @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!RESETN) QN <= 1'b1;
-    else if (!SETN) QN <= 1'b0;
-    else QN <= ~D;
+    if (RESETN === 1'b0) QN <= 1'b1;
+    else if (RESETN === 1'b1 && SETN === 1'b0) QN <= 1'b0;
+    else if (RESETN === 1'b1 && SETN === 1'b1) QN <= CLK === 1'b1 ? ~D : (QN === ~D ? QN : 1'bx);
+    else QN <= 1'bx;
   end
 endmodule
 
@@ -39,28 +41,36 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
 
-  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+  wire next = SE ? ~SI : ~D;
+
+  always @(posedge CLK) QN <= CLK === 1'b1 ? next : (QN === next ? QN : 1'bx);
 endmodule
 
 module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
 
-  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+  wire next = SE ? ~SI : ~D;
+
+  always @(posedge CLK) QN <= CLK === 1'b1 ? next : (QN === next ? QN : 1'bx);
 endmodule
 
 module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
 
-  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+  wire next = SE ? ~SI : ~D;
+
+  always @(posedge CLK) QN <= CLK === 1'b1 ? next : (QN === next ? QN : 1'bx);
 endmodule
 
 module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
 
-  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+  wire next = SE ? ~SI : ~D;
+
+  always @(posedge CLK) QN <= CLK === 1'b1 ? next : (QN === next ? QN : 1'bx);
 endmodule
 
 // Clock gate: the enable latch is open while CLK is low
@@ -69,7 +79,10 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   input ENA, SE, CLK;
   reg enable_latch;
 
-  always @(*) if (!CLK) enable_latch = ENA | SE;
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
 
   assign GCLK = CLK & enable_latch;
 endmodule

@@ -37,7 +37,7 @@ Each figure names the commit and the run that gave it.
 | Outline | 2:1, slices in a row | die 553.608 x 276.804 um, slice 124.200 x 264.870 um, spine 32.472 um | build/pnr/outline.txt |
 | Channels between slices | at most 12 um | 10.008 um | build/pnr/outline.txt |
 | Every crossing matches a clamp in the UPF | all | 912 clamped bits, 0 failures on the synthesised top | `python3 scripts/check_clamps.py --netlist build/synth/sge_top/synth.v` |
-| Four-state isolation test | every top register and output known | pass on 4 seeds (RTL) | `tb/iso/run_iso.sh` |
+| Four-state isolation test | every top register and output known | pass on 4 seeds (RTL) | `tools/iso/run_iso.sh` |
 | Static IR drop per rail | 2.4% at full-gather power (both levels together) | not measured | open |
 | Idle standard-cell power | at most 15% of full gather | not measured | open |
 
@@ -56,14 +56,14 @@ The Murphi protocol models need the Debian package rumur.
 | `make test` | What CI runs: model tests, both benches through `signoff --only lock,design,bench`, `--early` on both synthesised levels, placement of both levels, the floorplan check and its failing case, `--early` on both placed levels |
 | `make model-test` | Reference-model tests (pytest) |
 | `make bench` | Both benches on the RTL through `signoff` |
-| `tb/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
+| `tools/run_bench.sh` | Every bench run in Verilator and in the four-state simulator |
 | `make synth-slice`, `make synth-top` | Synthesis at the slow corner |
 | `make early-slice`, `make early-top` | `signoff run --early` on the synthesised netlists |
 | `make place-slice`, `make place-top` | Outline, floorplan, grid, scan, placement |
 | `make check-floorplan`, `make check-floorplan-bad` | The placed levels against the floorplan and scan targets, and the check failing on a bad case |
 | `make pictures` | Pictures of the placed levels |
 | `make model` | Murphi models of the read-port protocol and the reassembly banks (outside CI) |
-| `tb/iso/run_iso.sh` | Four-state isolation test |
+| `tools/iso/run_iso.sh` | Four-state isolation test |
 | `python3 scripts/check_clamps.py` | Clamp check on the RTL, `--netlist` on a netlist, `--case` on the failing cases in tests/cases |
 
 Build products go to `build/`, which is best made a link to a folder outside the checkout.
