@@ -168,9 +168,11 @@ proc attach_macro_clocks {detached} {
 
     set leaf [$best getInst]
     set parent [[$leaf findITerm A] getNet]
-    set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} $name _]"
+    # Buffer and net take different names: a netlist that names an instance like a net is not legal Verilog.
+    set suffix "macro_[regsub -all {[^A-Za-z0-9_]} $name _]"
+    set buffer_name clkbuf_$suffix
     set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
-    set net [odb::dbNet_create $block $buffer_name]
+    set net [odb::dbNet_create $block clknet_$suffix]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
