@@ -79,6 +79,12 @@ what = "constant_output"
 names = ["axr_arsize", "axr_arburst", "axr_arcache", "axr_arprot"]
 reason = "every read is an INCR burst of 32-byte beats with arcache 0011 and arprot 000"
 
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["axr_rlast", "scan_mode"]
+reason = "the request table counts each burst's beats, so rlast only feeds a bench assertion; the slice's clock gates take scan_en, and no slice logic changes with scan_mode"
+
 # Coverage: default arms of state machines whose enumerations leave codes unused
 [[coverage.exclude]]
 module = "sge_walker_decoder"

@@ -83,7 +83,60 @@ module sge_slice_tb;
   bit rs_out_stall;
   bit wk_out_stall;
 
-  sge_slice dut (.*);
+  // Inputs reach the design 0.1 ns after the clock edge
+  // Synthesis turns register enables into clock gates. In a zero-delay simulation of the netlist a register
+  // behind a gate takes its edge after the bench's nonblocking updates of that edge, and took the next
+  // cycle's inputs; the RTL has no such gate. The delay puts every input change clear of the edge.
+  logic scan_en_late;
+  logic scan_mode_late;
+  logic [15:0] scan_in_late;
+  logic axr_arready_late;
+  logic axr_rvalid_late;
+  logic [ID_W-1:0] axr_rid_late;
+  logic [DATA_W-1:0] axr_rdata_late;
+  logic [1:0] axr_rresp_late;
+  logic axr_rlast_late;
+  logic wk_in_valid_late;
+  logic [WORK_W-1:0] wk_in_data_late;
+  logic wk_out_ready_late;
+  logic rs_in_valid_late;
+  logic [RESULT_W-1:0] rs_in_data_late;
+  logic rs_out_ready_late;
+
+  assign #0.1 scan_en_late = scan_en;
+  assign #0.1 scan_mode_late = scan_mode;
+  assign #0.1 scan_in_late = scan_in;
+  assign #0.1 axr_arready_late = axr_arready;
+  assign #0.1 axr_rvalid_late = axr_rvalid;
+  assign #0.1 axr_rid_late = axr_rid;
+  assign #0.1 axr_rdata_late = axr_rdata;
+  assign #0.1 axr_rresp_late = axr_rresp;
+  assign #0.1 axr_rlast_late = axr_rlast;
+  assign #0.1 wk_in_valid_late = wk_in_valid;
+  assign #0.1 wk_in_data_late = wk_in_data;
+  assign #0.1 wk_out_ready_late = wk_out_ready;
+  assign #0.1 rs_in_valid_late = rs_in_valid;
+  assign #0.1 rs_in_data_late = rs_in_data;
+  assign #0.1 rs_out_ready_late = rs_out_ready;
+
+  sge_slice dut (
+    .scan_en(scan_en_late),
+    .scan_mode(scan_mode_late),
+    .scan_in(scan_in_late),
+    .axr_arready(axr_arready_late),
+    .axr_rvalid(axr_rvalid_late),
+    .axr_rid(axr_rid_late),
+    .axr_rdata(axr_rdata_late),
+    .axr_rresp(axr_rresp_late),
+    .axr_rlast(axr_rlast_late),
+    .wk_in_valid(wk_in_valid_late),
+    .wk_in_data(wk_in_data_late),
+    .wk_out_ready(wk_out_ready_late),
+    .rs_in_valid(rs_in_valid_late),
+    .rs_in_data(rs_in_data_late),
+    .rs_out_ready(rs_out_ready_late),
+    .*
+  );
 
   sge_tb_axi_mem #(.BENCH("slice"), .PORT(0)) u_mem (
     .clk(clk), .rst_n(rst_n), .latency(latency), .jitter(jitter), .interleave_percent(interleave),

@@ -174,7 +174,150 @@ module sge_top_tb;
   bit w_stall;
   bit zero_strobe_ok;
 
-  sge_top dut (.*);
+  // Inputs reach the design 0.1 ns after the clock edge
+  // Synthesis turns register enables into clock gates. In a zero-delay simulation of the netlist a register
+  // behind a gate takes its edge after the bench's nonblocking updates of that edge, and took the next
+  // cycle's inputs; the RTL has no such gate. The delay puts every input change clear of the edge.
+  logic axr0_arready_late;
+  logic axr0_rvalid_late;
+  logic [6:0] axr0_rid_late;
+  logic [255:0] axr0_rdata_late;
+  logic [1:0] axr0_rresp_late;
+  logic axr0_rlast_late;
+  logic [15:0] scan_in_s0_late;
+  logic axr1_arready_late;
+  logic axr1_rvalid_late;
+  logic [6:0] axr1_rid_late;
+  logic [255:0] axr1_rdata_late;
+  logic [1:0] axr1_rresp_late;
+  logic axr1_rlast_late;
+  logic [15:0] scan_in_s1_late;
+  logic axw_awready_late;
+  logic axw_wready_late;
+  logic axw_bvalid_late;
+  logic [1:0] axw_bid_late;
+  logic [1:0] axw_bresp_late;
+  logic [7:0] scan_in_t_late;
+  logic axr2_arready_late;
+  logic axr2_rvalid_late;
+  logic [6:0] axr2_rid_late;
+  logic [255:0] axr2_rdata_late;
+  logic [1:0] axr2_rresp_late;
+  logic axr2_rlast_late;
+  logic [15:0] scan_in_s2_late;
+  logic axr3_arready_late;
+  logic axr3_rvalid_late;
+  logic [6:0] axr3_rid_late;
+  logic [255:0] axr3_rdata_late;
+  logic [1:0] axr3_rresp_late;
+  logic axr3_rlast_late;
+  logic [15:0] scan_in_s3_late;
+  logic apb_psel_late;
+  logic apb_penable_late;
+  logic apb_pwrite_late;
+  logic [11:0] apb_paddr_late;
+  logic [31:0] apb_pwdata_late;
+  logic [3:0] apb_pstrb_late;
+  logic [2:0] apb_pprot_late;
+  logic rail_good_late;
+  logic scan_en_late;
+  logic scan_mode_late;
+  logic scan_in_p_late;
+
+  assign #0.1 axr0_arready_late = axr0_arready;
+  assign #0.1 axr0_rvalid_late = axr0_rvalid;
+  assign #0.1 axr0_rid_late = axr0_rid;
+  assign #0.1 axr0_rdata_late = axr0_rdata;
+  assign #0.1 axr0_rresp_late = axr0_rresp;
+  assign #0.1 axr0_rlast_late = axr0_rlast;
+  assign #0.1 scan_in_s0_late = scan_in_s0;
+  assign #0.1 axr1_arready_late = axr1_arready;
+  assign #0.1 axr1_rvalid_late = axr1_rvalid;
+  assign #0.1 axr1_rid_late = axr1_rid;
+  assign #0.1 axr1_rdata_late = axr1_rdata;
+  assign #0.1 axr1_rresp_late = axr1_rresp;
+  assign #0.1 axr1_rlast_late = axr1_rlast;
+  assign #0.1 scan_in_s1_late = scan_in_s1;
+  assign #0.1 axw_awready_late = axw_awready;
+  assign #0.1 axw_wready_late = axw_wready;
+  assign #0.1 axw_bvalid_late = axw_bvalid;
+  assign #0.1 axw_bid_late = axw_bid;
+  assign #0.1 axw_bresp_late = axw_bresp;
+  assign #0.1 scan_in_t_late = scan_in_t;
+  assign #0.1 axr2_arready_late = axr2_arready;
+  assign #0.1 axr2_rvalid_late = axr2_rvalid;
+  assign #0.1 axr2_rid_late = axr2_rid;
+  assign #0.1 axr2_rdata_late = axr2_rdata;
+  assign #0.1 axr2_rresp_late = axr2_rresp;
+  assign #0.1 axr2_rlast_late = axr2_rlast;
+  assign #0.1 scan_in_s2_late = scan_in_s2;
+  assign #0.1 axr3_arready_late = axr3_arready;
+  assign #0.1 axr3_rvalid_late = axr3_rvalid;
+  assign #0.1 axr3_rid_late = axr3_rid;
+  assign #0.1 axr3_rdata_late = axr3_rdata;
+  assign #0.1 axr3_rresp_late = axr3_rresp;
+  assign #0.1 axr3_rlast_late = axr3_rlast;
+  assign #0.1 scan_in_s3_late = scan_in_s3;
+  assign #0.1 apb_psel_late = apb_psel;
+  assign #0.1 apb_penable_late = apb_penable;
+  assign #0.1 apb_pwrite_late = apb_pwrite;
+  assign #0.1 apb_paddr_late = apb_paddr;
+  assign #0.1 apb_pwdata_late = apb_pwdata;
+  assign #0.1 apb_pstrb_late = apb_pstrb;
+  assign #0.1 apb_pprot_late = apb_pprot;
+  assign #0.1 rail_good_late = rail_good;
+  assign #0.1 scan_en_late = scan_en;
+  assign #0.1 scan_mode_late = scan_mode;
+  assign #0.1 scan_in_p_late = scan_in_p;
+
+  sge_top dut (
+    .axr0_arready(axr0_arready_late),
+    .axr0_rvalid(axr0_rvalid_late),
+    .axr0_rid(axr0_rid_late),
+    .axr0_rdata(axr0_rdata_late),
+    .axr0_rresp(axr0_rresp_late),
+    .axr0_rlast(axr0_rlast_late),
+    .scan_in_s0(scan_in_s0_late),
+    .axr1_arready(axr1_arready_late),
+    .axr1_rvalid(axr1_rvalid_late),
+    .axr1_rid(axr1_rid_late),
+    .axr1_rdata(axr1_rdata_late),
+    .axr1_rresp(axr1_rresp_late),
+    .axr1_rlast(axr1_rlast_late),
+    .scan_in_s1(scan_in_s1_late),
+    .axw_awready(axw_awready_late),
+    .axw_wready(axw_wready_late),
+    .axw_bvalid(axw_bvalid_late),
+    .axw_bid(axw_bid_late),
+    .axw_bresp(axw_bresp_late),
+    .scan_in_t(scan_in_t_late),
+    .axr2_arready(axr2_arready_late),
+    .axr2_rvalid(axr2_rvalid_late),
+    .axr2_rid(axr2_rid_late),
+    .axr2_rdata(axr2_rdata_late),
+    .axr2_rresp(axr2_rresp_late),
+    .axr2_rlast(axr2_rlast_late),
+    .scan_in_s2(scan_in_s2_late),
+    .axr3_arready(axr3_arready_late),
+    .axr3_rvalid(axr3_rvalid_late),
+    .axr3_rid(axr3_rid_late),
+    .axr3_rdata(axr3_rdata_late),
+    .axr3_rresp(axr3_rresp_late),
+    .axr3_rlast(axr3_rlast_late),
+    .scan_in_s3(scan_in_s3_late),
+    .apb_psel(apb_psel_late),
+    .apb_penable(apb_penable_late),
+    .apb_pwrite(apb_pwrite_late),
+    .apb_paddr(apb_paddr_late),
+    .apb_pwdata(apb_pwdata_late),
+    .apb_pstrb(apb_pstrb_late),
+    .apb_pprot(apb_pprot_late),
+    .rail_good(rail_good_late),
+    .scan_en(scan_en_late),
+    .scan_mode(scan_mode_late),
+    .scan_in_p(scan_in_p_late),
+    .*
+  );
 
   sge_tb_axi_mem #(.BENCH("top"), .PORT(0)) u_mem0 (
     .clk(clk), .rst_n(rst_n), .latency(latency), .jitter(jitter), .interleave_percent(interleave),
