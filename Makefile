@@ -377,3 +377,11 @@ TEST_STAGES += equiv-slice equiv-top
 include mk/measure.mk
 
 TEST_STAGES += measure-bad
+
+# Bump feeds, stacked IR drop and idle power, and the stacked IR script's failing cases
+include mk/power.mk
+
+TEST_STAGES += stacked-ir-bad clamps-netlist clamps-netlist-bad iso-netlist scan-flush scan-flush-bad
+
+# Flat timing of the top with its four slices, and its failing cases (both read the routed levels)
+include mk/flat.mk

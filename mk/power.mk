@@ -1,0 +1,55 @@
+# Power integrity: the top's bump feeds, stacked IR drop per rail, and idle against full-gather power
+# Included by the Makefile, or run alone: make -f mk/power.mk stacked-ir-bad
+
+BUILD ?= build
+POWER := $(BUILD)/power
+POWER_JOBS ?= 4
+
+.PHONY: power-sources stacked-ir stacked-ir-bad idle-power
+
+# Bump feeds on the M9 straps, from the floorplan's bump list and the grid of the top's latest layout
+POWER_BUMPS := $(BUILD)/pnr/sge_top/bumps.txt
+POWER_GRID_DEF ?= $(firstword $(wildcard $(BUILD)/layout/sge_top/final.def) $(BUILD)/pnr/sge_top/floorplan.def)
+
+power-sources:
+	python3 scripts/power_sources.py $(POWER_BUMPS) $(POWER_GRID_DEF) -o signoff/sge_top.power.toml
+
+# The top's drop at each slice's supply pins plus the slice's own, from the two levels' sign-off runs
+TOP_IR ?= $(BUILD)/signoff/sge_top/ir
+SLICE_IR ?= $(BUILD)/signoff/sge_slice/ir
+STACKED_IR := python3 scripts/stacked_ir.py --limits signoff/sge_top.limits.toml
+
+stacked-ir:
+	$(STACKED_IR) --top-ir $(TOP_IR) --slice-ir $(SLICE_IR)
+
+# Hand-written voltage files, each case with the exit code and the line that the script must give.
+# good: every pair within 2.4%; bad: u_slice2's VDD_SW pin drop takes the sum over 2.4%;
+# malformed: a voltage that is no number; missing: no row for u_slice3 in the top's VSS file.
+STACKED_IR_CASES := good:0:'^stacked_ir: PASS' bad:1:'^VDD_SW +u_slice2 .*FAIL' \
+  malformed:1:'FAIL .*is not a number' missing:1:'FAIL .*no row for u_slice3'
+
+stacked-ir-bad:
+	@status=0; \
+	for case in $(STACKED_IR_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; code=$${rest%%:*}; expected=$${rest#*:}; \
+	  output=$$($(STACKED_IR) --top-ir tests/cases/stacked_ir_$$name/top --slice-ir tests/cases/stacked_ir_$$name/slice 2>&1); \
+	  exit_code=$$?; \
+	  echo "$$output"; \
+	  if [ $$exit_code -eq $$code ] && echo "$$output" | grep -Eq "$$expected"; then \
+	    echo "stacked_ir_$$name: exit $$exit_code, as it must"; \
+	  else \
+	    echo "stacked_ir_$$name: exit $$exit_code, expected $$code and $$expected"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Idle and full-gather standard-cell power of each level: sign-off power runs on its whole workload run and on two
+# windows of it, whose times a probe bound into the netlist's run gives
+IDLE_POWER_LEVELS ?= sge_slice sge_top
+
+idle-power:
+	@status=0; \
+	for level in $(IDLE_POWER_LEVELS); do \
+	  python3 scripts/idle_power.py $$level --jobs $(POWER_JOBS) --out $(POWER)/idle_$$level || status=1; \
+	done; \
+	exit $$status
