@@ -21,6 +21,61 @@ source flow/sge_top/ties.tcl
 buffer_ports -inputs -outputs
 detailed_placement
 
+# The read ports' clock gate, one copy beside each port's registers
+# One gate drove the register slices of all four ports, 550 um apart. The tree behind it then ran on long wires,
+# whose delay scales less between corners than a cell's: the ports' registers sat 19 ps before the mean arrival
+# at the slow corner and 45 ps after it at the fast one, which took that much from both the setup and the hold of
+# every read-port input. With a copy at each port the long way runs in the balanced tree ahead of the gates.
+proc clone_gate_per_port {gate_name ports} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set port [lsearch -exact $ports [lindex [split $name .] 0]]
+    if {$port < 0} {
+      error "clock: $name on the read ports' gate belongs to no port"
+    }
+    dict lappend sinks $port $iterm
+  }
+  dict for {port iterms} $sinks {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    if {$port == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_[lindex $ports $port]"]
+      set net [odb::dbNet_create $block "${gate_name}_[lindex $ports $port]_gclk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts "clock: [llength $iterms] registers of [lindex $ports $port] on [$copy getName]"
+  }
+}
+
+clone_gate_per_port u_cg_axr.u_icg {u_axr0 u_axr1 u_axr2 u_axr3}
+detailed_placement
+
 # Tree on the registers and the slices, each memory on a buffer beside a leaf
 set memory_clocks [detach_macro_clocks clk {fake*}]
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -no_gate_clones

@@ -55,8 +55,10 @@ set y [snap_down [expr {$slice_top - $desc_height}] $memory_step]
 foreach name [instances_of fakeram_256x64] {
   place_memory $name $memory_x $y R0
 }
+# One memory step between neighbours: the lowest pin of a memory lies 0.048 um above its lower edge, and with the
+# memory below abutting there the router left a spacing fault at each such pin.
 foreach name [instances_of fakeram_256x128] {
-  set y [expr {$y - $stage_height}]
+  set y [expr {$y - $stage_height - $memory_step}]
   place_memory $name $memory_x $y R0
 }
 

@@ -71,6 +71,50 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # Straps run the full length of their grid, so each slice's straps reach its edges.
 pdngen -skip_trim
 
+# M5 straps clear of the slices' north edge
+# The slices' north pins are on M5 at the edge, some under the top's M5 straps, which began 0.1 um above it: 147
+# shorts and spacing faults there. Over each slice the M5 straps and their vias from M2 now begin 1.35 um above
+# the edge, where a wire from such a pin has room to leave M5; the vias from M5 to M6 there go too. The M1 and
+# M2 rails and their vias stay.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set clear [expr {round(1.35 * $units)}]
+set cut_m5 0
+set cut_vias 0
+foreach net_name {VDD_AO VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      foreach name $slices {
+        set slice [[[ord::get_db_block] findInst $name] getBBox]
+        set edge [$slice yMax]
+        if {[$box xMax] <= [$slice xMin] || [$box xMin] >= [$slice xMax]} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {[lindex $layers 1] in {M3 M4 M5 M6} && [$box yMin] >= $edge && [$box yMax] <= $edge + $clear} {
+            odb::dbSBox_destroy $box
+            incr cut_vias
+          }
+          break
+        }
+        if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] >= $edge && [$box yMin] < $edge + $clear} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {$edge + $clear}] [$box xMax] \
+            [$box yMax] STRIPE
+          odb::dbSBox_destroy $box
+          incr cut_m5
+        }
+        break
+      }
+    }
+  }
+}
+puts "grid: $cut_m5 M5 straps and $cut_vias vias cut back from the slices' north edge"
+
 # VSS across the slices' edges
 # The top's grid stops 1 um short of each slice's grid, where a VSS strap of the slice meets the top's VSS
 # strap on the same track. A short piece of the same layer closes each such gap, so VSS is one net in metal.
@@ -110,6 +154,24 @@ puts "grid: $joined VSS joints across the slices' edges"
 # VSS where it is odd. The supply is VDD_SW where its strap lies over a slice, and VDD_AO elsewhere.
 set die [[ord::get_db_block] getDieArea]
 set first_column [expr {$bump_x - 50.0 * floor(($bump_x - $m) / 50.0)}]
+# A bump stands only where an M9 strap of its net lies under it. Next to the plain channels a slice's outermost
+# strap pair is not drawn (it would lie 0.556 um inside the slice's edge), so those sites get no bump.
+proc m9_strap_at {net_name x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x * $units)}]
+  set y [expr {round($y * $units)}]
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $x && $x <= [$box xMax] &&
+          [$box yMin] <= $y && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set strapless 0
 set bumps [open $pnr_dir/bumps.txt w]
 puts $bumps "column row net x_um y_um"
 set column 0
@@ -129,12 +191,17 @@ for {set x $first_column} {$x < [$die xMax] / 1000.0 - $m} {set x [expr {$x + 50
       set strap_x [expr {$x + 1.8}]
       set net VSS
     }
-    puts $bumps [format "%d %d %s %.3f %.3f" $column $row $net $strap_x $y]
+    if {[m9_strap_at $net $strap_x $y]} {
+      puts $bumps [format "%d %d %s %.3f %.3f" $column $row $net $strap_x $y]
+    } else {
+      incr strapless
+    }
     incr row
   }
   incr column
 }
 close $bumps
+puts "grid: $strapless bump sites without a strap of their net are left without a bump"
 
 check_power_grid -net VSS
 check_power_grid -net VDD_AO

@@ -13,4 +13,80 @@ set_strap_rc
 set_clock_wires
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 
-route_level
+# A keep-out 0.3 um tall above each slice's north edge on the layers below its M5 pins there
+# Without it the router reached those pins by vias whose M3 and M4 shapes lay up to 0.06 um inside the slice:
+# 246 shorts with the slice's abstract. M6 stays open: with it blocked too, the pins were reached by M6 and M7
+# shapes inside the slice, 350 shorts. The pins on the slices' sides are on M4 and are reached along it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set keep_out [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sge_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMax] [$box xMax] \
+      [expr {[$box yMax] + $keep_out}]
+  }
+}
+
+# The level's route as in the library, with twice the router's default rounds against overflow, and a gate that
+# lets at most four gcells one track over pass: the north strip above u_slice3 ended 50 and 100 rounds alike
+# with one gcell one track over (usage 23 of 22).
+proc route_top {} {
+  global pnr_dir signal_layers hold_margin route_gate_setup route_time_limit platform_dir
+
+  global_route -allow_congestion -congestion_iterations 100
+  budgets_on_parasitics -global_routing
+  report_stage $pnr_dir global_first
+
+  # A level may give hold repair a larger share of buffers than the default 20% of its instances.
+  set hold_args [list -hold_margin $hold_margin]
+  if {[info exists ::hold_buffer_percent]} {
+    lappend hold_args -max_buffer_percent $::hold_buffer_percent
+  }
+  repair_timing -setup
+  repair_timing -hold {*}$hold_args
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+
+  # The router writes the report only where gcells overflow.
+  file delete -force $pnr_dir/congestion.rpt
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $pnr_dir/congestion.rpt
+  budgets_on_parasitics -global_routing
+  lassign [report_stage $pnr_dir global] setup total hold cells
+  set overflow [congestion_count $pnr_dir/congestion.rpt]
+  puts "global: $overflow overflowed gcells in the congestion report"
+  save_stage $pnr_dir global
+
+  # A few gcells one track over are left to the detailed router, which has the neighbouring gcells' tracks.
+  set file [open $pnr_dir/congestion.rpt a+]
+  seek $file 0
+  set deepest 0
+  foreach {- tracks} [regexp -all -inline -line {congestion:(\d+)} [read $file]] {
+    set deepest [expr {max($deepest, $tracks)}]
+  }
+  close $file
+  if {$overflow > 4 || $deepest > 1 || $setup < $route_gate_setup} {
+    error "global route: $overflow overflowed gcells, setup $setup ps; detailed routing does not start"
+  }
+
+  set route_args [list -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -droute_time_limit $route_time_limit \
+    -output_drc $pnr_dir/route_drc.rpt]
+  detailed_route {*}$route_args
+  save_stage $pnr_dir detailed
+
+  # The memories' 50 ps hold time binds once the wires are extracted.
+  set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  budgets_on_parasitics -extracted {*}$extract_args
+  report_stage $pnr_dir detailed
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  budgets_on_parasitics -extracted {*}$extract_args
+  report_stage $pnr_dir routed
+  save_stage $pnr_dir routed
+}
+
+route_top

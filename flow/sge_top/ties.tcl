@@ -112,7 +112,8 @@ proc gather_slice_ties {} {
         set output [expr {$high ? "H" : "L"}]
         set tie_name "${name}_tie_${edge}_[expr {$first / $tie_run}]_$value"
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIE${value}x1_ASAP7_75t_$flavour] $tie_name]
-        set net [odb::dbNet_create $block $tie_name]
+        # The net takes a name of its own: a netlist that names an instance like a net is not legal Verilog.
+        set net [odb::dbNet_create $block ${tie_name}_net]
         [$tie findITerm $output] connect $net
         foreach iterm $iterms {
           $iterm connect $net
