@@ -1,4 +1,6 @@
-include = "signoff/sge_top.limits.toml"
+include = ["signoff/sge_top.limits.toml", "signoff/sge_top.power.toml"]
+# The top's decks read the whole die with its four slices: every tool gets three times its time-out.
+patience = 3
 design = "designs/sge_top.json"
 
 [files]
