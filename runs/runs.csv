@@ -14,10 +14,10 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24_sge_slice_gds memory clock buffers,uncommitted,sge_slice,gds,23.1,0.0,12.3,0,0,13293.4,each memory on a clock buffer of its own; sign-off of 7 checks passes, setup 29.7 ps, hold 11.6 ps
 2026-12-24_sge_top_global run 4,uncommitted,sge_top,global route,-33.1,-1448.3,-34.6,0,,5722.5,make route-top; axr3 read-port inputs miss setup and hold at once
 2026-12-24_sge_slice_gds final,f22575f,sge_slice,gds,33.3,0.0,11.9,0,0,13283.3,memory clock buffers and scan_en buffers named apart from their nets; signed off in 2026-12-24_sge_slice_signoff
-2026-12-24_sge_top_route run 1,06ad880,sge_top,gds,3.6,0.0,2.7,0,287,5435.6,constraints read again after each change of parasitics; 246 shorts at the slices' north edge
+2026-12-24_sge_top_route run 1,f401f19,sge_top,gds,3.6,0.0,2.7,0,287,5435.6,constraints read again after each change of parasitics; 246 shorts at the slices' north edge
 2026-12-24_sge_top_route run 2,uncommitted,sge_top,gds,-9.8,-34.7,-0.3,0,1317,5414.2,keep-out on M1 to M4 and M6 above the slices
 2026-12-24_sge_top_route run 3,uncommitted,sge_top,gds,0.0,0.0,6.7,0,150,5408.1,keep-out on M1 to M4; M5 strap shorts at the slices' pins
 2026-12-24_sge_top_route run 4,uncommitted,sge_top,global route,-46.6,-1408.4,-69.4,0,,5386.0,M5 straps cut back; one read-port clock gate across the die
 2026-12-24_sge_top_route run 5,uncommitted,sge_top,gds,7.1,0.0,8.2,0,2,5356.6,read-port clock gate copied per port
 2026-12-24_sge_top_route run 6,uncommitted,sge_top,global route,-1.6,-1.6,-17.6,1,,5344.8,memory step between the spine memories
-2026-12-24_sge_top_route run 7,556af03,sge_top,gds,5.8,0.0,8.1,1,5,5400.8,gate lets four gcells one track over; the layout signed off
+2026-12-24_sge_top_route run 7,556af03,sge_top,gds,5.8,0.0,8.1,1,5,5400.8,gate lets four gcells one track over; the layout of the top's sign-off run

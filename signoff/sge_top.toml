@@ -91,6 +91,12 @@ scheme = "qualified"
 from = ["u_apb.held_*", "u_apb.answer_*"]
 reason = "the held transfer is captured only after the synchronised request rises, and the answer only after the synchronised acknowledge"
 
+# APB inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[0]", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "the bridge takes a transfer on psel in its setup phase and holds pready low until the answer, so penable adds nothing; registers are whole 32-bit words at word addresses, written whole, so paddr[1:0] and pstrb select nothing; every access is taken at any protection level"
+
 # Scan flops and chains are added after placement.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
