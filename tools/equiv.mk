@@ -54,7 +54,7 @@ $(STAMPS)/equiv-%.passed: $(STAMPS)/equiv-%.sha256
 	  $(addprefix --port ,$(EQUIV_SCAN_OUT_$*))
 	sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(call equiv_libs,$*) | sed 's/, $$//')|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv/$*.yaml > $(EQUIV)/$*/job.yaml
-	cd $(realpath $(EQUIV))/$* && start=$$(date +%s) && \
+	cd "$$(realpath $(EQUIV)/$*)" && start=$$(date +%s) && \
 	  { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
 	  echo "$*: eqcheck of $(NETLIST_$*): exit $$status in $$(( $$(date +%s) - start )) s" && \
 	  grep -h "Verdict" eqcheck.out | sed 's/.*Verdict: //' && \
