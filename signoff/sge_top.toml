@@ -80,6 +80,13 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "while the chains shift, the scan muxes ahead of the reset synchronisers carry chain data; func and iso judge the reset structure"
 
+# Fixed AXI4 fields from the slices
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.axr_arburst", "u_slice*.axr_arcache", "u_slice*.axr_arprot", "u_slice*.axr_arsize"]
+to = ["u_axr*.u_ar_slice.out_data", "u_axr*.u_ar_slice.skid_data"]
+reason = "each slice ties these outputs to constants (INCR, 32-byte beats, arcache 0011, arprot 000), listed as its constant outputs; the slice's timing view gives them no arc from clk"
+
 # APB bridge handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
