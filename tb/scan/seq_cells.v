@@ -86,3 +86,129 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latch;
 endmodule
+
+// Clock gate x2, as ICGx1
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x3, as ICGx1
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x4, as ICGx1
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x5, as ICGx1
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x6p67DC, as ICGx1
+module ICGx6p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x8DC, as ICGx1
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x2p67DC, as ICGx1
+module ICGx2p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x4DC, as ICGx1
+module ICGx4DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+// Clock gate x5p33DC, as ICGx1
+module ICGx5p33DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(*) begin
+    if (CLK === 1'b0) enable_latch = ENA | SE;
+    else if (CLK !== 1'b1) enable_latch = 1'bx;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
