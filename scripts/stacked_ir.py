@@ -85,21 +85,30 @@ def main():
 
     try:
         percent, supplies = read_limits(arguments.limits)
-        results = []
-        for rail in RAILS:
+    except InputError as error:
+        print(f"stacked_ir: FAIL {error}")
+        return 1
+
+    # Each rail stands alone: a rail whose files are missing or bad fails, and the others are still reported.
+    results = []
+    broken = 0
+    for rail in RAILS:
+        try:
             supply = supplies[rail]
             own = read_voltages(os.path.join(arguments.slice_ir, f"{rail}.voltage.csv"), rail, supply)
             slice_drop = max(own, key=lambda row: row[1])
             top = read_voltages(os.path.join(arguments.top_ir, f"{rail}.voltage.csv"), rail, supply)
+            rail_results = []
             for instance in arguments.instances:
                 pins = [row for row in top if row[0] == instance]
                 if not pins:
                     raise InputError(f"{arguments.top_ir}/{rail}.voltage.csv: no row for {instance}")
                 top_drop = max(pins, key=lambda row: row[1])
-                results.append((rail, instance, supply, top_drop, slice_drop))
-    except InputError as error:
-        print(f"stacked_ir: FAIL {error}")
-        return 1
+                rail_results.append((rail, instance, supply, top_drop, slice_drop))
+            results += rail_results
+        except InputError as error:
+            print(f"stacked_ir: FAIL {error}")
+            broken += 1
 
     failures = 0
     print(f"stacked IR: limit {percent:g}% of each rail's supply")
@@ -111,7 +120,9 @@ def main():
         failures += verdict == "FAIL"
         print(f"{rail:8} {instance:10} {1e3 * top_drop[1]:8.3f} {1e3 * slice_drop[1]:9.3f} {1e3 * total:8.3f} {1e3 * limit:9.3f} "
               f"{100 * total / supply:6.3f}%  {verdict}  (top at {top_drop[2]}, {top_drop[3]}; slice at {slice_drop[0]})")
-    print(f"stacked_ir: {'PASS' if not failures else 'FAIL'}, {len(results) - failures} of {len(results)} rail and instance pairs within {percent:g}%")
+    failures += broken
+    print(f"stacked_ir: {'PASS' if not failures else 'FAIL'}, {len(results) - failures + broken} of {len(results)} rail and instance pairs within {percent:g}%"
+          + (f"; {broken} rails could not be read" if broken else ""))
     return 1 if failures else 0
 
 
