@@ -80,7 +80,8 @@ First review
      - The bump grid's north row lies on the strip, with a VDD_AO bump above each read port, and one column lies on
        the spine.
      - First IR run: sign-off's IR check at both levels and the stacked sum per rail
-     - Planned
+     - Open: the slice drops 0.48% alone (run 2026-12-24_sge_slice_signoff); the top drops 7.51% on VSS at
+       u_slice3 and does not analyse VDD_SW, whose slice grids are islands (run 2026-12-24_sge_top_signoff)
    * - DR-9
      - At LANES 8 a row is 16 chunks, which does not fit ``{slot, chunk}`` in 64 words, and macros 4 to 7 stay empty.
      - Serious
@@ -121,14 +122,15 @@ First review
      - The idle-power target names no corner, and the read-port register slices run at idle.
      - Lesser
      - Typical corner at 0.909 ns. ``u_cg_axr`` gates the read-port register slices.
-     - Idle-power script on an idle window of ``+test=power``
-     - Planned
+     - Idle-power script on an idle window of the top's workload run
+     - Open: the top's own standard cells draw 60.7% of their full-gather power at idle, since only the slices and
+       the read-port register slices are gated (``scripts/idle_power.py sge_top`` on the routed top)
    * - DR-16
      - Sign-off adds the specification's SRAM power to the Liberty's own, so each SRAM counts twice.
      - Lesser
      - Sign-off gets copies of the SRAM Liberty without power groups, made at build time (``flow/macro_views.tcl``).
      - Sign-off power report shows each SRAM at the specification's figure
-     - Views written; sign-off power not run yet
+     - Passes: the slice's 14 SRAMs count 54.3 mW in run 2026-12-24_sge_slice_signoff
 
 Second review
 -------------
