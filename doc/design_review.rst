@@ -130,7 +130,8 @@ First review
      - Lesser
      - Sign-off gets copies of the SRAM Liberty without power groups, made at build time (``flow/macro_views.tcl``).
      - Sign-off power report shows each SRAM at the specification's figure
-     - Passes: the slice's 14 SRAMs count 54.3 mW in run 2026-12-24_sge_slice_signoff
+     - Passes: the slice's 14 SRAMs count 54.3 mW against the specification's 54 mW in run
+       2026-12-24_sge_slice_signoff
 
 Second review
 -------------
