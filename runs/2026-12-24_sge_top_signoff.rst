@@ -1,7 +1,7 @@
 sge_top whole sign-off
 ======================
 
-Command: ``signoff run signoff/sge_top.toml -j 8 --record``, started at commit 22c8525 on the routed top of
+Command: ``signoff run signoff/sge_top.toml -j 8 --record``, started at commit 73402ba on the routed top of
 commit 556af03, the signed-off slice (run 2026-12-24_sge_slice_signoff) and the bump feeds of commit 5db875f.
 It took 68 min 38 s, 34 min of them in ``drc``.
 It wrote the top's rows of ``runs/signoff.csv``.
