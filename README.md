@@ -28,6 +28,7 @@ Run records are in `runs/`, one file a run series, and `runs/runs.csv` lists eve
 |---|---|---|---|
 | Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +36.4 ps, hold +11.1 ps, every mode and corner | run 2026-12-24_sge_slice_signoff |
 | Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +14.2 ps, hold +4.2 ps, every mode and corner | run 2026-12-24_sge_top_signoff |
+| Placed slack within 5% of the period | -45 ps | placed worst setup: sge_slice +32.2 ps, sge_top +4.5 ps (estimated wires, ideal clocks) | run 2026-12-24_placement_2, commit 48d44a8, `make place-top` |
 | Flat timing, top with four slices | slack not negative | func SS setup +17.1 ps, hold +3.5 ps; func FF hold +8.2 ps; iso SS setup +7.4 ps; no failing endpoint | run 2026-12-24_flat_timing, `make flat-timing`, commit 22c8525 |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb |
 | Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-24_sge_slice_signoff (bench_cycles_per_row) |
