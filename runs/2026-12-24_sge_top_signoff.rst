@@ -19,6 +19,9 @@ Verdict
 
 The rows of ``signoff/pending`` for gatesim, macros, ir, lvs and electrical were written while this run was
 going, after it had read the list; so those five checks stand as failed here, and grid and routing as open.
+A later run of the seven checks alone, ``signoff run signoff/sge_top.toml --only
+macros,electrical,ir,lvs,gatesim,grid,routing`` at commit 4f021bf on the same layout, read the whole list and
+ended ``SIGNOFF PARTIAL``: each of the seven open, with no failure outside the listed items.
 
 Failing items by class
 ----------------------

@@ -74,7 +74,8 @@ open: grid, routing; not applicable: frozen, antenna, rebuilt, faults, record
 | Function | gatesim | every run fails from some random start, on assertions in the slices simulated as RTL |
 
 The pending rows of the five failed checks were written while the run was going, after it had read the list, so
-they stand as failed and not open.
+they stand as failed and not open. A run of the seven checks alone (`--only`, commit 4f021bf, same layout) read
+the whole list and showed each of them open, with no failure outside the listed items.
 Passed: lock, placement, size, structure, design, equiv, parasitics, corners, slack, crossings, bench, rtl,
 coverage, power (463.0 mW), exceptions, clocks, constrained, sdc, mutants, drc, levels, goals.
 
