@@ -144,6 +144,7 @@ module sge_top
   logic [3:0]           slice_clock_en;
   logic                 axr_clock_en;
   logic                 slice_rst_n;
+  logic                 slice_port_rst_n;
 
   // Power control
   logic                 iso_en;
@@ -413,10 +414,15 @@ module sge_top
     .gated_clk(axr_clk)
   );
 
+  // Slice reset
+  // In scan_mode the slices take their reset from rst_n, so that a power-controller flop that shifts can never
+  // reset a slice during shift or capture.
+  assign slice_port_rst_n = scan_mode ? rst_n : slice_rst_n;
+
   // Slices
   sge_slice u_slice0 (
     .clk(slice_clk[0]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_port_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in_s0),
@@ -454,7 +460,7 @@ module sge_top
 
   sge_slice u_slice1 (
     .clk(slice_clk[1]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_port_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in_s1),
@@ -492,7 +498,7 @@ module sge_top
 
   sge_slice u_slice2 (
     .clk(slice_clk[2]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_port_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in_s2),
@@ -530,7 +536,7 @@ module sge_top
 
   sge_slice u_slice3 (
     .clk(slice_clk[3]),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_port_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in_s3),
