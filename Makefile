@@ -175,7 +175,7 @@ $(SLICE_PNR)/floorplan.odb $(SLICE_PNR)/floorplan.def &: $(STAMPS)/pnr-floorplan
 	@grep -h "^floorplan:" $(SLICE_PNR)/floorplan.log
 
 $(STAMPS)/pnr-place-sge_slice.sha256: $(SLICE_PNR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_PNR)/floorplan.odb $(VIEWS) $(LEVEL_SDC_sge_slice) flow/sge_slice/setup.tcl flow/sge_slice/place.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+	$(call stamp,$(SLICE_PNR)/floorplan.odb $(VIEWS) $(LEVEL_SDC_sge_slice) flow/sge_slice/setup.tcl flow/sge_slice/place.tcl flow/scan_mux.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
 
 $(SLICE_PNR)/placed.odb $(SLICE_PNR)/placed.def $(SLICE_PNR)/sge_slice.lef &: $(STAMPS)/pnr-place-sge_slice.sha256
 	$(call place_and_route,flow/sge_slice/place.tcl,$(SLICE_PNR)/place.log)
@@ -200,7 +200,7 @@ $(TOP_PNR)/floorplan.odb $(TOP_PNR)/floorplan.def &: $(STAMPS)/pnr-floorplan-sge
 	@grep -h "^floorplan:" $(TOP_PNR)/floorplan.log
 
 $(STAMPS)/pnr-place-sge_top.sha256: $(TOP_PNR)/floorplan.odb $(TOP_SLICE_VIEWS) FORCE
-	$(call stamp,$(TOP_PNR)/floorplan.odb $(TOP_SLICE_VIEWS) $(VIEWS) $(LEVEL_SDC_sge_top) flow/sge_top/setup.tcl flow/sge_top/place.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
+	$(call stamp,$(TOP_PNR)/floorplan.odb $(TOP_SLICE_VIEWS) $(VIEWS) $(LEVEL_SDC_sge_top) flow/sge_top/setup.tcl flow/sge_top/place.tcl flow/scan_mux.tcl flow/scan_stitch.tcl $(PNR_LIBRARY),$(PNR_SETTINGS))
 
 $(TOP_PNR)/placed.odb $(TOP_PNR)/placed.def &: $(STAMPS)/pnr-place-sge_top.sha256
 	$(call place_and_route,flow/sge_top/place.tcl,$(TOP_PNR)/place.log)

@@ -1,6 +1,6 @@
 # Scan stitch by location, after the first global placement, and the scan_en buffer tree
 # Needs scan_chains, scan_ports and vt_flavours from the level's setup.
-# The scan flops have only QN, so every stage inverts the shifted bit.
+# The scan flops and the reset flops have only QN, so every stage inverts the shifted bit.
 
 source flow/lib/scan.tcl
 
@@ -135,10 +135,10 @@ proc bus_bits_of {name} {
   return [lsort -dictionary $names]
 }
 
-# Scan flops by clock port
+# Chain members by clock port
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_chain_member $inst]} {
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst
   }
 }
@@ -159,7 +159,7 @@ dict for {root count} $scan_chains {
     }
     set net [port_net [lindex $in_names $chain]]
     foreach inst $flops {
-      [$inst findITerm SI] connect $net
+      [scan_in_pin $inst] connect $net
       set net [output_net [$inst findITerm QN] "[$inst getName].scan_out"]
     }
     drive_port [lindex $out_names $chain] $net [lindex $flops end]
@@ -193,9 +193,13 @@ proc split_groups {items size} {
 }
 
 set loads {}
+set muxes {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    lappend loads [concat [centre $inst] [$inst findITerm SE]]
+  if {[is_chain_member $inst]} {
+    lappend loads [concat [centre $inst] [scan_enable_pin $inst]]
+    if {[is_reset_flop $inst]} {
+      lappend muxes [scan_mux_of $inst]
+    }
   }
 }
 
@@ -236,5 +240,26 @@ foreach load $loads {
   $iterm connect $enable
 }
 puts "scan: scan_en tree of $level_index levels"
+
+# Inverted shift enable of the scan muxes
+# One inverter on each leaf net of the tree serves the muxes on that net.
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_[string index [lindex $vt_flavours 0] 0]]
+set inverted [dict create]
+foreach mux $muxes {
+  set net [[$mux findITerm B2] getNet]
+  set net_name [$net getName]
+  if {![dict exists $inverted $net_name]} {
+    set index [dict size $inverted]
+    set inverter [odb::dbInst_create $block $inverter_master "scan_en_inverter_$index"]
+    set inverted_net [odb::dbNet_create $block "scan_en_inverted_$index"]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
+    $inverter setLocation {*}[centre $mux]
+    $inverter setPlacementStatus PLACED
+    dict set inverted $net_name $inverted_net
+  }
+  [$mux findITerm A2] connect [dict get $inverted $net_name]
+}
+puts "scan: [llength $muxes] scan muxes on [dict size $inverted] inverters"
 
 global_connect

@@ -1,7 +1,7 @@
 # Scan flops: their twins, their clock domains and the flops that stay plain
 
 # Mux-D twin of a plain flop, or nothing
-# The kit's scan flops have no reset pin, so flops with an asynchronous set or reset stay plain.
+# The kit's scan flops have no reset pin: flops with an asynchronous set or reset get a scan mux instead.
 proc scan_twin {master} {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
     return ""
@@ -15,6 +15,53 @@ proc scan_twin {master} {
 
 proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Flops with an asynchronous set or reset, and the synchronisers' stages among them
+# Every synchroniser instance is named u_*_sync, so its stages carry that name in their path.
+proc is_reset_flop {inst} {
+  return [string match DFFASRHQN* [[$inst getMaster] getName]]
+}
+
+proc is_synchroniser_stage {inst} {
+  return [regexp {(^|\.)u_\w+_sync\.} [$inst getName]]
+}
+
+# The AO22 ahead of a reset flop's D pin that makes it a chain member, or NULL
+proc scan_mux_of {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq "[$inst getName]_scan_mux"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A chain member is a scan flop, or a reset flop behind its scan mux.
+proc is_chain_member {inst} {
+  if {[is_scan_flop $inst]} {
+    return 1
+  }
+  return [expr {[is_reset_flop $inst] && [scan_mux_of $inst] ne "NULL"}]
+}
+
+# Scan input and shift enable of a chain member: SI and SE, or the mux's B1 and B2
+proc scan_in_pin {inst} {
+  if {[is_scan_flop $inst]} {
+    return [$inst findITerm SI]
+  }
+  return [[scan_mux_of $inst] findITerm B1]
+}
+
+proc scan_enable_pin {inst} {
+  if {[is_scan_flop $inst]} {
+    return [$inst findITerm SE]
+  }
+  return [[scan_mux_of $inst] findITerm B2]
 }
 
 # Port at the root of a clock pin's net, through clock gates, buffers and inverters

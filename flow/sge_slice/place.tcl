@@ -11,6 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_lay
 
 global_placement -timing_driven -routability_driven -density [placement_density]
 
+source flow/scan_mux.tcl
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -18,7 +18,10 @@ set supply_pin_layer M7
 
 # Scan: chains by clock port, flops per chain, and the ports that chain k takes by index
 set scan_chains {clk 16}
-set scan_chain_limit 1200
+set scan_chain_limit 1400
+# A reset flop takes a scan mux where its D pin has this setup slack (ps) after the first global placement: the
+# AO22 costs 19 to 51 ps at SS, and the clock tree and routing take some more.
+set scan_mux_min_slack 60
 set scan_ports {clk {scan_in scan_out}}
 
 # After placement

@@ -26,6 +26,7 @@ foreach {x0 x1} [list [expr {$m - $outer_column}] $m [expr {$die_width - $m}] [e
 
 global_placement -timing_driven -routability_driven -density [placement_density]
 
+source flow/scan_mux.tcl
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

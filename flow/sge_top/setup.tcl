@@ -32,7 +32,10 @@ set signal_layers {M2 M7}
 
 # Scan: the clk chains and the pclk chain, flops per chain, and the ports that chain k takes by index
 set scan_chains {clk 8 pclk 1}
-set scan_chain_limit 1200
+set scan_chain_limit 1400
+# A reset flop takes a scan mux where its D pin has this setup slack (ps) after the first global placement: the
+# AO22 costs 19 to 51 ps at SS, and the clock tree and routing take some more.
+set scan_mux_min_slack 60
 set scan_ports {clk {scan_in_t scan_out_t} pclk {scan_in_p scan_out_p}}
 
 # The slice partition, from its placed database
