@@ -29,8 +29,12 @@ global_placement -timing_driven -routability_driven -density [placement_density]
 source flow/scan_mux.tcl
 source flow/scan_stitch.tcl
 
+# Every mode holds scan_mode by case analysis, so repair would leave its net alone, although it runs from the west
+# edge to all four slices and sign-off judges its slew. Its case is lifted while repair buffers it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 improve_placement
 foreach blockage $column_blockages {
