@@ -19,9 +19,11 @@ set supply_pin_layer M7
 # Scan: chains by clock port, flops per chain, and the ports that chain k takes by index
 set scan_chains {clk 16}
 set scan_chain_limit 1400
-# A reset flop takes a scan mux where its D pin has this setup slack (ps) after the first global placement: the
-# AO22 costs 19 to 51 ps at SS, and the clock tree and routing take some more.
-set scan_mux_min_slack 60
+# A reset flop takes a scan mux where its D pin has this setup slack (ps) after the first global placement.
+# Placed paths are read before any timing repair: with a gate of +60 ps, the five flops left plain (placed -8.5 to
+# +53.7 ps) had +34.8 to +80.4 ps at the same pins when routed, against the AO22's 19 to 51 ps. The gate therefore
+# only leaves out paths far beyond repair.
+set scan_mux_min_slack -60
 set scan_ports {clk {scan_in scan_out}}
 
 # After placement
