@@ -114,20 +114,25 @@ Test
 
 The scan swap runs after the floorplan, and the stitch after the first global placement.
 ``DFFHQNx1`` to ``x3`` become ``SDFHx1`` to ``x3`` under their own names.
-Flops with an asynchronous set or reset stay plain for now, since the kit's scan flops have no reset pin (DR-22).
+Flops with an asynchronous set or reset keep their cell and take an ``AO22x1`` scan mux ahead of the D pin, which
+goes in after the first global placement, just before the stitch, at the flop's own place (DR-22).
+The legal placement then moves it beside the flop.
 
-A domain has room for its chains times 1,200 flops: 19,200 in a slice on 16 chains, 9,600 on the top's eight ``clk``
-chains and 1,200 on its ``pclk`` chain.
-The top's 6,889 ``clk`` and 43 ``pclk`` candidates all fit (floorplan log of ``make place-top``).
-Where a domain holds more candidates, a flop whose D comes straight from another candidate (through at most one
-buffer or inverter) stays plain first.
-It loads that flop's previous bit in every shift cycle, so its value is still set by the chain.
-The slice keeps 86 such flops plain.
+A domain has room for its chains times 1,400 flops: 22,400 in a slice on 16 chains, 11,200 on the top's eight
+``clk`` chains and 1,400 on its ``pclk`` chain.
+Every domain fits: a slice has 19,910 chain members (19,286 scan flops and 624 reset flops), and the top 7,584 on
+``clk`` and 81 on ``pclk``.
+Where a domain held more candidates than places, a flop whose D comes straight from another candidate (through at
+most one buffer or inverter) would stay plain first, since it loads that flop's previous bit in every shift cycle.
+With chains of 1,400 no flop is left out that way.
 
 The chains split the domain's flops by x into one column per chain.
 Each chain runs down the west half of its column and back up the east half, in bands of 10 rows walked west to east
 and back, so both ends lie near the scan ports on the north edge.
-``scan_en`` reaches every scan flop through a tree of ``BUFx4`` buffers, 24 loads each, built by location.
+``scan_en`` reaches every scan flop and scan mux through a tree of ``BUFx4`` buffers, 24 loads each, built by
+location, and one ``INVx2`` on each leaf net gives that net's muxes the inverted enable.
+At the top, ``scan_mode`` runs from the west edge to all four slices; every mode holds it by case analysis, so the
+placement lifts its case while repair buffers it.
 ``build/pnr/LEVEL/scan_chains.txt`` lists each chain's ports and length.
 
 Placement

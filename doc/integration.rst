@@ -189,24 +189,26 @@ Capture       1              0            The clock gates follow their functiona
 There is no capture-mode constraint set.
 In ``scan_mode``:
 
-* ``rst_n`` and ``presetn`` drive their domains directly, past the synchronisers, and the slices take ``rst_n`` in
-  place of the power controller's slice reset, so the tester holds every reset off during shift;
+* the slices take ``rst_n`` in place of the power controller's slice reset, so the power controller's flops can
+  shift and capture without resetting a slice. Every other reset still passes its synchroniser, which asserts at
+  once from ``rst_n`` or ``presetn``, so the tester holds every reset off during shift;
 * the clamps on the slices' ``scan_out`` are transparent, so a slice's chains shift through the top's pins in any
   power state, but VDD_SW must be on.
 
 =============  ======  ======================================  =====================================================
 Domain         Chains  Ports                                   Length
 =============  ======  ======================================  =====================================================
-Each slice     16      ``scan_in_s<N>``, ``scan_out_s<N>``     1,200 flops each
-Top, ``clk``   8       ``scan_in_t``, ``scan_out_t``           855 to 862 flops
-Top, ``pclk``  1       ``scan_in_p``, ``scan_out_p``           43 flops
+Each slice     16      ``scan_in_s<N>``, ``scan_out_s<N>``     1,235 to 1,245 flops
+Top, ``clk``   8       ``scan_in_t``, ``scan_out_t``           948 flops each
+Top, ``pclk``  1       ``scan_in_p``, ``scan_out_p``           81 flops
 =============  ======  ======================================  =====================================================
 
-The lengths are those of ``make scan-flush`` on the placed netlists in CI.
-The scan flops have only a QN output, so every stage inverts the shifted bit.
-Flops with an asynchronous reset are not on the chains yet (DR-22), and the 86 slice flops that copy a neighbour stay
-plain.
-Both are open items.
+The lengths are those of the placed levels' chain lists.
+Every flop is on a chain except the two stages of each synchroniser.
+The scan flops and the flops with an asynchronous reset have only a QN output, so every stage inverts the shifted
+bit.
+A flop with an asynchronous reset shifts through an ``AO22x1`` scan mux ahead of its D pin, so its reset pin must
+stay inactive during shift.
 
 Hand-off views
 --------------

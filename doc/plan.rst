@@ -870,28 +870,39 @@ Chains never cross a power domain, and the ``pclk`` flops have a chain of their 
 ==================  ===========  ================  ==========================================  =========================
 Level               Chains       Flops per chain   Ports                                       Built
 ==================  ===========  ================  ==========================================  =========================
-Slice               16           1,200 at most     ``scan_in[15:0]``, ``scan_out[15:0]``;      1,200 each
+Slice               16           1,400 at most     ``scan_in[15:0]``, ``scan_out[15:0]``;      1,235 to 1,245
                                                    at the top ``scan_in_s<N>``,
                                                    ``scan_out_s<N>``
-Top, ``clk``        8            1,200 at most     ``scan_in_t[7:0]``, ``scan_out_t[7:0]``     855 to 862 each
-Top, ``pclk``       1            1,200 at most     ``scan_in_p``, ``scan_out_p``               43
+Top, ``clk``        8            1,400 at most     ``scan_in_t[7:0]``, ``scan_out_t[7:0]``     948 each
+Top, ``pclk``       1            1,400 at most     ``scan_in_p``, ``scan_out_p``               81
 ==================  ===========  ================  ==========================================  =========================
 
-The lengths are those of ``make scan-flush`` on the placed netlists in CI.
-The slice has 19,286 scannable flops for its 19,200 places, so 86 flops that copy a neighbour stay plain.
+The lengths are those of the placed levels' chain lists (``scan_chains.txt`` beside each placed database).
+Every flop is on a chain except the two stages of each synchroniser: 2 in a slice and 12 at the top.
 
-The kit's scan flop has no reset pin, so a flop with an asynchronous reset is not on a chain yet.
-The plan puts a scan mux ahead of the kit's asynchronous-reset flop where the D pin's placed slack at SS takes the
-extra gate, gives the others a synchronous clear on a plain scan flop where their clock runs during reset, and
-counts and lists any that stay plain (DR-22).
-That work is open.
-The stages of the reset synchronisers and of the ``sge_sync`` synchronisers stay off the chains in any case.
+The kit's scan flop has no reset pin.
+A flop with an asynchronous reset joins a chain through an ``AO22x1`` ahead of its D pin, named after the flop with
+``_scan_mux``: A1 takes the functional D, B1 the scan input, B2 ``scan_en`` from the scan enable tree, and A2
+``scan_en`` inverted by one ``INVx2`` on each leaf net of that tree.
+The mux goes in after the first global placement, before the stitch, where the D pin's setup slack at SS is at least
+the level's gate (DR-22).
+Each level writes the slack it read for every such flop to ``scan_muxes.txt``.
+The first run gated at +60 ps and left 5 slice flops and 56 top flops plain, but it read the placed paths before
+any timing repair: the same pins had +34.8 ps to +248 ps in the routed layouts, against the mux's 19 to 51 ps.
+Both levels now gate at -60 ps, which takes every reset flop (624 in a slice, 733 at the top), and the routed
+levels meet timing with the muxes in (run 2026-12-25_scan_muxes).
+No flop needed the plan's fallback, a synchronous clear on a plain scan flop.
 
-The plan takes every asynchronous reset of a domain from that domain's reset port in ``scan_mode`` (DR-26).
-That is open: a bypass mux at each synchroniser's output was tried, and synthesis folded it into the logic
-behind the synchroniser, so that sign-off's reset crossing check failed at both levels.
-Today the tester holds ``rst_n`` and ``presetn`` off during shift, the synchronisers release the domains, and the
-power controller's reset flops, which drive ``slice_rst_n``, are on no chain, so no shift can reset a slice.
+In ``scan_mode`` the slices take their reset from ``rst_n`` instead of the power controller's ``slice_rst_n``
+(``slice_port_rst_n`` in ``sge_top``), so the power controller's flops, which are now on the top's chains, can
+never reset a slice while they shift or capture (DR-26).
+The synchronisers stay in every reset path.
+They assert at once from their reset port through their stages' asynchronous pins, so the tester still sets every
+domain's reset from ``rst_n`` or ``presetn``, and the release follows two clocks later.
+A bypass mux at each synchroniser's output was tried earlier and removed, because synthesis folded it into the logic
+behind and sign-off's reset crossing check failed.
+In shift mode the path from ``rst_n`` through the new mux into each slice is timed at the top, against the slice's
+own ``rst_n`` checks in its timing view, and in flat timing.
 
 Every root clock gate takes ``scan_en`` on its test enable, so the slices shift whatever their gate's enable is.
 In ``scan_mode`` the clamps on ``scan_out`` are transparent, so a slice's chains shift out through the top's pins in
