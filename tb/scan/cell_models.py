@@ -24,6 +24,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--own", default=os.path.join(os.path.dirname(__file__), "seq_cells.v"))
+    parser.add_argument("--netlist", help="netlist whose kit cells must all have a model")
     args = parser.parse_args()
 
     text = ""
@@ -37,10 +38,20 @@ def main():
     with open(args.own) as file:
         text += file.read() + "\n"
 
+    models = "".join(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}") for flavour in FLAVOURS)
+
+    if args.netlist:
+        with open(args.netlist) as file:
+            used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", file.read(), flags=re.M))
+        defined = set(re.findall(r"^\s*module\s+(\w+)", models, flags=re.M))
+        missing = sorted(used - defined)
+        if missing:
+            raise SystemExit(f"no model for {len(missing)} cells of {args.netlist}: {' '.join(missing[:10])}")
+        print(f"{len(used)} kinds of kit cell in {args.netlist}, each with a model")
+
     with open(args.output, "w") as file:
         file.write("`timescale 1ns/1ps\n")
-        for flavour in FLAVOURS:
-            file.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
+        file.write(models)
 
 
 if __name__ == "__main__":
