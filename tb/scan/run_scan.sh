@@ -1,25 +1,46 @@
 #!/usr/bin/env bash
-# Scan flush of one level's netlist in Verilator: run_scan.sh LEVEL NETLIST CHAIN_LIST OUT_DIR [CUT]
-# CUT, a scan flop's index, ties that flop's scan input low in the copy of the netlist.
+# Scan flush of one level's netlist in Verilator: run_scan.sh LEVEL NETLIST CHAIN_LIST OUT_DIR [CUT...]
+# Each CUT (scan:N, reset:N or an instance name) ties that chain member's scan input low in the copy of the netlist.
 set -euo pipefail
 
 level=$1
 netlist=$2
 chains=$3
 out=$4
-cut=${5:-}
+shift 4
 here=$(dirname "$0")
 threads=${SCAN_THREADS:-2}
 
 mkdir -p "$out"
-python3 "$here/cell_models.py" "$out/cells.v"
-python3 "$here/prepare_netlist.py" "$netlist" "$out/netlist.v" --chains "$chains" ${cut:+--cut "$cut"}
+rm -f "$out/cut_chains.txt"
+python3 "$here/cell_models.py" "$out/cells.v" --netlist "$netlist"
 
-# Memories from the project's models; the top's slices as empty boxes
+prepare=(--chains "$chains")
+for cut in "$@"; do
+  prepare+=(--cut "$cut")
+done
+if [ $# -gt 0 ]; then
+  prepare+=(--cut-list "$out/cut_chains.txt")
+fi
+
+# The power controller's flops must be on the top's chains for the slice chains to show that none resets a slice.
+if [ "$level" = sge_top ]; then
+  prepare+=(--members-of u_pwr)
+fi
+python3 "$here/prepare_netlist.py" "$netlist" "$out/netlist.v" "${prepare[@]}"
+
+# Memories from the project's models; the top's slices as boxes of 16 chains of 3 stages
 sources=("$out/cells.v" tb/models/fakeram7_128x64.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
   tb/models/fakeregfile_64x64.v "$out/netlist.v" "$here/scan_flush_domain.sv" "$here/${level}_scan_tb.sv")
+plusargs=(+chains="$chains")
 if [ "$level" = sge_top ]; then
   sources=(rtl/sge_pkg.sv "$here/sge_slice_box.sv" "${sources[@]}")
+  for slice in 0 1 2 3; do
+    for bit in $(seq 0 15); do
+      echo "clk scan_in_s$slice[$bit] scan_out_s$slice[$bit] 3"
+    done
+  done > "$out/slice_chains.txt"
+  plusargs+=(+slice_chains="$out/slice_chains.txt")
 fi
 
 start=$(date +%s)
@@ -29,7 +50,7 @@ verilator --binary --timing -j "$threads" --top-module "${level}_scan_tb" -Mdir 
 built=$(date +%s)
 
 status=0
-"$out/obj/scan_tb" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+1 > "$out/run.log" 2>&1 || status=$?
+"$out/obj/scan_tb" "${plusargs[@]}" +verilator+rand+reset+2 +verilator+seed+1 > "$out/run.log" 2>&1 || status=$?
 done_at=$(date +%s)
 
 grep -h "FAIL\|PASS\|expected\|Error\|fatal" "$out/run.log" | grep -v ": PASS$\|^scan flush" | head -20 || true

@@ -1,9 +1,10 @@
 // Shift-mode flush of the scan chains of one clock
-// The chain lengths come from the chain list of the layout (+chains=FILE), in the order of its lines for this
-// clock. Each chain takes random bits; every bit must leave the chain after as many clocks as the chain has
-// flops, inverted once for each flop, since the scan flops have QN alone.
+// The chain lengths come from a chain list (+chains=FILE, or the plusarg that LIST names), in the order of its lines
+// for this clock. Each chain takes random bits; every bit must leave the chain after as many clocks as the chain has
+// members, inverted once for each member, since the scan flops and the reset flops have QN alone.
 module scan_flush_domain #(
   parameter string CLOCK = "clk",
+  parameter string LIST = "chains",
   parameter int CHAINS = 1,
   parameter int EXTRA = 256
 ) (
@@ -18,6 +19,7 @@ module scan_flush_domain #(
   localparam int MAX_LENGTH = 4096;
 
   int length [CHAINS];
+  string port [CHAINS];
   int longest;
   int cycle;
   int errors [CHAINS];
@@ -34,8 +36,8 @@ module scan_flush_domain #(
     int count;
     int chain;
 
-    if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "no +chains=FILE");
+    if (!$value$plusargs({LIST, "=%s"}, path)) begin
+      $fatal(1, "no +%s=FILE", LIST);
     end
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -53,6 +55,7 @@ module scan_flush_domain #(
           $fatal(1, "chain %s has %0d flops, more than %0d", in_name, count, MAX_LENGTH);
         end
         length[chain] = count;
+        port[chain] = in_name;
         longest = count > longest ? count : longest;
         chain++;
       end
@@ -62,8 +65,13 @@ module scan_flush_domain #(
       $fatal(1, "%s has %0d chains in %s, not %0d", CLOCK, chain, path, CHAINS);
     end
 
+    // Bits 0 and 1 are fixed, so every member of a chain that passes has held both values.
     foreach (pattern[k, t]) begin
       pattern[k][t] = 1'($urandom);
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      pattern[k][0] = 1'b0;
+      pattern[k][1] = 1'b1;
     end
   end
 
@@ -97,8 +105,8 @@ module scan_flush_domain #(
           checked[k]++;
           if (scan_out[k] !== expected) begin
             if (errors[k] < 4) begin
-              $display("%s chain %0d: bit %0d came out %b after %0d clocks, expected %b", CLOCK, k, first, scan_out[k],
-                       length[k], expected);
+              $display("%s chain %s: bit %0d came out %b after %0d clocks, expected %b", CLOCK, port[k], first,
+                       scan_out[k], length[k], expected);
             end
             errors[k]++;
           end
@@ -110,9 +118,10 @@ module scan_flush_domain #(
 
     for (int k = 0; k < CHAINS; k++) begin
       if (errors[k] == 0 && checked[k] == EXTRA) begin
-        $display("%s chain %0d: %0d flops, %0d bits out as shifted in: PASS", CLOCK, k, length[k], checked[k]);
+        $display("%s chain %s: %0d members, %0d bits out as shifted in: PASS", CLOCK, port[k], length[k], checked[k]);
       end else begin
-        $display("%s chain %0d: %0d flops, %0d of %0d bits wrong: FAIL", CLOCK, k, length[k], errors[k], checked[k]);
+        $display("%s chain %s: %0d members, %0d of %0d bits wrong: FAIL", CLOCK, port[k], length[k], errors[k],
+                 checked[k]);
         failed_chains++;
       end
     end

@@ -1,4 +1,4 @@
-// Empty box of the slice partition for the top's scan flush: the top's chains hold no slice flop
+// Box of the slice partition for the top's scan flush: 16 short chains in place of the slice's own
 module sge_slice
   import sge_pkg::*;
 /* verilator lint_off UNUSEDSIGNAL */
@@ -48,8 +48,35 @@ module sge_slice
 );
 /* verilator lint_on UNUSEDSIGNAL */
 
+  // Scan chains
+  // Each chain has CHAIN_LENGTH stages that shift on clk while scan_en is high, each inverting as the kit's scan
+  // flops do, and every stage clears at once while rst_n is low, so a slice reset during shift loses the bits.
+  localparam int CHAIN_LENGTH = 3;
+
+  for (genvar k = 0; k < 16; k++) begin : g_chain
+    logic [CHAIN_LENGTH-1:0] stages;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stages <= '0;
+      end else if (scan_en) begin
+        stages <= ~{stages[CHAIN_LENGTH-2:0], scan_in[k]};
+      end
+    end
+
+    assign scan_out[k] = stages[CHAIN_LENGTH-1];
+  end
+
+  // Resets while scan_en is high, read by the testbench
+  int reset_count = 0;
+
+  always @(negedge rst_n) begin
+    if (scan_en === 1'b1) begin
+      reset_count++;
+    end
+  end
+
   // Outputs held low
-  assign scan_out = '0;
   assign axr_arvalid = '0;
   assign axr_arid = '0;
   assign axr_araddr = '0;
