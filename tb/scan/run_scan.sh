@@ -11,8 +11,11 @@ shift 4
 here=$(dirname "$0")
 threads=${SCAN_THREADS:-2}
 
+# The chain list is copied first, since a new placement rewrites it while the netlist copy builds.
 mkdir -p "$out"
 rm -f "$out/cut_chains.txt"
+cp "$chains" "$out/chains.txt"
+chains=$out/chains.txt
 python3 "$here/cell_models.py" "$out/cells.v" --netlist "$netlist"
 
 prepare=(--chains "$chains")
@@ -43,9 +46,12 @@ if [ "$level" = sge_top ]; then
   plusargs+=(+slice_chains="$out/slice_chains.txt")
 fi
 
+# The model is compiled without C++ optimisation: at -Os the top's build took 217 s and at -O0 49 s, and either
+# shifts in about a second.
 start=$(date +%s)
 verilator --binary --timing -j "$threads" --top-module "${level}_scan_tb" -Mdir "$out/obj" -o scan_tb \
   --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "${sources[@]}" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 built=$(date +%s)
 
