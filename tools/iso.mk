@@ -55,14 +55,34 @@ scan-flush: $(NETLIST_sge_slice) $(NETLIST_sge_top)
 	$(SCAN_RUN) sge_slice $(NETLIST_sge_slice) $(SCAN_CHAINS_sge_slice) $(call scan_folder,sge_slice)
 	$(SCAN_RUN) sge_top $(NETLIST_sge_top) $(SCAN_CHAINS_sge_top) $(call scan_folder,sge_top)
 
-# A slice with the scan input of its 9,600th scan flop tied low must fail the flush on that chain alone.
-SCAN_CUT := 9600
+# Two cut chains of the slice must fail the flush, and no other chain: one at the scan input of the 9,600th scan
+# flop, one at the scan mux of the 300th reset flop on a chain.
+SCAN_CUTS := scan:9600 reset:300
+SCAN_CUT_FOLDER = $(call scan_folder,sge_slice)_cut
 
-scan-flush-bad: $(NETLIST_sge_slice)
-	@rm -f $(call scan_folder,sge_slice)_cut/run.log
-	@status=0; $(SCAN_RUN) sge_slice $< $(SCAN_CHAINS_sge_slice) $(call scan_folder,sge_slice)_cut $(SCAN_CUT) || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^scan flush sge_slice: 1 chains FAIL" $(call scan_folder,sge_slice)_cut/run.log; then \
-	  echo "the flush failed the cut chain, as it must"; \
+# A top whose slices take their reset from the power controller's flop, not through the scan_mode mux, must fail
+# the slice chains alone, with slice resets during shift.
+SCAN_BYPASS_FOLDER = $(call scan_folder,sge_top)_slice_reset
+
+scan-flush-bad: $(NETLIST_sge_slice) $(NETLIST_sge_top)
+	@rm -f $(SCAN_CUT_FOLDER)/run.log $(SCAN_BYPASS_FOLDER)/run.log
+	@status=0; $(SCAN_RUN) sge_slice $(NETLIST_sge_slice) $(SCAN_CHAINS_sge_slice) $(SCAN_CUT_FOLDER) $(SCAN_CUTS) || status=$$?; \
+	cuts=$$(wc -l < $(SCAN_CUT_FOLDER)/cut_chains.txt); missing=0; \
+	for chain in $$(cat $(SCAN_CUT_FOLDER)/cut_chains.txt); do \
+	  grep -F "clk chain $$chain: " $(SCAN_CUT_FOLDER)/run.log | grep -q ": FAIL$$" || missing=$$((missing + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$cuts -eq 2 ] && [ $$missing -eq 0 ] \
+	  && grep -q "^scan flush sge_slice: $$cuts chains FAIL" $(SCAN_CUT_FOLDER)/run.log; then \
+	  echo "the flush failed the $$cuts cut chains and no other, as it must"; \
 	else \
-	  echo "the flush did not fail the cut chain alone"; exit 1; \
+	  echo "the flush did not fail the cut chains alone"; exit 1; \
+	fi
+	@mkdir -p $(SCAN_BYPASS_FOLDER)
+	python3 tb/scan/reconnect_slice_reset.py $(NETLIST_sge_top) $(SCAN_BYPASS_FOLDER)/bypassed.v
+	@status=0; $(SCAN_RUN) sge_top $(SCAN_BYPASS_FOLDER)/bypassed.v $(SCAN_CHAINS_sge_top) $(SCAN_BYPASS_FOLDER) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq "^scan flush sge_top: 0 top chains FAIL, [1-9][0-9]* slice chains FAIL, [1-9][0-9]* slice resets" \
+	  $(SCAN_BYPASS_FOLDER)/run.log; then \
+	  echo "the flush failed the slice chains of the top whose slices reset from the power controller, as it must"; \
+	else \
+	  echo "the flush did not fail the slice chains alone on the top whose slices reset from the power controller"; exit 1; \
 	fi
