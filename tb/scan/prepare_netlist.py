@@ -1,12 +1,14 @@
 """Copy of a netlist for Verilator and yosys, its chains traced against the chain list, and cut copies.
 
-A chain member is a scan flop (SDFH, scan input SI) or a reset flop (DFFASRHQN) whose D pin is driven by the AO22
-named after it with "_scan_mux" (scan input B1). Instances that share a name with a net are renamed, since
-Verilator and yosys refuse them.
+A chain member is a scan flop (SDFH, scan input SI) or a reset flop (DFFASRHQN) behind the AO22 named after it with
+"_scan_mux" (scan input B1). Instances that share a name with a net are renamed, since Verilator and yosys refuse them.
 """
 
 import argparse
+import os
 import re
+
+from cell_models import KIT_FILES
 
 STATEMENT = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -16,6 +18,9 @@ KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "endmodule"}
 # Cells that pass a scan bit on, and whether they invert it
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+
+# Port values in shift, as the flush drives them
+SHIFT_PORTS = {"scan_en": 1, "scan_mode": 1, "rst_n": 1, "presetn": 1}
 
 
 class Instance:
@@ -42,37 +47,105 @@ def parse(text):
     return instances
 
 
+def read_functions(kit):
+    """Gate-level function of each combinational kit cell, by name without its flavour suffix."""
+    functions = {}
+    for name in KIT_FILES:
+        with open(os.path.join(kit, name)) as file:
+            text = file.read()
+        for module in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M):
+            body = module.group(3).split("specify")[0]
+            gates = [(gate, [net.strip() for net in nets.split(",")])
+                     for gate, nets in re.findall(r"^\s*(and|or|not|buf)\s*\(([^)]*)\)\s*;", body, re.M)]
+            outputs = re.findall(r"^\s*output\s+([^;]+);", body, re.M)
+            outputs = [name.strip() for line in outputs for name in line.split(",")]
+            functions[module.group(1)] = (gates, outputs)
+    return functions
+
+
+def evaluate(function, inputs):
+    """Outputs of a cell in three-valued logic, None for unknown."""
+    gates, outputs = function
+    values = dict(inputs)
+    values["1'b1"] = 1
+    values["1'b0"] = 0
+    for gate, (out, *ins) in gates:
+        terms = [values.get(net) for net in ins]
+        if gate == "and":
+            value = 0 if 0 in terms else (1 if None not in terms else None)
+        elif gate == "or":
+            value = 1 if 1 in terms else (0 if None not in terms else None)
+        elif gate == "not":
+            value = None if terms[0] is None else 1 - terms[0]
+        else:
+            value = terms[0]
+        values[out] = value
+    return {pin: values.get(pin) for pin in outputs}
+
+
+def base_cell(cell):
+    return re.sub(r"_ASAP7_75t_\w+$", "", cell)
+
+
+def shift_constants(instances, functions):
+    """Nets held at 0 or 1 in shift: the scan_en tree, its inverters and what follows from the ports and ties."""
+    loads = {}
+    for inst in instances:
+        for pin, net in inst.pins.items():
+            loads.setdefault(net, []).append(inst)
+    constants = dict(SHIFT_PORTS)
+    pending = [inst for inst in instances if base_cell(inst.cell).startswith("TIE")]
+    for port in SHIFT_PORTS:
+        pending += loads.get(port, [])
+    while pending:
+        inst = pending.pop()
+        function = functions.get(base_cell(inst.cell))
+        if function is None:
+            continue
+        outputs = evaluate(function, {pin: constants.get(net) for pin, net in inst.pins.items()})
+        for pin, value in outputs.items():
+            net = inst.pins.get(pin)
+            if value is not None and net is not None and net not in constants:
+                constants[net] = value
+                pending += loads.get(net, [])
+    return constants
+
+
 def chain_members(instances):
-    """Members in file order, each with the instance and pin that take its scan input."""
+    """Members in file order, each with the instance and pin that take its scan input where the names give it.
+
+    A reset flop counts where the net at its D pin, or one behind it through buffers, is the scan mux's output
+    (the mux's instance or its net <flop>_scan_mux_out), since the router's repair can rebuild and rename the mux.
+    """
     by_name = {inst.name: inst for inst in instances}
     drivers = {}
     for inst in instances:
         if "Y" in inst.pins:
             drivers[inst.pins["Y"]] = inst
 
-    # The router's repair can put buffers or a pair of inverters between a scan mux and its flop.
-    def behind(net, mux):
-        inversions = 0
+    def behind(flop):
+        mux = by_name.get(flop.name + "_scan_mux")
+        net = flop.pins.get("D")
         for _ in range(8):
-            if net == mux.pins.get("Y"):
-                return inversions % 2 == 0
+            if mux and net == mux.pins.get("Y"):
+                return mux
+            if bare(net or "") == flop.name + "_scan_mux_out":
+                return "renamed"
             driver = drivers.get(net)
-            if driver is None or "A" not in driver.pins:
-                return False
-            if INVERTER.match(driver.cell):
-                inversions += 1
-            elif not BUFFER.match(driver.cell):
-                return False
+            if driver is None or "A" not in driver.pins or not BUFFER.match(driver.cell):
+                return None
             net = driver.pins["A"]
-        return False
+        return None
 
     members = []
     for inst in instances:
         if inst.cell.startswith("SDFH"):
             members.append((inst, inst, "SI"))
         elif inst.cell.startswith("DFFASRHQN"):
-            mux = by_name.get(inst.name + "_scan_mux")
-            if mux and mux.cell.startswith("AO22") and behind(inst.pins.get("D"), mux):
+            mux = behind(inst)
+            if mux == "renamed":
+                members.append((inst, None, None))
+            elif mux is not None and mux.cell.startswith("AO22"):
                 members.append((inst, mux, "B1"))
 
     muxes = {inst.name for inst in instances if inst.name.endswith("_scan_mux")}
@@ -82,34 +155,48 @@ def chain_members(instances):
     return members
 
 
-def trace_chains(instances, members, rows):
-    """Follow each listed chain from its scan input port to its scan output port."""
+def trace_chains(instances, members, rows, functions):
+    """Follow each listed chain from its scan input port to its scan output port.
+
+    A bit passes a cell where, with the shift's constants and every other input unknown, the cell's output follows
+    it. Each member's entry is the first pin on its path that is not a buffer's or an inverter's, where a cut goes.
+    """
+    constants = shift_constants(instances, functions)
     loads = {}
     for inst in instances:
         for pin, net in inst.pins.items():
             loads.setdefault(net, []).append((inst, pin))
-    entry = {(id(holder), pin): flop for flop, holder, pin in members}
+    member_of = {id(flop): flop for flop, _, _ in members}
 
     def next_stage(net, out_port):
-        """Members and the output port that a net reaches through buffers and inverters, with the inversions."""
-        found = []
+        """Members and the output port that a net reaches in shift, with the inversions and the entry pin."""
+        found = {}
         seen = set()
-        pending = [(net, 0)]
+        pending = [(net, 0, None)]
         while pending:
-            net, inversions = pending.pop()
+            net, inversions, entry = pending.pop()
             if net in seen:
                 continue
             seen.add(net)
             if net == out_port:
-                found.append((None, inversions))
+                found[None] = (None, inversions, entry)
             for inst, pin in loads.get(net, []):
-                if (id(inst), pin) in entry:
-                    found.append((entry[(id(inst), pin)], inversions))
-                elif pin == "A" and "Y" in inst.pins and BUFFER.match(inst.cell):
-                    pending.append((inst.pins["Y"], inversions))
-                elif pin == "A" and "Y" in inst.pins and INVERTER.match(inst.cell):
-                    pending.append((inst.pins["Y"], inversions + 1))
-        return found
+                if id(inst) in member_of and pin == ("SI" if inst.cell.startswith("SDFH") else "D"):
+                    found[inst.name] = (inst, inversions, entry or (inst, pin))
+                    continue
+                function = functions.get(base_cell(inst.cell))
+                if function is None:
+                    continue
+                inputs = {other: constants.get(value) for other, value in inst.pins.items()}
+                low = evaluate(function, {**inputs, pin: 0})
+                high = evaluate(function, {**inputs, pin: 1})
+                for output, value in low.items():
+                    if value is not None and high[output] is not None and value != high[output]:
+                        passing = entry
+                        if passing is None and not (BUFFER.match(inst.cell) or INVERTER.match(inst.cell)):
+                            passing = (inst, pin)
+                        pending.append((inst.pins.get(output), inversions + value, passing))
+        return list(found.values())
 
     chains = []
     errors = []
@@ -121,24 +208,24 @@ def trace_chains(instances, members, rows):
         while True:
             found = next_stage(net, out_port)
             if len(found) != 1:
-                names = ", ".join(flop.name if flop else out_port for flop, _ in found) or "nothing"
+                names = ", ".join(flop.name if flop else out_port for flop, _, _ in found) or "nothing"
                 at = flops[-1].name if flops else in_port
                 errors.append(f"{clock} chain {in_port}: after {at} (place {len(flops)}) the scan path reaches {names}")
                 break
-            flop, inversions = found[0]
+            flop, inversions, entry = found[0]
             extra_inversions += inversions
             if flop is None:
                 break
             if flop.name in placed:
                 errors.append(f"{clock} chain {in_port}: {flop.name} is already on chain {placed[flop.name][0]}")
                 break
-            placed[flop.name] = (in_port, len(flops))
+            placed[flop.name] = (in_port, len(flops), entry)
             flops.append(flop)
             net = flop.pins.get("QN")
         if len(flops) != length:
             errors.append(f"{clock} chain {in_port}: {len(flops)} members traced, the chain list gives {length}")
         if extra_inversions % 2:
-            errors.append(f"{clock} chain {in_port}: {extra_inversions} inverters between members, so the shifted "
+            errors.append(f"{clock} chain {in_port}: {extra_inversions} inversions between members, so the shifted "
                           "bits leave with the other polarity than the flush expects")
         chains.append((clock, in_port, flops))
 
@@ -167,8 +254,8 @@ def pick_cut(spec, members):
     """A member by KIND:INDEX (scan or reset, in file order among that kind) or by instance name."""
     match = re.fullmatch(r"(scan|reset):(\d+)", spec)
     if match:
-        kind = "SI" if match.group(1) == "scan" else "B1"
-        of_kind = [member for member in members if member[2] == kind]
+        kind = "SDFH" if match.group(1) == "scan" else "DFFASRHQN"
+        of_kind = [member for member in members if member[0].cell.startswith(kind)]
         index = int(match.group(2))
         if index >= len(of_kind):
             raise SystemExit(f"cut {spec}: the netlist has {len(of_kind)} {match.group(1)} members")
@@ -189,21 +276,25 @@ def main():
     parser.add_argument("--cut-list", help="file for the chains that the cuts break, one scan input port a line")
     parser.add_argument("--members-of", action="append", default=[],
                         help="instance prefix whose chain members are counted; none of them fails")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     args = parser.parse_args()
 
     with open(args.netlist) as file:
         text = file.read()
     instances = parse(text)
     members = chain_members(instances)
-    muxed = sum(1 for member in members if member[2] == "B1")
-    print(f"{len(members)} chain members: {len(members) - muxed} scan flops, {muxed} reset flops behind scan muxes")
+    muxed = sum(1 for flop, _, _ in members if flop.cell.startswith("DFFASRHQN"))
+    renamed_muxes = sum(1 for _, holder, _ in members if holder is None)
+    print(f"{len(members)} chain members: {len(members) - muxed} scan flops, {muxed} reset flops behind scan muxes "
+          f"({renamed_muxes} of them rebuilt under other names)")
 
     # Chains against the chain list
     rows = read_chain_list(args.chains)
     listed = sum(row[3] for row in rows)
     if listed != len(members):
         raise SystemExit(f"{args.chains} lists {listed} members in {len(rows)} chains, the netlist has {len(members)}")
-    chains, placed, errors = trace_chains(instances, members, rows)
+    functions = read_functions(args.kit)
+    chains, placed, errors = trace_chains(instances, members, rows, functions)
     for error in errors[:20]:
         print(error)
     if errors:
@@ -212,11 +303,12 @@ def main():
 
     # Members of named instances
     for prefix in args.members_of:
-        own = [(flop, pin) for flop, _, pin in members if flop.name.startswith(prefix + ".")]
+        own = [flop for flop, _, _ in members if flop.name.startswith(prefix + ".")]
         if not own:
             raise SystemExit(f"no flop under {prefix} is a chain member")
-        on = sorted({placed[flop.name][0] for flop, _ in own})
-        print(f"{prefix}: {len(own)} chain members, {sum(pin == 'B1' for _, pin in own)} of them reset flops, "
+        on = sorted({placed[flop.name][0] for flop in own})
+        resets = sum(flop.cell.startswith("DFFASRHQN") for flop in own)
+        print(f"{prefix}: {len(own)} chain members, {resets} of them reset flops, "
               f"on chains {' '.join(on)}")
 
     # Renames and cuts, as edits at spans of the text
@@ -232,8 +324,8 @@ def main():
 
     cut_chains = []
     for spec in args.cut:
-        flop, holder, pin = pick_cut(spec, members)
-        chain, place = placed[flop.name]
+        flop = pick_cut(spec, members)[0]
+        chain, place, (holder, pin) = placed[flop.name]
         if chain in cut_chains:
             raise SystemExit(f"cut {spec}: chain {chain} is cut already, so the failing chains would not tell the cuts apart")
         cut_chains.append(chain)
@@ -243,8 +335,8 @@ def main():
         if count != 1:
             raise SystemExit(f"cut {spec}: {holder.name} has no single {pin} pin")
         edits.append((start, end, body))
-        kind = "scan flop, SI" if pin == "SI" else "reset flop, scan mux B1"
-        print(f"cut: scan input of {flop.name} ({kind}) tied low, place {place} of chain {chain}")
+        kind = "scan flop" if flop.cell.startswith("SDFH") else "reset flop"
+        print(f"cut: scan input of {flop.name} ({kind}, {holder.name} pin {pin}) tied low, place {place} of chain {chain}")
     if args.cut_list:
         with open(args.cut_list, "w") as file:
             file.writelines(chain + "\n" for chain in cut_chains)
