@@ -188,8 +188,9 @@ def trace_chains(instances, members, rows, functions):
                 if function is None:
                     continue
                 inputs = {other: constants.get(value) for other, value in inst.pins.items()}
-                low = evaluate(function, {**inputs, pin: 0})
-                high = evaluate(function, {**inputs, pin: 1})
+                shared = [other for other, value in inst.pins.items() if value == net]
+                low = evaluate(function, {**inputs, **dict.fromkeys(shared, 0)})
+                high = evaluate(function, {**inputs, **dict.fromkeys(shared, 1)})
                 for output, value in low.items():
                     if value is not None and high[output] is not None and value != high[output]:
                         passing = entry
