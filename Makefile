@@ -220,19 +220,34 @@ doc/images/sge_top_placed.png: $(TOP_PNR)/placed.def $(SLICE_PNR)/sge_slice.lef 
 	python3 scripts/layout_picture.py $< $@ --width 1100 --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(SLICE_PNR)/sge_slice.lef
 
 # The placed levels against the floorplan and scan targets
+# FLOORPLAN_PNR=FOLDER checks the placed levels of another build, with its outline and mux lists, and builds nothing.
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
+FLOORPLAN_PNR ?= $(PNR)
 
-check-floorplan: $(SLICE_PNR)/placed.def $(TOP_PNR)/placed.def
-	$(FLOORPLAN_CHECK) sge_slice $(SLICE_PNR)/placed.def
-	$(FLOORPLAN_CHECK) sge_top $(TOP_PNR)/placed.def
+check-floorplan: $(FLOORPLAN_PNR)/sge_slice/placed.def $(FLOORPLAN_PNR)/sge_top/placed.def
+	$(FLOORPLAN_CHECK) sge_slice $(FLOORPLAN_PNR)/sge_slice/placed.def --outline $(FLOORPLAN_PNR)/outline.tcl
+	$(FLOORPLAN_CHECK) sge_top $(FLOORPLAN_PNR)/sge_top/placed.def --outline $(FLOORPLAN_PNR)/outline.tcl \
+	  --slice-lef $(FLOORPLAN_PNR)/sge_slice/sge_slice.lef
 
-# A placed slice with faults in every group must fail the check.
+# Each placed slice under tests/cases/floorplan_bad must fail, with every line of its expected file in the report.
+# A case's mux list is CASE.scan_muxes.txt; long_chain has none.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+
 check-floorplan-bad:
-	@if $(FLOORPLAN_CHECK) sge_slice tests/cases/floorplan_bad/placed.def --outline tests/cases/floorplan_bad/outline.tcl; then \
-	  echo "the check passed a bad floorplan"; exit 1; \
-	else \
-	  echo "the check failed the bad floorplan, as it must"; \
-	fi
+	@failed=0; \
+	for expected in $(sort $(wildcard $(FLOORPLAN_BAD)/*.expected)); do \
+	  case=$${expected%.expected}; \
+	  output=$$($(FLOORPLAN_CHECK) sge_slice $$case.def --outline $(FLOORPLAN_BAD)/outline.tcl \
+	    --scan-muxes $$case.scan_muxes.txt 2>&1); status=$$?; \
+	  missing=$$(while IFS= read -r line; do \
+	    printf '%s\n' "$$output" | grep -qF -- "$$line" || printf '  %s\n' "$$line"; done < $$expected); \
+	  if [ $$status -ne 0 ] && [ -z "$$missing" ]; then \
+	    echo "$$case: failed on all $$(grep -c . $$expected) expected faults, as it must"; \
+	  else \
+	    echo "$$case: exit $$status, without"; printf '%s\n' "$$missing"; printf '%s\n' "$$output"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Clock tree, routing and GDS of both levels
 # Each stage reads the last one's database. The finish writes what sign-off reads under build/layout/LEVEL.

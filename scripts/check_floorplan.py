@@ -13,14 +13,16 @@ TARGETS = {
         "signal_layers": ["M2", "M6"],
         "supply_pin_layers": {"M7"},
         "chains": {"clk": 16},
-        "chain_limit": 1200,
+        "chain_limit": 1400,
+        "chain_balance": 0.02,
     },
     "sge_top": {
         "utilisation": 0.62,
         "signal_layers": ["M2", "M7"],
         "supply_pin_layers": {"M9"},
         "chains": {"clk": 8, "pclk": 1},
-        "chain_limit": 1200,
+        "chain_limit": 1400,
+        "chain_balance": 0.02,
         "channel": 12.0,
         "slice_orientations": ["N", "N", "FN", "FN"],
     },
@@ -382,22 +384,85 @@ def check_layers(report, level, design, setup):
                  if not wrong else f"{wrong[:3]} outside {low} to {high}")
 
 
-def check_chains(report, level, design, macros, setup):
+FLOP = re.compile(r"^(DFF|SDF)")
+SCAN_FLOP = re.compile(r"^SDFH")
+RESET_FLOP = re.compile(r"^DFFASRHQN")
+SYNCHRONISER_STAGE = re.compile(r"(^|\.)u_\w+_sync\.")
+# A D pin with no timed path, such as a tied one, has the slack inf.
+MUX_LINE = re.compile(r"^(\S+) (\S+) (-?\d+(?:\.\d+)?|inf) (plain|mux)$")
+
+
+def read_scan_muxes(report, path):
+    """Decision and slack of every reset flop that the mux step saw."""
+    decisions = {}
+    problems = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report.check("scan/mux list", False, f"{path}: {error.strerror or error}")
+        return None
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = MUX_LINE.match(line.strip())
+        if not match:
+            problems.append(f"{path}:{number}: unparsed line '{line.strip()}'")
+            continue
+        name, clock, slack, decision = match.groups()
+        if name in decisions:
+            problems.append(f"{path}:{number}: {name} listed twice")
+        decisions[name] = (clock, float(slack), decision)
+    if not decisions and not problems:
+        problems.append(f"{path}: lists no flop")
+    report.check("scan/mux list", not problems,
+                 f"{len(decisions)} reset flops in {path}" if not problems else "; ".join(problems[:4]))
+    for problem in problems[4:]:
+        print(f"  {problem}")
+    return decisions
+
+
+def check_chains(report, level, design, macros, setup, mux_list):
     components = design["components"]
     netlist = Netlist(design, macros)
     target = TARGETS[level]
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    min_slack = float(setup["scan_mux_min_slack"])
 
     chains_setting = dict(zip(setup["scan_chains"].split()[::2], map(int, setup["scan_chains"].split()[1::2])))
     report.check("settings/scan", all(chains_setting.get(root, 0) <= count for root, count in target["chains"].items())
                  and set(chains_setting) <= set(target["chains"]) and int(setup["scan_chain_limit"]) <= target["chain_limit"],
                  f"chains {setup['scan_chains']}, at most {setup['scan_chain_limit']} flops each")
 
+    flops = {name for name, c in components.items() if FLOP.match(c["master"])}
+    scan_flops = {name for name in flops if SCAN_FLOP.match(components[name]["master"])}
+    reset_flops = {name for name in flops if RESET_FLOP.match(components[name]["master"])}
+    decisions = read_scan_muxes(report, mux_list)
+
+    # Scan muxes and the scan input of every chain member
+    member_faults = []
+    muxes = {}
+    for name, component in components.items():
+        if not name.endswith("_scan_mux"):
+            continue
+        flop = name[:-len("_scan_mux")]
+        if flop not in reset_flops or not component["master"].startswith("AO22"):
+            member_faults.append(f"{name} ({component['master']}) is no AO22 ahead of a reset flop")
+            continue
+        output = netlist.net_of.get((name, "Y"))
+        if output is None or output != netlist.net_of.get((flop, "D")):
+            member_faults.append(f"{name} does not drive the D pin of {flop}")
+            continue
+        if netlist.net_of.get((name, "A1")) is None:
+            member_faults.append(f"{name} has no functional input on A1")
+        muxes[flop] = name
+
+    scan_input = {flop: (flop, "SI") for flop in scan_flops}
+    scan_input.update({flop: (mux, "B1") for flop, mux in muxes.items()})
     loads = defaultdict(list)
-    for net, pins in netlist.pins_of_net.items():
-        for component, pin in pins:
-            if pin == "SI" and component in scan_flops:
-                loads[net].append(component)
+    for flop, pin in scan_input.items():
+        net = netlist.net_of.get(pin)
+        if net is not None:
+            loads[net].append(flop)
 
     # Nets that a net reaches through repair buffers
     def through_buffers(net):
@@ -411,72 +476,141 @@ def check_chains(report, level, design, macros, setup):
                         reached.append(output)
         return reached
 
+    # Follow each chain from its scan input port
     chains = []
     on_chain = defaultdict(int)
-    faults = []
-    for port, pin in design["pins"].items():
+    chain_faults = []
+    for port, pin in sorted(design["pins"].items(), key=lambda item: bus_order(item[0])):
         if not re.match(r"scan_in(_[tp])?(\[\d+\])?$", port):
             continue
         net = pin["net"]
         members = []
+        seen = set()
         out = None
-        while len(members) <= 100000:
+        while True:
             reached = through_buffers(net)
             following = [flop for each in reached for flop in loads.get(each, [])]
             ports = [netlist.port_of_net[each] for each in reached if each in netlist.port_of_net]
             if len(following) != 1:
                 out = next((name for name in ports if name.startswith("scan_out")), None)
+                if len(following) > 1:
+                    chain_faults.append(f"the chain from {port} forks into {following[0]} and {following[1]}")
                 break
             flop = following[0]
+            if flop in seen:
+                chain_faults.append(f"the chain from {port} loops back to {flop}")
+                break
+            seen.add(flop)
             members.append(flop)
             on_chain[flop] += 1
             net = netlist.net_of.get((flop, "QN"))
         if not members:
             continue
         if out is None:
-            faults.append(f"the chain from {port} ends on no scan_out port")
+            chain_faults.append(f"the chain from {port} ends on no scan_out port")
         roots = {netlist.clock_root(flop) for flop in members}
         chains.append((port, out, len(members), roots))
 
-    count = defaultdict(int)
+    domains = defaultdict(list)
     for port, out, length, roots in chains:
         if len(roots) != 1:
-            faults.append(f"the chain from {port} mixes clocks {sorted(map(str, roots))}")
+            chain_faults.append(f"the chain from {port} mixes clocks {sorted(map(str, roots))}")
         for root in roots:
-            count[root] += 1
+            domains[root].append(length)
         if length > target["chain_limit"]:
-            faults.append(f"the chain from {port} holds {length} flops")
-    for root, number in count.items():
-        if number > target["chains"].get(root, 0):
-            faults.append(f"{number} chains on {root}, at most {target['chains'].get(root, 0)}")
-    missing = [flop for flop in scan_flops if on_chain[flop] != 1]
-    if missing:
-        faults.append(f"{len(missing)} scan flops not on exactly one chain, such as {missing[0]}")
-    synchronisers = [flop for flop in on_chain if re.search(r"\.stage1\b", flop)]
-    if synchronisers:
-        faults.append(f"a chain holds the synchroniser stage {synchronisers[0]}")
+            chain_faults.append(f"the chain from {port} holds {length} flops, over {target['chain_limit']}")
+    for root, lengths in domains.items():
+        if len(lengths) > target["chains"].get(root, 0):
+            chain_faults.append(f"{len(lengths)} chains on {root}, at most {target['chains'].get(root, 0)}")
+        if max(lengths) - min(lengths) > target["chain_balance"] * max(lengths):
+            chain_faults.append(f"the chains on {root} hold {min(lengths)} to {max(lengths)} flops, "
+                                f"more than {100 * target['chain_balance']:g}% apart")
+    twice = sorted(flop for flop, count in on_chain.items() if count > 1)
+    if twice:
+        chain_faults.append(f"flops on more than one chain ({len(twice)}), such as {twice[0]}")
+    spans = ", ".join(f"{len(lengths)} on {root} of {min(lengths)} to {max(lengths)} flops"
+                      for root, lengths in sorted(domains.items(), key=lambda item: str(item[0])))
+    report.check("scan/chains", not chain_faults and bool(chains),
+                 f"{spans}, at most {target['chain_limit']} and {100 * target['chain_balance']:g}% apart"
+                 if not chain_faults else "; ".join(chain_faults[:4]))
+    for fault in chain_faults[4:]:
+        print(f"  {fault}")
 
-    # Every scan enable reaches the scan_en port through buffers alone
-    unreached = []
-    for flop in scan_flops:
-        net = netlist.net_of.get((flop, "SE"))
-        for _ in range(16):
-            if net is None or netlist.port_of_net.get(net) == "scan_en" or net not in netlist.driver:
+    # Every flop on a chain, or off it for a listed reason
+    synchronisers = {flop for flop in reset_flops if SYNCHRONISER_STAGE.search(flop)}
+    plain = {}
+    for flop in sorted(flops):
+        listed = (decisions or {}).get(flop)
+        if flop in synchronisers:
+            if on_chain[flop]:
+                member_faults.append(f"the synchroniser stage {flop} is on a chain")
+            continue
+        if on_chain[flop]:
+            if flop in reset_flops and (listed is None or listed[2] != "mux"):
+                member_faults.append(f"{flop} is on a chain but not listed as muxed")
+            continue
+        if flop in reset_flops and listed and listed[2] == "plain" and flop not in muxes:
+            if listed[1] >= min_slack:
+                member_faults.append(f"{flop} is left plain with {listed[1]:.1f} ps, not under {min_slack:g} ps")
+            plain[flop] = listed
+            continue
+        reason = "behind its scan mux" if flop in muxes else f"a {components[flop]['master']}"
+        member_faults.append(f"{flop} is off the chains ({reason})")
+    for flop, (clock, slack, decision) in sorted((decisions or {}).items()):
+        if flop not in reset_flops:
+            member_faults.append(f"{flop} is listed but is no reset flop of the level")
+        elif decision == "mux" and flop not in muxes:
+            member_faults.append(f"{flop} is listed as muxed but has no scan mux")
+        elif decision == "plain" and flop in muxes:
+            member_faults.append(f"{flop} is listed as plain but has a scan mux")
+
+    chained_scan = sum(1 for flop in scan_flops if on_chain[flop])
+    chained_reset = sum(1 for flop in reset_flops if on_chain[flop])
+    slacks = [slack for _, slack, _ in plain.values()]
+    left = (f", {len(plain)} left plain for slack ({min(slacks):.1f} to {max(slacks):.1f} ps)" if plain
+            else ", none left plain for slack")
+    report.check("scan/members", not member_faults,
+                 f"{chained_scan} scan flops and {chained_reset} reset flops on chains; off the chains "
+                 f"{len(synchronisers)} synchroniser stages{left}"
+                 if not member_faults else f"{len(member_faults)} faults: " + "; ".join(member_faults[:4]))
+    for fault in member_faults[4:20]:
+        print(f"  {fault}")
+    for flop, (clock, slack, _) in sorted(plain.items(), key=lambda item: item[1][1]):
+        print(f"  plain: {flop} {clock} {slack:.1f} ps")
+    for flop in sorted(synchronisers):
+        print(f"  synchroniser: {flop}")
+
+    # Scan enables: SE and B2 reach scan_en through buffers, A2 through one inverter as well
+    def enable_source(net):
+        inverters = 0
+        for _ in range(32):
+            if net is None or net not in netlist.driver:
                 break
             source, _ = netlist.driver[net]
-            if not components[source]["master"].startswith("BUF"):
+            master = components[source]["master"]
+            if master.startswith("INV"):
+                inverters += 1
+            elif not master.startswith("BUF"):
                 break
             net = netlist.net_of.get((source, "A"))
-        if netlist.port_of_net.get(net) != "scan_en":
-            unreached.append(flop)
-    if unreached:
-        faults.append(f"{len(unreached)} scan enables not on the scan_en tree, such as {unreached[0]}")
+        return netlist.port_of_net.get(net), inverters
 
-    longest = max((length for _, _, length, _ in chains), default=0)
-    summary = ", ".join(f"{number} on {root}" for root, number in sorted(count.items(), key=lambda item: str(item[0])))
-    report.check("scan/chains", not faults,
-                 f"{len(scan_flops)} scan flops in chains {summary}, longest {longest}" if not faults
-                 else "; ".join(faults[:4]))
+    enable_faults = []
+    shift_pins = [(flop, (flop, "SE"), 0) for flop in scan_flops]
+    shift_pins += [(flop, (mux, "B2"), 0) for flop, mux in muxes.items()]
+    shift_pins += [(flop, (mux, "A2"), 1) for flop, mux in muxes.items()]
+    for flop, pin, wanted in sorted(shift_pins):
+        port, inverters = enable_source(netlist.net_of.get(pin))
+        if port != "scan_en" or inverters != wanted:
+            path = f"reaches {port} through {inverters} inverter{'' if inverters == 1 else 's'}" if port \
+                else "reaches no port"
+            enable_faults.append(f"{pin[0]}/{pin[1]} {path}")
+    report.check("scan/enables", not enable_faults,
+                 f"{len(scan_flops)} SE and {len(muxes)} B2 pins on the scan_en tree, {len(muxes)} A2 pins "
+                 f"through one inverter" if not enable_faults
+                 else f"{len(enable_faults)} enables off the tree: " + "; ".join(enable_faults[:4]))
+    for fault in enable_faults[4:20]:
+        print(f"  {fault}")
 
 
 def main():
@@ -485,6 +619,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--outline", default="build/pnr/outline.tcl")
     parser.add_argument("--setup")
+    parser.add_argument("--scan-muxes", help="the mux step's list, scan_muxes.txt beside the DEF by default")
+    parser.add_argument("--slice-lef", help="the slice's abstract, the one that the top's setup names by default")
     args = parser.parse_args()
 
     setup = tcl_settings(args.setup or f"flow/{args.level}/setup.tcl")
@@ -494,7 +630,7 @@ def main():
     lefs += [os.path.join(kit, f"{name}.lef") for name in
              ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64")]
     if args.level == "sge_top":
-        lefs.append(setup["slice_views"].split()[1])
+        lefs.append(args.slice_lef or setup["slice_views"].split()[1])
     macros = read_lef(lefs)
     design = read_def(args.def_file)
 
@@ -505,7 +641,8 @@ def main():
     check_macros(report, args.level, design, macros, setup)
     check_pins(report, args.level, design, macros)
     check_layers(report, args.level, design, setup)
-    check_chains(report, args.level, design, macros, setup)
+    mux_list = args.scan_muxes or os.path.join(os.path.dirname(args.def_file), "scan_muxes.txt")
+    check_chains(report, args.level, design, macros, setup, mux_list)
     print(f"{args.level}: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 
