@@ -154,9 +154,23 @@ Checks
 It holds them to the plan's targets: utilisation, the outline and its 2:1 ratio, macros inside the die and
 clear of each other, memories' pins facing open core, cells clear of macros and channels, the slices' order and
 orientation, channels of at most 12 um, pins on their edges and in the network's order, chain partners at equal
-heights, signal pins within the level's layers and supply pins on M7 (slice) or M9 (top), the chains' count,
-length and clock, every scan flop on one chain, no synchroniser stage on a chain, and every scan enable on the
-``scan_en`` tree.
+heights, signal pins within the level's layers and supply pins on M7 (slice) or M9 (top), and the scan chains.
 It also checks the flow's settings in ``flow/LEVEL/setup.tcl`` against the same targets.
-``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_bad``, a placed slice with a fault in every group,
-and passes only if the check fails.
+
+The chains are followed from each scan input port through the scan flops' SI pins and, for a reset flop, the B1
+pin of its ``<flop>_scan_mux``, whose Y must drive the flop's D.
+A domain may have at most its chains (16 in a slice, 8 on the top's ``clk`` and 1 on ``pclk``), each of at most
+1,400 flops, and its longest and shortest chains may differ by at most 2% of the longest.
+Every flop must be on exactly one chain, or off the chains for one of two reasons: it is a synchroniser stage
+(under an instance named ``u_*_sync``), or the level's ``scan_muxes.txt`` lists it as left plain with a slack under
+the setup's ``scan_mux_min_slack``.
+Any other flop off the chains fails, and so does a missing or unreadable ``scan_muxes.txt`` or one that disagrees
+with the layout.
+SE pins and the muxes' B2 pins must reach ``scan_en`` through buffers alone, and the A2 pins through exactly one
+inverter.
+The report lists the flops left plain with their slack and the synchroniser stages.
+
+``make check-floorplan-bad`` runs it on each placed slice in ``tests/cases/floorplan_bad`` and passes only if the
+check fails with every line of the case's ``.expected`` file in its report.
+``placed.def`` has a fault in every group, and ``long_chain.def`` has a chain of 1,401 flops and no mux list.
+``make check-floorplan FLOORPLAN_PNR=FOLDER`` checks the placed levels of another build without building them.
