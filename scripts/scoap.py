@@ -1157,27 +1157,31 @@ class Measures:
 
             if cell.kind != "ff":
                 continue
+            variables, count, full, following, clear, preset, quiet = self.covers_of(cell)
+            measures = (self.cc, self.sc)
             if number in self.scan:
                 roots.add(state(number))
                 roots.update(pins[pin] for pin in cell.inputs if pin != cell.clock)
-                continue
-            clock = self.pulse_base + self.pulses[pins[cell.clock]]
-            variables, count, full, following, clear, preset, quiet = self.covers_of(cell)
-            measures = (self.cc, self.sc)
-            for i, variable in enumerate(variables):
-                if variable == cell.state:
-                    continue
-                weights = []
-                for measure, frame in zip(measures, (0, 1)):
-                    clocked = self.cheapest(count, difference(following, count, i) & quiet, variables, lookup, measure)
-                    cleared = self.cheapest(count, difference(clear, count, i) & ~preset & full, variables, lookup, measure)
-                    preset_cost = self.cheapest(count, difference(preset, count, i) & ~clear & full, variables, lookup, measure)
-                    weights.append(min(clocked + measure[clock] + frame,
-                                       cleared + measure[self.state_node(number, 1)],
-                                       preset_cost + measure[self.state_node(number, 0)]))
-                edges[state(number)].append((pins[variable], weights[0], weights[1]))
+            else:
+                clock = self.pulse_base + self.pulses[pins[cell.clock]]
+                for i, variable in enumerate(variables):
+                    if variable == cell.state:
+                        continue
+                    weights = []
+                    for measure, frame in zip(measures, (0, 1)):
+                        clocked = self.cheapest(count, difference(following, count, i) & quiet, variables, lookup, measure)
+                        cleared = self.cheapest(count, difference(clear, count, i) & ~preset & full, variables, lookup,
+                                                measure)
+                        preset_cost = self.cheapest(count, difference(preset, count, i) & ~clear & full, variables,
+                                                    lookup, measure)
+                        weights.append(min(clocked + measure[clock] + frame,
+                                           cleared + measure[self.state_node(number, 1)],
+                                           preset_cost + measure[self.state_node(number, 0)]))
+                    edges[state(number)].append((pins[variable], weights[0], weights[1]))
 
-            # A missing clock edge shows only where the flop would have changed.
+            # A missing clock edge shows only where the flop would have changed. On a chain member it shows as the
+            # loaded value shifted out in place of the captured one, so a clock gate whose flops are all on chains
+            # is still observed.
             weights = []
             for measure, frame in zip(measures, (0, 1)):
                 rise = self.cheapest(count, following & quiet, variables, lookup, measure) + measure[self.state_node(number, 0)]
