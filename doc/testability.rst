@@ -2,18 +2,21 @@ Testability measures
 ====================
 
 Mahimahi-SGE is scanned by level. In the slice, and in the top around its four slices, every plain flop is
-swapped for the kit's scan flop after placement and stitched into chains, one domain a chain. Flops with an
-asynchronous set or reset stay off the chains because the kit has no scan flop with a reset, and so do the
-two stages of every synchroniser. A test sets and reads the scan flops directly. Logic that is reached only
-through the flops left off the chains, through the isolation clamps or through the root clock gates must be
-set up over several capture cycles, and some of it may need a test point.
+swapped for the kit's scan flop after the floorplan and stitched into chains, one domain a chain. The kit has no
+scan flop with an asynchronous set or reset, so a reset flop joins a chain through an AO22 scan mux ahead of its
+D pin. The mux step leaves a reset flop plain only where its D pin's placed slack at SS is below the setup's
+``scan_mux_min_slack``, and the two stages of every synchroniser stay off the chains. A test sets and reads the
+chain members directly. Logic that is reached only through the flops left off the
+chains, through the isolation clamps or through the root clock gates must be set up over several capture cycles,
+and some of it may need a test point.
 
 To find out where, we compute the SCOAP measures of Design for Testability, section 10.2.2 (Testability
 Analysis), on the synthesised netlists, ``build/synth/sge_slice/synth.v`` and ``build/synth/sge_top/synth.v``.
 The tables below are taken from the summaries ``runs/scoap/sge_slice.csv`` and ``runs/scoap/sge_top.csv``,
-generated from the netlists whose sha256 begins with 08c7ea1de176 (slice) and 73709ecef196 (top).
+generated from the netlists whose sha256 begins with 08c7ea1de176 (slice) and 3154290f5d8d (top), and from the
+placed levels' mux lists whose sha256 begins with b4a64172953e (slice) and 695d010addc6 (top).
 Test points are the ad-hoc method of the same chapter, section 10.3.1 (Ad-Hoc Testing).
-No test points have been added yet. This document says which points the figures call for.
+No test points have been added. This document says which points the figures call for.
 
 Running it
 ----------
@@ -21,12 +24,17 @@ Running it
 ``make scoap`` runs ``scripts/scoap.py`` on both netlists and writes, for each level, every reported point to
 ``build/scoap/LEVEL/points.csv`` and the summary tables to ``build/scoap/LEVEL/summary.csv``. The summaries are
 copied to ``runs/scoap/sge_slice.csv`` and ``runs/scoap/sge_top.csv``, whose first line names the script, the
-netlist and the start of its sha256. These are generated files and are not edited by hand. One run of both
-levels takes about a minute and a quarter of a gigabyte.
+netlist, the mux list and the start of their sha256. These are generated files and are not edited by hand. One
+run of both levels takes under a minute and a quarter of a gigabyte.
+
+The mux list is the placed level's ``build/pnr/LEVEL/scan_muxes.txt`` (``SCOAP_PNR`` sets another folder), so the
+measures need a placed level as well as its netlist. Its lines read ``flop clock slack plain|mux``, with the D
+pin's slack at SS in ps.
 
 The script stops with an error on anything it cannot read, for example an unknown cell, a net that is read but
-never driven, a malformed statement or a missing file. ``make scoap-bad`` runs it on the small netlists in
-``tests/cases/scoap_bad``, and each must fail with the message in its ``.expected`` file.
+never driven, a malformed statement, a missing file or a mux list line that does not parse or names no reset
+flop of the netlist. ``make scoap-bad`` runs it on the small netlists in ``tests/cases/scoap_bad``, and each
+must fail with the message in its ``.expected`` file.
 
 Method
 ------
@@ -66,80 +74,164 @@ Conventions
      - Held at 0 as in functional capture: CC0 = 1, CC1 infinite
    * - Primary output
      - CO = SO = 0
-   * - Scan flop
-     - Pseudo input and output: its state has CC0 = CC1 = 1, and its D has CO = 0
+   * - Scan flop, and reset flop behind a scan mux
+     - Pseudo input and output: its state has CC0 = CC1 = 1, and its D (with a reset flop's set and reset pins)
+       has CO = 0
    * - SRAM macro, ``sge_slice`` black box
      - Outputs as primary inputs, inputs as primary outputs
    * - Flop off the chains
      - Sequential, as described under Method
 
-Which flops are scan flops is worked out from the netlist with the rule of the scan swap. A plain flop with a
-scan twin, clocked from a domain of ``scan_chains`` in the level's setup, becomes a scan flop. Where a domain
-holds more flops than its chains have places, flops that only copy another candidate stay plain. This gives
-19200 scan flops and 86 plain copies in the slice, and 6889 (``clk``) plus 43 (``pclk``) at the top, the same
-counts that the placement logs report. No synchroniser stage lands on a chain at either level.
+Which flops are chain members is worked out from the netlist with the rule of the scan swap, and from the mux
+list. A plain flop with a scan twin, clocked from a domain of ``scan_chains`` in the level's setup, becomes a scan
+flop. A domain has room for 1,400 flops a chain, which all plain flops fit at both levels. A reset flop that the
+mux list marks ``mux`` is a chain member too. The mux list holds the netlist's own names, so the two agree as long
+as the placed level was built from the netlist that is measured. The measures work on the netlist without the
+muxes, so the mux's own gate and the inverted ``scan_en`` on its A2 pin are not counted.
+
+.. list-table:: Chain members and flops off the chains
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Reset flops behind a mux
+     - Left plain for slack
+     - Synchroniser stages
+   * - Slice
+     - 19,286
+     - 624
+     - 0
+     - 2
+   * - Top
+     - 6,889 (``clk``) and 43 (``pclk``)
+     - 733
+     - 0
+     - 12
+
+These are the counts that the floorplan check reads from the placed levels, whose chains hold 1,235 to 1,245
+flops in the slice, 948 on each ``clk`` chain of the top and 81 on its ``pclk`` chain. No synchroniser stage lands
+on a chain at either level, and every other reset flop is behind its mux.
 
 The macro convention is optimistic, because in capture an SRAM read gives what was written in an earlier cycle.
-Logic fed only by macro outputs will look easier than it is until the memories have a bypass or a test of
-their own. Holding ``scan_mode`` at 0 is pessimistic for the nets that it qualifies (``u_iso.scan_iso_n``), which a test would run with ``scan_mode`` at 1.
+Logic fed only by macro outputs will look easier than it is until the memories have a bypass or a test of their
+own. Holding ``scan_mode`` at 0 is pessimistic for the nets that it qualifies
+(``u_iso.scan_iso_n``), which a test would run with ``scan_mode`` at 1.
 
 Threshold
 ---------
 
-A test point is called for where CC0, CC1 or CO reaches 100. At both levels most nets read under 50 and only 1
-to 5 percent fall between 50 and 99 (table below), so 100 sits above the logic that is set and read from scan
-flops through a few gates, and below the logic that has to wait for flops off the chains. For a flop off the chains the limit applies to CC0 and CC1 at its D and CO at its output. A flop
-whose D is tied (the first stage of a reset synchroniser, or a flag such as ``u_axr0.active`` that only leaves
-its reset value) is judged on CO alone, because its D is constant by design.
+A test point is called for where CC0, CC1 or CO reaches 100 behind a flop off the chains, a clamp enable or a
+root clock gate. For a flop off the chains the limit applies to CC0 and CC1 at its D and CO at its output. A flop
+whose D is tied (the first stage of a reset synchroniser, for example) is judged on CO alone, because its D is
+constant by design.
 
-.. list-table:: Nets by their worse controllability and by observability
+Before the reset flops joined the chains most nets read under 50, and only 1 to 5 percent fell between 50 and 99,
+so 100 sat above the logic that is set and read from scan flops through a few gates and below the logic that had
+to wait for flops off the chains. The tables give the nets in each band before (netlists 08c7ea1de176 and
+73709ecef196, reset flops off the chains) and now. The before figures come from the script as it was then, which
+did not observe a chain member's clock pin. On the current top that change moves three nets out of the infinite CO
+band.
+
+.. list-table:: Slice nets by their worse controllability and by observability
    :header-rows: 1
 
    * - Band
-     - Slice, max(CC0, CC1)
-     - Slice, CO
-     - Top, max(CC0, CC1)
-     - Top, CO
+     - max(CC0, CC1) before
+     - max(CC0, CC1) now
+     - CO before
+     - CO now
    * - 1 to 9
      - 47336
+     - 59961
      - 13003
-     - 19143
-     - 4868
+     - 25653
    * - 10 to 49
      - 15231
+     - 11570
      - 27353
-     - 4544
-     - 4114
+     - 21226
    * - 50 to 99
      - 1359
+     - 564
      - 3573
-     - 961
-     - 367
+     - 3503
    * - 100 to 999
      - 3508
+     - 84
      - 5142
-     - 4109
-     - 3961
+     - 401
    * - 1000 to 99999
      - 4571
+     - 0
      - 2407
-     - 971
-     - 5828
+     - 8
    * - 100000 and over
      - 174
+     - 0
      - 24
-     - 208
-     - 116
+     - 0
    * - infinite
      - 32
+     - 32
      - 31
-     - 44
-     - 378
+     - 31
 
-The slice has 72211 nets and the top 29980, and 12457 and 13105 of them read 100 or more in CC0, CC1 or CO.
-Nets with CO 0 (outputs, and inputs of scan flops and macros) fall in no band, which leaves 20678 nets out of the
-slice's CO column and 10348 out of the top's. Infinite controllability means that a value needs ``scan_en`` or
-``scan_mode`` at 1, and infinite observability that no path reaches an output, a scan flop or a macro.
+.. list-table:: Top nets by their worse controllability and by observability
+   :header-rows: 1
+
+   * - Band
+     - max(CC0, CC1) before
+     - max(CC0, CC1) now
+     - CO before
+     - CO now
+   * - 1 to 9
+     - 19143
+     - 26839
+     - 4868
+     - 12810
+   * - 10 to 49
+     - 4544
+     - 3071
+     - 4114
+     - 5700
+   * - 50 to 99
+     - 961
+     - 19
+     - 367
+     - 15
+   * - 100 to 999
+     - 4109
+     - 1
+     - 3961
+     - 3
+   * - 1000 to 99999
+     - 971
+     - 0
+     - 5828
+     - 0
+   * - 100000 and over
+     - 208
+     - 0
+     - 116
+     - 0
+   * - infinite
+     - 44
+     - 43
+     - 378
+     - 369
+
+The slice has 72211 nets and the top now 29973 (29980 before). Of them, 547 and 416 read 100 or more in CC0, CC1
+or CO, against 12457 and 13105 before. Nets with CO 0 (outputs, and inputs of chain members and macros) fall in no
+band, which leaves 21389 nets out of the slice's CO column and 11076 out of the top's. Infinite controllability
+means that a value needs ``scan_en`` or ``scan_mode`` at 1, and infinite observability that no path reaches an
+output, a chain member or a macro. At the top these infinite nets are 412 of the 416.
+
+No figure of 100 or more is behind a flop off the chains any more. The finite ones are wide AND trees between chain
+members. The worst is the cone of ``u_walker.u_decoder.remaining_two`` in the slice, fed by some 540 flops, most of
+them in ``u_walker.u_offsets.u_bag_queue`` (CC1 778 at its root, CO up to 1478 at its inputs), and at the top the
+one into ``u_out.out_empty`` (CC1 139). The others lie in the comparators of ``u_table`` and ``u_adder``. SCOAP sums
+the cost of every input of such a gate, so these figures measure its width, not a sequential depth, and a
+deterministic test sets each cone in one capture. They would matter for random patterns only.
 
 Results at the top
 ------------------
@@ -148,64 +240,68 @@ Clamp enables
 ~~~~~~~~~~~~~
 
 The 912 clamp cells under ``u_iso`` take their enable from five nets, all copies of ``u_iso.iso_n`` or
-``u_iso.scan_iso_n`` through buffers and inverters. The enable flop is ``u_pwr.iso_n``, which is off the chains
-because of its asynchronous reset.
+``u_iso.scan_iso_n`` through buffers and inverters. The enable flop ``u_pwr.iso_n`` is now on a chain behind its
+scan mux. Synthesis of the current top split the clamps differently over the three buffered copies (279, 278 and
+277 clamps on ``_11645_``, ``_11237_`` and ``_09200_``, against 280, 279 and 279 on ``_19243_``, ``_09200_`` and
+``_11242_`` before), so the table gives the three copies as one row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Enable net
+   * - Enable
      - Clamps
-     - From
-     - CC0
-     - CC1
-     - SC1
-     - CO
-   * - ``_19243_``
-     - 280
-     - ``u_iso.iso_n``
+     - CC0 before
+     - CC1 before
+     - SC1 before
+     - CO before
+     - CC0 now
+     - CC1 now
+     - SC1 now
+     - CO now
+   * - Three copies of ``u_iso.iso_n``
+     - 834 (838 before)
      - 7
      - 438
      - 54
-     - 17
-   * - ``_09200_``
-     - 279
-     - ``u_iso.iso_n``
-     - 7
-     - 438
-     - 54
+     - 4 to 17
      - 4
-   * - ``_11242_``
-     - 279
-     - ``u_iso.iso_n``
-     - 7
-     - 438
-     - 54
-     - 17
+     - 4
+     - 0
+     - 4 to 11
    * - ``u_iso.scan_iso_n``
      - 64
-     - ``u_iso.scan_iso_n``
      - 9
      - 439
      - 54
      - 2
+     - 6
+     - 5
+     - 0
+     - 2
    * - ``u_iso.iso_n``
-     - 10
-     - ``u_iso.iso_n``
+     - 14 (10 before)
      - 5
      - 436
      - 54
      - 6
+     - 2
+     - 2
+     - 0
+     - 6
    * - Flop ``u_pwr.iso_n`` (D)
-     -
      -
      - 20
      - 422
      - 51
      - 7
+     - 8
+     - 17
+     - 0
+     - 7
 
-Opening the clamps (enable at 1) costs more than 400 and 54 clock frames, because ``u_pwr`` must walk its state
-machine to ON first. While the clamps are closed, no slice output can be seen at the top in capture.
+Opening the clamps (enable at 1) took more than 400 and 54 clock frames while ``u_pwr`` had to walk its state
+machine to ON first. With ``u_pwr.iso_n`` loaded from the chain it costs 2 to 5 and no clock frame, and the slice
+outputs are in view at the top in capture.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -215,15 +311,23 @@ Root clock gates
 
    * - Clock gate enable
      - Enable flop
-     - CC0
-     - CC1
-     - SC1
-     - CO
+     - CC0 before
+     - CC1 before
+     - SC1 before
+     - CO before
+     - CC0 now
+     - CC1 now
+     - SC1 now
+     - CO now
    * - ``u_cg_slice0.u_icg/ENA``
      - ``u_pwr.slice_clock_en[0]``
      - 5
      - 408
      - 54
+     - 3
+     - 2
+     - 2
+     - 0
      - 3
    * - ``u_cg_slice1.u_icg/ENA``
      - ``u_pwr.slice_clock_en[1]``
@@ -231,11 +335,19 @@ Root clock gates
      - 409
      - 54
      - 3
+     - 2
+     - 2
+     - 0
+     - 3
    * - ``u_cg_slice2.u_icg/ENA``
      - ``u_pwr.slice_clock_en[2]``
      - 5
      - 409
      - 54
+     - 3
+     - 2
+     - 2
+     - 0
      - 3
    * - ``u_cg_slice3.u_icg/ENA``
      - ``u_pwr.slice_clock_en[3]``
@@ -243,222 +355,154 @@ Root clock gates
      - 408
      - 54
      - 3
+     - 2
+     - 2
+     - 0
+     - 3
    * - ``u_cg_axr.u_icg/ENA``
      - ``u_pwr.axr_clock_en``
      - 146
      - 5
      - 0
      - 25
+     - 2
+     - 2
+     - 0
+     - 8
 
-The slice clocks leave reset gated, and a capture pulse reaches a slice only after the same walk of the power
-state machine. The read-port clock is on from reset, so only its enable at 0 is hard to set. The test pin
-``SE`` of every gate is ``scan_en``, which opens the gates in shift but not in capture.
+Every enable flop is on a chain now, so a capture pulse reaches the slices without the walk of the power state
+machine. The test pin ``SE`` of every gate is ``scan_en``, which opens the gates in shift but not in capture.
+Note that the read ports' flops behind ``u_cg_axr`` are all chain members now. A missing pulse there shows as the
+loaded value shifted out in place of the captured one, and the script counts that path, which gives the enable its
+CO of 8.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-All 745 are asynchronous-reset flops, and 692 of them reach the limit. The groups are the instance paths with
-bit indices removed, worst first. CC0 and CC1 are at D and CO at the output, each the worst in the group.
+Of the 745 flops with an asynchronous reset, only the 12 stages of the six synchronisers are off the chains, and
+none of them reaches the limit (CC0 and CC1 at most 16, CO at most 20). Before, all 745 were off the chains and 692
+reached the limit. The groups are the instance paths with bit indices removed.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Flops
-     - At or over 100
-     - CC0
-     - CC1
-     - CO
+     - Off before
+     - Over 100 before
+     - Off now
+     - Over 100 now
    * - ``u_regs``
      - 344
      - 344
-     - 19
-     - 15292421871939
-     - 15292421872229
+     - 0
+     - 0
    * - ``u_out``
      - 171
      - 171
-     - 445
-     - 402656
-     - 402685
-   * - ``u_desc``
-     - 39
-     - 39
-     - 38
-     - 94077
-     - 7480
+     - 0
+     - 0
    * - ``u_dispatch``
      - 41
      - 41
-     - 38
-     - 31579
-     - 32535
-   * - ``u_out.u_merge``
-     - 2
-     - 2
-     - 21
-     - 7549
-     - 73
-   * - ``u_out.u_aw_queue``
-     - 7
-     - 7
-     - 29
-     - 2979
-     - 1441
-   * - ``u_axw.u_aw``
-     - 2
-     - 2
-     - 24
-     - 2965
-     - 8
+     - 0
+     - 0
+   * - ``u_desc``
+     - 39
+     - 39
+     - 0
+     - 0
    * - ``u_pwr``
      - 19
      - 19
-     - 686
-     - 1330
-     - 2207
-   * - ``u_axr0..3.u_ar_slice``
-     - 4 x 2
-     - 4 x 2
+     - 0
+     - 0
+   * - Synchroniser stages
      - 12
-     - 1813
-     - 6
-   * - 21 other groups
-     - 112
-     - 59
-     -
-     -
-     -
-
-The worst single flops are the 32-bit event counters ``u_regs.err_count`` and ``u_regs.done_count``, whose top
-bits can only be set by counting.
+     - 5
+     - 12
+     - 0
+   * - 22 other groups
+     - 119
+     - 73
+     - 0
+     - 0
 
 Results in the slice
 --------------------
 
-The slice has no clamps and no clock gates of its own. Of its 712 flops off the chains, 626 have an
-asynchronous reset and 86 are the plain copies in ``u_adder.g_lane[*].u_add`` (``stage2_*``). The copies follow
-a scan flop one cycle later, so they read CC 2 and CO 6 and need nothing. 536 flops reach the limit.
+The slice has no clamps and no clock gates of its own. Before, 712 of its flops were off the chains: 626 with an
+asynchronous reset and 86 plain copies in ``u_adder.g_lane[*].u_add`` (``stage2_*``) that did not fit 16 chains of
+1,200. Now the copies are scan flops, the 624 other reset flops are behind muxes, and only the two stages of
+``u_reset_sync`` are off the chains. They read CC1 5 and CO 5.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Flops
-     - At or over 100
-     - CC0
-     - CC1
-     - CO
-   * - ``u_walker.u_fetch``
-     - 91
-     - 91
-     - 169
-     - 6799506382
-     - 1168
-   * - ``u_adder``
-     - 39
-     - 39
-     - 15
-     - 37314481
-     - 2601
+     - Off before
+     - Over 100 before
+     - Off now
+     - Over 100 now
    * - ``u_table``
      - 226
      - 160
-     - 1049
-     - 91121
-     - 126156
-   * - ``u_adder.u_drain.u_jobs``
-     - 13
-     - 13
-     - 49
-     - 15056
-     - 1291
+     - 0
+     - 0
+   * - ``u_walker.u_fetch``
+     - 91
+     - 91
+     - 0
+     - 0
    * - ``u_walker.u_offsets``
      - 84
      - 84
-     - 50
-     - 12695
-     - 1027
-   * - ``u_adder.u_result``
-     - 20
-     - 20
-     - 62
-     - 10612
-     - 11002
-   * - ``u_adder.u_drain``
-     - 12
-     - 12
-     - 62
-     - 6474
-     - 1355
-   * - ``u_walker.u_offsets.u_bag_queue``
-     - 13
-     - 13
-     - 30
-     - 4257
-     - 1110
-   * - ``u_table.u_tag_queue``
-     - 7
-     - 7
-     - 48
-     - 3219
-     - 1089
-   * - ``u_table.u_ar_queue``
-     - 7
-     - 7
-     - 25
-     - 2964
-     - 942
-   * - ``u_walker.u_fetch.u_burst_tags``
-     - 10
-     - 10
-     - 32
-     - 2314
-     - 390
-   * - ``u_walker.u_decoder.u_item_slice``
+     - 0
+     - 0
+   * - ``u_adder``
+     - 39
+     - 39
+     - 0
+     - 0
+   * - ``u_adder.g_lane.u_add``
+     - 86
+     - 0
+     - 0
+     - 0
+   * - ``u_reset_sync``
      - 2
+     - 0
      - 2
-     - 16
-     - 1798
-     - 13
-   * - 19 other groups
-     - 188
-     - 78
-     -
-     -
-     -
+     - 0
+   * - 25 other groups
+     - 184
+     - 162
+     - 0
+     - 0
 
-The worst flops are the bits of the index counter ``u_walker.u_fetch.index_requested``, then
-``u_adder.range_bags``.
+With a mux gate of +60 ps
+-------------------------
+
+The first placements with the scan muxes left reset flops plain where the D pin's placed slack was under +60 ps:
+5 in the slice (``u_walker.u_fetch.index_remaining``) and 56 at the top (mux lists 1d352412fef7 and 5384269d0f57).
+Measured on the same netlists, none of the slice's five reached the limit, because the bits around them were chain
+members. At the top eleven did: the upper bits of the event counters ``u_regs.err_count`` and
+``u_regs.done_count`` (CC1 up to 1095, CO up to 559), of the power sequencer's ``u_pwr.step`` (CC1 up to 498) and
+``u_desc.queue_count[6]`` (CC1 101). Their upper bits were set only by counting, over up to 45 frames, and the
+event counters were observed only through the APB read data. A placement that leaves flops plain again must
+therefore be measured again before the conclusion below is taken over.
 
 Test points the figures call for
 --------------------------------
 
-None of these has been added. The summaries list 536 flops off the chains at or over the limit in the slice.
-At the top they list 692 such flops, the ten clamp and clock-gate enable nets, and the six flops that drive those
-enables, which are among the 692.
+None. With every reset flop outside the synchronisers on a chain, the clamp enables read CC1 of 2 to 5 and the root
+clock-gate enables 2, against 436 to 439 and 408 or 409 before. No flop off the chains reaches the limit at either
+level, and the only other figures of 100 or more are the wide AND cones described under Threshold, which a
+deterministic test sets in one capture. The points that this document called for before (a control point on the
+clamp enable, control points on the root clock-gate enables, and control and observation points on the counters
+of ``u_regs``, ``u_out``, ``u_desc``, ``u_dispatch``, ``u_walker``, ``u_adder`` and ``u_table``) are no longer
+needed.
 
-Against the netlists of commit 3dcabb0, whose reset synchronisers still had a ``scan_mode`` bypass, the enables
-are cheaper to set (CC1 of 436 to 439 at the clamps rather than 534 to 537, and 408 or 409 at the slice clock
-gates rather than 496 or 497), but every one of them is still over the limit. In the slice,
-``u_walker``, ``u_walker.u_fetch.u_list_fifo``, the two banks of ``u_table.u_reasm`` and ``u_chain.u_work_in``
-have six fewer flops over the limit between them and ``u_chain`` has one more. At the top ``u_apb`` has two
-fewer. The test points called for are the same. In order of effect:
-
-#. At the top, a control point that forces the clamp enable open in test, for example ``u_iso.iso_n`` ORed with
-   ``scan_mode`` as ``u_iso.scan_iso_n`` already is for the scan outputs. It would bring CC1 of all five enable
-   nets from 436 to 439 down to a few, and the slice outputs at the top into view.
-#. At the top, a control point on each slice clock gate enable (``u_cg_slice0..3``), so that capture pulses
-   reach the slices without the power state machine. A control point to 0 on ``u_cg_axr`` would let its
-   enable be tested at both values.
-#. At the top, the registers of ``u_regs``, ``u_out``, ``u_desc`` and ``u_dispatch``, and in the slice those
-   of ``u_walker``, ``u_adder`` and ``u_table``. These are reset flops, and the cheapest fix is a scan flop
-   with a reset, which the kit lacks. Until there is one, the counters (``u_regs.err_count``,
-   ``u_regs.done_count``, ``u_walker.u_fetch.index_requested``, ``u_adder.range_bags``) need control points
-   on their upper bits and an observation point on their outputs, and the listed groups in
-   ``build/scoap/LEVEL/points.csv`` say which other registers are over the limit.
-#. Of the flops with a tied D (the first stages of the reset synchronisers, ``u_axr0..3.active``,
-   ``u_axw.port_on``, ``u_axw.u_b.skid_valid`` and ``u_table.started``), only ``u_table.started`` in the slice
-   reaches the limit, by its CO of 921 (1,453 in the netlists of commit 3dcabb0). The summaries do not list
-   single flops, so this figure is read from ``build/scoap/sge_slice/points.csv`` of the same netlist. It needs
-   an observation point only if its stuck-at faults are to be counted.
+Two caveats remain. The measures are taken on the synthesised netlists, without the muxes' own gates and the
+inverted ``scan_en`` on their A2 pins. And a placement that leaves flops plain brings back the question, as the
+figures with a +60 ps gate show. In that case an observation point, which loads no D path, is the only point that
+fits, because a control point would sit on the same path that had no room for the mux.
