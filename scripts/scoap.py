@@ -783,6 +783,7 @@ def box_cell(name, path):
 # Scan swap of the flow: which plain flops become scan flops
 
 TWIN = re.compile(r"^DFFHQNx([0-9])_ASAP7_75t_(\w+)$")
+RESET_FLOP = re.compile(r"^DFFASRHQN")
 
 
 def read_setup(path):
@@ -800,7 +801,32 @@ def read_setup(path):
     return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}, int(limit.group(1))
 
 
-def scan_flops(design, cell_names, chains, limit):
+# The placed level's mux list: one line a reset flop, "flop clock slack plain|mux", names escaped as in DEF
+MUX_LINE = re.compile(r"^(\S+) (\S+) (-?\d+(?:\.\d+)?|inf) (plain|mux)$")
+
+
+def read_scan_muxes(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror or error}")
+    decisions = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = MUX_LINE.match(line.strip())
+        if not match:
+            fail(f"{path}:{number}: cannot read '{line.strip()}'")
+        name = re.sub(r"\\(.)", r"\1", match.group(1))
+        if name in decisions:
+            fail(f"{path}:{number}: {name} is listed twice")
+        decisions[name] = match.group(4)
+    if not decisions:
+        fail(f"{path}: lists no flop")
+    return decisions
+
+
+def scan_flops(design, cell_names, chains, limit, muxes):
     def master(number):
         return design.instances[number][1].name
 
@@ -877,6 +903,17 @@ def scan_flops(design, cell_names, chains, limit):
             members = kept
         notes.append(f"{root}: {len(members)} scan flops")
         chosen.update(members)
+
+    # Reset flops that the placed level put behind a scan mux
+    reset_flops = {name: number for number, (name, cell, pins) in enumerate(design.instances)
+                   if cell.kind == "ff" and RESET_FLOP.match(cell.name)}
+    for name in sorted(muxes):
+        if name not in reset_flops:
+            fail(f"the mux list names {name}, which is no reset flop of {design.netlist.module}")
+    muxed = [reset_flops[name] for name, decision in muxes.items() if decision == "mux"]
+    chosen.update(muxed)
+    notes.append(f"{len(muxed)} reset flops behind scan muxes")
+    notes.append(f"{len(muxes) - len(muxed)} reset flops left plain for slack")
     return chosen, notes
 
 
@@ -1120,27 +1157,31 @@ class Measures:
 
             if cell.kind != "ff":
                 continue
+            variables, count, full, following, clear, preset, quiet = self.covers_of(cell)
+            measures = (self.cc, self.sc)
             if number in self.scan:
                 roots.add(state(number))
                 roots.update(pins[pin] for pin in cell.inputs if pin != cell.clock)
-                continue
-            clock = self.pulse_base + self.pulses[pins[cell.clock]]
-            variables, count, full, following, clear, preset, quiet = self.covers_of(cell)
-            measures = (self.cc, self.sc)
-            for i, variable in enumerate(variables):
-                if variable == cell.state:
-                    continue
-                weights = []
-                for measure, frame in zip(measures, (0, 1)):
-                    clocked = self.cheapest(count, difference(following, count, i) & quiet, variables, lookup, measure)
-                    cleared = self.cheapest(count, difference(clear, count, i) & ~preset & full, variables, lookup, measure)
-                    preset_cost = self.cheapest(count, difference(preset, count, i) & ~clear & full, variables, lookup, measure)
-                    weights.append(min(clocked + measure[clock] + frame,
-                                       cleared + measure[self.state_node(number, 1)],
-                                       preset_cost + measure[self.state_node(number, 0)]))
-                edges[state(number)].append((pins[variable], weights[0], weights[1]))
+            else:
+                clock = self.pulse_base + self.pulses[pins[cell.clock]]
+                for i, variable in enumerate(variables):
+                    if variable == cell.state:
+                        continue
+                    weights = []
+                    for measure, frame in zip(measures, (0, 1)):
+                        clocked = self.cheapest(count, difference(following, count, i) & quiet, variables, lookup, measure)
+                        cleared = self.cheapest(count, difference(clear, count, i) & ~preset & full, variables, lookup,
+                                                measure)
+                        preset_cost = self.cheapest(count, difference(preset, count, i) & ~clear & full, variables,
+                                                    lookup, measure)
+                        weights.append(min(clocked + measure[clock] + frame,
+                                           cleared + measure[self.state_node(number, 1)],
+                                           preset_cost + measure[self.state_node(number, 0)]))
+                    edges[state(number)].append((pins[variable], weights[0], weights[1]))
 
-            # A missing clock edge shows only where the flop would have changed.
+            # A missing clock edge shows only where the flop would have changed. On a chain member it shows as the
+            # loaded value shifted out in place of the captured one, so a clock gate whose flops are all on chains
+            # is still observed.
             weights = []
             for measure, frame in zip(measures, (0, 1)):
                 rise = self.cheapest(count, following & quiet, variables, lookup, measure) + measure[self.state_node(number, 0)]
@@ -1240,6 +1281,7 @@ def main():
     parser.add_argument("--box", action="append", default=[], metavar="CELL=VERILOG",
                         help="black box whose ports come from another netlist")
     parser.add_argument("--setup", required=True, help="level setup with scan_chains and scan_chain_limit")
+    parser.add_argument("--scan-muxes", required=True, help="the placed level's scan_muxes.txt")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
                         help="input held at a value in capture")
     parser.add_argument("--limit", type=float, default=DEFAULT_LIMIT)
@@ -1280,7 +1322,8 @@ def run(arguments):
         holds[port] = int(value)
 
     chains, limit = read_setup(arguments.setup)
-    scan, notes = scan_flops(design, cell_names, chains, limit)
+    muxes = read_scan_muxes(arguments.scan_muxes)
+    scan, notes = scan_flops(design, cell_names, chains, limit, muxes)
 
     measures = Measures(design, scan, holds)
     measures.controllability()
@@ -1455,8 +1498,9 @@ def summarise(arguments, design, measures, scan, notes, points, level):
     synchronisers = [design.instances[number][0] for number in scan if SYNC_PATTERN.search(design.instances[number][0])]
     rows.append(["scan swap", "synchroniser stages on a chain", len(synchronisers), "", "", "", "", "", "", " ".join(sorted(synchronisers))])
 
-    header = (f"# generated by scripts/scoap.py from {arguments.netlist} (sha256 {digest}), "
-              f"limit {number_text(arguments.limit)}; do not edit")
+    mux_digest = hashlib.sha256(Path(arguments.scan_muxes).read_bytes()).hexdigest()[:12]
+    header = (f"# generated by scripts/scoap.py from {arguments.netlist} (sha256 {digest}) and "
+              f"{arguments.scan_muxes} (sha256 {mux_digest}), limit {number_text(arguments.limit)}; do not edit")
     Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.summary, "w", newline="") as handle:
         handle.write(header + "\n")
