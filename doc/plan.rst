@@ -910,7 +910,9 @@ any power state, provided VDD_SW is on.
 
 The plan chooses test points from the controllability and observability (SCOAP) measures of Design for
 Testability, section 10.3, and expects them around the clamps and the root clock gates.
-None is in the design yet.
+With every flop but the synchronisers' stages on a chain, none is called for: the clamp enables read CC1 of 2 to 5
+and the root clock-gate enables 2, against 436 to 439 and 408 before, and no flop off the chains reaches the limit
+of 100 (Testability measures document).
 A scan shift simulation through every chain (``make scan-flush``) and a short four-state simulation after reset check
 the result.
 The flush runs on each level's placed or routed netlist with ``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn``
