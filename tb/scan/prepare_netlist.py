@@ -267,11 +267,36 @@ def pick_cut(spec, members):
     raise SystemExit(f"cut {spec}: no chain member of that name")
 
 
+def rename_edits(text, instances):
+    """Edits that rename each instance that shares its name with a net."""
+    nets = {bare(match.group(1).strip()) for match in WIRE.finditer(text)}
+    edits = []
+    for inst in instances:
+        if inst.name in nets:
+            start, end = inst.name_span
+            edits.append((start, end, text[start:end] + "_cell"))
+    print(f"{len(edits)} instances renamed")
+    return edits
+
+
+def apply_edits(text, edits, output):
+    # From the end, so earlier spans hold
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    with open(output, "w") as file:
+        file.write(text)
+
+
+def write_renamed(text, instances, output):
+    apply_edits(text, rename_edits(text, instances), output)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--chains", required=True, help="chain list: clock, scan input, scan output and length a line")
+    parser.add_argument("--chains", help="chain list: clock, scan input, scan output and length a line; without it the "
+                        "copy only renames, as the clamp check, isolation test and reset test need")
     parser.add_argument("--cut", action="append", default=[],
                         help="tie a member's scan input low: scan:N, reset:N or an instance name")
     parser.add_argument("--cut-list", help="file for the chains that the cuts break, one scan input port a line")
@@ -280,9 +305,15 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     args = parser.parse_args()
 
+    if args.chains is None and (args.cut or args.cut_list or args.members_of):
+        parser.error("--cut, --cut-list and --members-of need --chains")
+
     with open(args.netlist) as file:
         text = file.read()
     instances = parse(text)
+    if args.chains is None:
+        write_renamed(text, instances, args.output)
+        return
     members = chain_members(instances)
     muxed = sum(1 for flop, _, _ in members if flop.cell.startswith("DFFASRHQN"))
     renamed_muxes = sum(1 for _, holder, _ in members if holder is None)
@@ -313,15 +344,7 @@ def main():
               f"on chains {' '.join(on)}")
 
     # Renames and cuts, as edits at spans of the text
-    nets = {bare(match.group(1).strip()) for match in WIRE.finditer(text)}
-    edits = []
-    renamed = 0
-    for inst in instances:
-        if inst.name in nets:
-            start, end = inst.name_span
-            edits.append((start, end, text[start:end] + "_cell"))
-            renamed += 1
-    print(f"{renamed} instances renamed")
+    edits = rename_edits(text, instances)
 
     cut_chains = []
     for spec in args.cut:
@@ -342,11 +365,7 @@ def main():
         with open(args.cut_list, "w") as file:
             file.writelines(chain + "\n" for chain in cut_chains)
 
-    # Edits from the end, so earlier spans hold
-    for start, end, replacement in sorted(edits, reverse=True):
-        text = text[:start] + replacement + text[end:]
-    with open(args.output, "w") as file:
-        file.write(text)
+    apply_edits(text, edits, args.output)
 
 
 if __name__ == "__main__":
