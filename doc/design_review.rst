@@ -210,8 +210,11 @@ Third review
      - Serious
      - A mux goes in only where the D pin's placed slack at SS takes it. Otherwise a synchronous clear on a plain
        scan flop where the clock runs during reset, or the flop stays plain, counted and listed.
-     - Placed timing of both levels with the muxes in, before adoption
-     - Open: not built. Flops with an asynchronous reset are not on the chains yet, and no run has the muxes in
+     - Placed and routed timing of both levels with the muxes in (run 2026-12-25_scan_muxes), ``make
+       check-floorplan`` and ``make scan-flush``
+     - Passes: every reset flop outside the synchronisers has its mux, 624 in a slice and 733 at the top. A gate of
+       +60 ps on the placed slack, read before repair, left 61 flops plain whose routed slack was +34.8 ps or more,
+       so both levels now gate at -60 ps. Sign-off slack with all muxes in: slice +25.4 ps, top +19.7 ps
    * - DR-23
      - The top's VDD_AO measured 1.87% (run 2026-12-24_sge_top_signoff). Sign-off's IR limit is one figure for
        every net of a level, so a top limit of 1.8% would fail a rail that meets 2.4% and carries no slice drop.
@@ -247,7 +250,11 @@ Third review
        top's ``rst_n`` through the reset muxes into every slice has no arc at the top, and flat timing runs func and
        iso only.
      - Lesser
-     - None yet. A reset mux in ``scan_mode`` ahead of each synchroniser's output was built and removed, because
-       synthesis folded it into the logic behind, and sign-off's reset crossing check then failed at both levels.
-     - A shift-mode timing view of the slice for the top's shift mode, or flat timing in shift
-     - Open: in shift the tester holds ``rst_n`` off and the power controller's reset flops are on no chain
+     - In ``scan_mode`` the slices take ``rst_n`` in place of the power controller's ``slice_rst_n``, through one
+       mux at the top whose only loads are the four slice pins. The synchronisers stay, since they assert at once
+       from their ports. A bypass mux at each synchroniser's output was built and removed earlier, because
+       synthesis folded it into the logic behind and the reset crossing check failed at both levels.
+     - The top's shift mode in sign-off, where the path reaches the slice view's own ``rst_n`` checks, flat timing in
+       shift, and the top's scan flush, whose slice boxes lose their chains on a reset during shift (``make
+       scan-flush-bad`` fails it with the slices on ``u_pwr.slice_rst_n``)
+     - SIGNOFF_DR26

@@ -35,3 +35,8 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25_sge_top_ties 3,845b028 with edits,sge_top,gds,2.4,0.0,9.0,0,0,5699.7,1.296 um columns from the margin; sign-off port buffers failed on two inputs
 2026-12-25_sge_top_ties 4,7639e23,sge_top,gds,1.6,0.0,11.0,0,0,5781.5,port nets held on their buffers; sign-off slack and electrical pass
 2026-12-25_release,09d5703,sge_top,signoff,11.6,0.0,10.7,0,0,5594.0,make signoff from a fresh clone; SIGNOFF PASS on the second top run
+2026-12-25_scan_muxes 1,ed40f9f,sge_slice,gds,30.4,0.0,12.2,0,0,13331.6,reset flops on chains behind scan muxes at a +60 ps placed-slack gate: 619 muxed and 5 left plain
+2026-12-25_scan_muxes 1,ed40f9f,sge_top,gds,34.8,0.0,8.1,0,0,5809.0,+60 ps gate: 677 muxed and 56 left plain; sign-off slew failed at the 8 pins of the scan_mode net
+2026-12-25_scan_muxes 2,5bf129b,sge_top,gds,6.7,0.0,11.1,0,0,5879.9,-60 ps gate takes all 733; scan_mode buffered; sign-off slack +11.0 ps and electrical pass
+2026-12-25_scan_muxes 3,fcb74f9,sge_slice,gds,21.2,0.0,11.8,0,0,13321.7,-60 ps gate takes all 624; sign-off slack +25.4 ps and electrical pass
+2026-12-25_scan_muxes 3,fcb74f9,sge_top,gds,3.2,0.0,12.8,0,0,5979.7,on the slice of run 3; sign-off slack +19.7 ps and electrical pass
