@@ -415,9 +415,10 @@ module sge_top
   );
 
   // Slice reset
-  // In scan_mode the slices take their reset from rst_n, so that a power-controller flop that shifts can never
-  // reset a slice during shift or capture.
-  assign slice_port_rst_n = scan_mode ? rst_n : slice_rst_n;
+  // In scan_mode the slices' reset is held off, so that a power-controller flop that shifts can never reset a slice
+  // during shift or capture. A mux to rst_n here failed the reset crossing check: synthesis added a consensus term
+  // through which rst_n reached the slices in the functional mode as well.
+  assign slice_port_rst_n = slice_rst_n || scan_mode;
 
   // Slices
   sge_slice u_slice0 (
