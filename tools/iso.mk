@@ -44,7 +44,7 @@ clamps-netlist-bad: $(ISO_TOP_NETLIST)
 # Scan flush of each level's netlist in shift mode
 # The chains are stitched after the first global placement and not again, so the placed chain lists hold.
 SCAN := $(BUILD)/scan
-SCAN_RUN := tb/scan/run_scan.sh
+SCAN_RUN := tools/scan/run_scan.sh
 SCAN_CHAINS_sge_slice := $(PNR)/sge_slice/scan_chains.txt
 SCAN_CHAINS_sge_top := $(PNR)/sge_top/scan_chains.txt
 
