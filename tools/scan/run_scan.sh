@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan flush of one level's netlist in Verilator: run_scan.sh LEVEL NETLIST CHAIN_LIST OUT_DIR [CUT...]
+# Scan flush of one level's netlist in poppy: run_scan.sh LEVEL NETLIST CHAIN_LIST OUT_DIR [CUT...]
 # Each CUT (scan:N, reset:N or an instance name) ties that chain member's scan input low in the copy of the netlist.
 set -euo pipefail
 
@@ -8,15 +8,15 @@ netlist=$2
 chains=$3
 out=$4
 shift 4
-here=$(dirname "$0")
-threads=${SCAN_THREADS:-2}
+bench=tb/scan
+threads=4
 
 # The chain list is copied first, since a new placement rewrites it while the netlist copy builds.
 mkdir -p "$out"
 rm -f "$out/cut_chains.txt"
 cp "$chains" "$out/chains.txt"
 chains=$out/chains.txt
-python3 "$here/cell_models.py" "$out/cells.v" --netlist "$netlist"
+python3 "$bench/cell_models.py" "$out/cells.v" --netlist "$netlist"
 
 prepare=(--chains "$chains")
 for cut in "$@"; do
@@ -30,14 +30,14 @@ fi
 if [ "$level" = sge_top ]; then
   prepare+=(--members-of u_pwr)
 fi
-python3 "$here/prepare_netlist.py" "$netlist" "$out/netlist.v" "${prepare[@]}"
+python3 "$bench/prepare_netlist.py" "$netlist" "$out/netlist.v" "${prepare[@]}"
 
 # Memories from the project's models; the top's slices as boxes of 16 chains of 3 stages
 sources=("$out/cells.v" tb/models/fakeram7_128x64.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-  tb/models/fakeregfile_64x64.v "$out/netlist.v" "$here/scan_flush_domain.sv" "$here/${level}_scan_tb.sv")
+  tb/models/fakeregfile_64x64.v "$out/netlist.v" "$bench/scan_flush_domain.sv" "$bench/${level}_scan_tb.sv")
 plusargs=(+chains="$chains")
 if [ "$level" = sge_top ]; then
-  sources=(rtl/sge_pkg.sv "$here/sge_slice_box.sv" "${sources[@]}")
+  sources=(rtl/sge_pkg.sv "$bench/sge_slice_box.sv" "${sources[@]}")
   for slice in 0 1 2 3; do
     for bit in $(seq 0 15); do
       echo "clk scan_in_s$slice[$bit] scan_out_s$slice[$bit] 3"
@@ -46,10 +46,8 @@ if [ "$level" = sge_top ]; then
   plusargs+=(+slice_chains="$out/slice_chains.txt")
 fi
 
-# The model is compiled without C++ optimisation: at -Os the top's build took 217 s and at -O0 49 s, and either
-# shifts in about a second.
 start=$(date +%s)
-verilator --binary --timing -j "$threads" --top-module "${level}_scan_tb" -Mdir "$out/obj" -o scan_tb \
+poppy verilate --binary --timing -j "$threads" --top-module "${level}_scan_tb" -Mdir "$out/obj" -o scan_tb \
   --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "${sources[@]}" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
