@@ -36,8 +36,10 @@ set scan_chain_limit 1400
 # A reset flop takes a scan mux where its D pin has this setup slack (ps) after the first global placement.
 # The top's placed paths are read before any timing repair, which the clock stage then makes good: with a gate of
 # +60 ps, the 56 flops left plain (placed -51.8 to +58.6 ps) had +73.6 to +248 ps at the same pins when routed,
-# against the AO22's 19 to 51 ps. The gate therefore only leaves out paths far beyond repair.
-set scan_mux_min_slack -60
+# against the AO22's 19 to 51 ps. A gate of -60 ps then left the power controller's clock-enable flops plain in
+# another placement, at -216 to -233 ps placed and +96 to +111 ps routed. The gate therefore only leaves out paths
+# far beyond repair.
+set scan_mux_min_slack -250
 set scan_ports {clk {scan_in_t scan_out_t} pclk {scan_in_p scan_out_p}}
 
 # The slice partition, from its placed database
