@@ -78,7 +78,7 @@ reason = "each reset asserts at once and releases through a two-flop synchronise
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "in scan_mode the slices take their reset from rst_n instead of the power controller, the tester holds rst_n and presetn off while the chains shift, and the synchronisers' stages are on no chain; func and iso judge the reset structure"
+reason = "in scan_mode the slices' reset is held off, the tester holds rst_n and presetn off while the chains shift, and the synchronisers' stages are on no chain; func and iso judge the reset structure"
 
 # Scan inputs in the functional modes
 [[crossing]]
