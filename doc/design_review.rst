@@ -250,11 +250,11 @@ Third review
        top's ``rst_n`` through the reset muxes into every slice has no arc at the top, and flat timing runs func and
        iso only.
      - Lesser
-     - In ``scan_mode`` the slices take ``rst_n`` in place of the power controller's ``slice_rst_n``, through one
-       mux at the top whose only loads are the four slice pins. The synchronisers stay, since they assert at once
-       from their ports. A bypass mux at each synchroniser's output was built and removed earlier, because
-       synthesis folded it into the logic behind and the reset crossing check failed at both levels.
-     - The top's shift mode in sign-off, where the path reaches the slice view's own ``rst_n`` checks, flat timing in
-       shift, and the top's scan flush, whose slice boxes lose their chains on a reset during shift (``make
-       scan-flush-bad`` fails it with the slices on ``u_pwr.slice_rst_n``)
+     - In ``scan_mode`` the slices' reset is held off (``slice_rst_n`` or ``scan_mode``), so no shifting flop can
+       reset a slice and no ``rst_n`` path into the slices is left to time in shift. A mux to ``rst_n`` failed the
+       reset crossing check, since synthesis added a consensus term through which ``rst_n`` reached the slices in
+       the functional mode; a bypass at each synchroniser's output had failed the same way earlier. Every slice flop
+       but the synchroniser's stages is on a chain, so capture needs no slice reset.
+     - The top's scan flush, whose slice boxes lose their chains on a reset during shift (``make scan-flush-bad``
+       fails it with the slices on ``u_pwr.slice_rst_n``), and the top's sign-off crossings and shift timing
      - SIGNOFF_DR26

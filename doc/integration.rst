@@ -189,9 +189,9 @@ Capture       1              0            The clock gates follow their functiona
 There is no capture-mode constraint set.
 In ``scan_mode``:
 
-* the slices take ``rst_n`` in place of the power controller's slice reset, so the power controller's flops can
-  shift and capture without resetting a slice. Every other reset still passes its synchroniser, which asserts at
-  once from ``rst_n`` or ``presetn``, so the tester holds every reset off during shift;
+* the slices' reset is held off, so the power controller's flops can shift and capture without resetting a slice.
+  Every other reset still passes its synchroniser, which asserts at once from ``rst_n`` or ``presetn``, so the
+  tester holds those resets off during shift;
 * the clamps on the slices' ``scan_out`` are transparent, so a slice's chains shift through the top's pins in any
   power state, but VDD_SW must be on.
 

@@ -893,16 +893,19 @@ Both levels now gate at -60 ps, which takes every reset flop (624 in a slice, 73
 levels meet timing with the muxes in (run 2026-12-25_scan_muxes).
 No flop needed the plan's fallback, a synchronous clear on a plain scan flop.
 
-In ``scan_mode`` the slices take their reset from ``rst_n`` instead of the power controller's ``slice_rst_n``
-(``slice_port_rst_n`` in ``sge_top``), so the power controller's flops, which are now on the top's chains, can
-never reset a slice while they shift or capture (DR-26).
-The synchronisers stay in every reset path.
-They assert at once from their reset port through their stages' asynchronous pins, so the tester still sets every
-domain's reset from ``rst_n`` or ``presetn``, and the release follows two clocks later.
+In ``scan_mode`` the slices' reset is held off (``slice_port_rst_n`` in ``sge_top`` is ``slice_rst_n`` or
+``scan_mode``), so the power controller's flops, which are now on the top's chains, can never reset a slice while
+they shift or capture (DR-26).
+The plan took the slices' reset from ``rst_n`` in ``scan_mode``.
+That mux failed sign-off's reset crossing check at the top, because synthesis built it with a consensus term
+through which ``rst_n`` reached the slices in the functional mode too (run 2026-12-25_scan_muxes).
+Every slice flop but its synchroniser's two stages is on a chain, so the tester sets the slices' state by shift and
+needs no reset pulse in capture.
+The synchronisers stay in every other reset path.
+They assert at once from their reset port through their stages' asynchronous pins, so the tester still sets the
+top's domains' resets from ``rst_n`` and ``presetn``, and the release follows two clocks later.
 A bypass mux at each synchroniser's output was tried earlier and removed, because synthesis folded it into the logic
-behind and sign-off's reset crossing check failed.
-In shift mode the path from ``rst_n`` through the new mux into each slice is timed at the top, against the slice's
-own ``rst_n`` checks in its timing view, and in flat timing.
+behind and the same check failed.
 
 Every root clock gate takes ``scan_en`` on its test enable, so the slices shift whatever their gate's enable is.
 In ``scan_mode`` the clamps on ``scan_out`` are transparent, so a slice's chains shift out through the top's pins in

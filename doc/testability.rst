@@ -13,8 +13,8 @@ and some of it may need a test point.
 To find out where, we compute the SCOAP measures of Design for Testability, section 10.2.2 (Testability
 Analysis), on the synthesised netlists, ``build/synth/sge_slice/synth.v`` and ``build/synth/sge_top/synth.v``.
 The tables below are taken from the summaries ``runs/scoap/sge_slice.csv`` and ``runs/scoap/sge_top.csv``,
-generated from the netlists whose sha256 begins with 08c7ea1de176 (slice) and 3154290f5d8d (top), and from the
-placed levels' mux lists whose sha256 begins with b4a64172953e (slice) and 695d010addc6 (top).
+generated from the netlists whose sha256 begins with 08c7ea1de176 (slice) and 7676e83f1e8d (top), and from the
+placed levels' mux lists whose sha256 begins with b4a64172953e (slice) and f25a3dfb7919 (top).
 Test points are the ad-hoc method of the same chapter, section 10.3.1 (Ad-Hoc Testing).
 No test points have been added. This document says which points the figures call for.
 
@@ -186,22 +186,22 @@ band.
      - CO now
    * - 1 to 9
      - 19143
-     - 26839
+     - 26603
      - 4868
-     - 12810
+     - 12839
    * - 10 to 49
      - 4544
-     - 3071
+     - 3261
      - 4114
-     - 5700
+     - 5623
    * - 50 to 99
      - 961
-     - 19
+     - 17
      - 367
-     - 15
+     - 17
    * - 100 to 999
      - 4109
-     - 1
+     - 2
      - 3961
      - 3
    * - 1000 to 99999
@@ -216,20 +216,20 @@ band.
      - 0
    * - infinite
      - 44
-     - 43
+     - 42
      - 378
-     - 369
+     - 367
 
-The slice has 72211 nets and the top now 29973 (29980 before). Of them, 547 and 416 read 100 or more in CC0, CC1
+The slice has 72211 nets and the top now 29925 (29980 before). Of them, 547 and 414 read 100 or more in CC0, CC1
 or CO, against 12457 and 13105 before. Nets with CO 0 (outputs, and inputs of chain members and macros) fall in no
 band, which leaves 21389 nets out of the slice's CO column and 11076 out of the top's. Infinite controllability
 means that a value needs ``scan_en`` or ``scan_mode`` at 1, and infinite observability that no path reaches an
-output, a chain member or a macro. At the top these infinite nets are 412 of the 416.
+output, a chain member or a macro. At the top all but five of the 414 are infinite.
 
 No figure of 100 or more is behind a flop off the chains any more. The finite ones are wide AND trees between chain
 members. The worst is the cone of ``u_walker.u_decoder.remaining_two`` in the slice, fed by some 540 flops, most of
-them in ``u_walker.u_offsets.u_bag_queue`` (CC1 778 at its root, CO up to 1478 at its inputs), and at the top the
-one into ``u_out.out_empty`` (CC1 139). The others lie in the comparators of ``u_table`` and ``u_adder``. SCOAP sums
+them in ``u_walker.u_offsets.u_bag_queue`` (CC1 778 at its root, CO up to 1478 at its inputs), and at the top two
+nets read CC1 and three CO between 100 and 999. The others lie in the comparators of ``u_table`` and ``u_adder``. SCOAP sums
 the cost of every input of such a gate, so these figures measure its width, not a sequential depth, and a
 deterministic test sets each cone in one capture. They would matter for random patterns only.
 
@@ -241,9 +241,9 @@ Clamp enables
 
 The 912 clamp cells under ``u_iso`` take their enable from five nets, all copies of ``u_iso.iso_n`` or
 ``u_iso.scan_iso_n`` through buffers and inverters. The enable flop ``u_pwr.iso_n`` is now on a chain behind its
-scan mux. Synthesis of the current top split the clamps differently over the three buffered copies (279, 278 and
-277 clamps on ``_11645_``, ``_11237_`` and ``_09200_``, against 280, 279 and 279 on ``_19243_``, ``_09200_`` and
-``_11242_`` before), so the table gives the three copies as one row.
+scan mux. Synthesis of the current top split the clamps over the three buffered copies as 280, 280 and 278 on
+``_11039_``, ``_11238_`` and ``_09200_``, against 280, 279 and 279 on ``_19243_``, ``_09200_`` and ``_11242_``
+before, so the table gives the three copies as one row.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ scan mux. Synthesis of the current top split the clamps differently over the thr
      - SC1 now
      - CO now
    * - Three copies of ``u_iso.iso_n``
-     - 834 (838 before)
+     - 838
      - 7
      - 438
      - 54
@@ -279,7 +279,7 @@ scan mux. Synthesis of the current top split the clamps differently over the thr
      - 0
      - 2
    * - ``u_iso.iso_n``
-     - 14 (10 before)
+     - 10
      - 5
      - 436
      - 54
@@ -294,7 +294,7 @@ scan mux. Synthesis of the current top split the clamps differently over the thr
      - 422
      - 51
      - 7
-     - 8
+     - 9
      - 17
      - 0
      - 7

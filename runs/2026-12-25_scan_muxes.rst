@@ -17,8 +17,8 @@ input and B2 ``scan_en``.
 The mux goes in where the D pin's setup slack at SS, on placed wires, reaches the level's gate, and each level writes
 the slack it read for every reset flop to ``scan_muxes.txt``.
 The chain limit went to 1,400 at both levels.
-In ``scan_mode`` the slices now take their reset from ``rst_n`` (commit 8ba8d0e), so that the power controller's
-flops, which drive ``slice_rst_n`` and are now on the top's chains, can't reset a slice while they shift (DR-26).
+In ``scan_mode`` the slices' reset is now held off, so that the power controller's flops, which drive
+``slice_rst_n`` and are now on the top's chains, can't reset a slice while they shift (DR-26).
 
 Attempts
 --------
@@ -44,6 +44,21 @@ holds it by case analysis, neither the port buffering nor repair touched it.
 
 The second layouts gate the mux at -60 ps at both levels, which takes every reset flop outside the synchronisers
 (commits 5bf129b and fcb74f9), and the top's placement lifts the case on ``scan_mode`` while repair buffers its net.
+
+Those layouts first took the slices' reset from ``rst_n`` in ``scan_mode``, as the plan has it (commit 8ba8d0e,
+``scan_mode ? rst_n : slice_rst_n``).
+The top's whole sign-off run on them failed ``crossings`` and was stopped:
+
+::
+
+    FAIL  crossings    10 of 11 items passed
+            fail reset/rst_n: rst_n reaches u_slice0.rst_n, which is no flip-flop, rst_n reaches u_slice1.rst_n,
+            which is no flip-flop, rst_n reaches u_slice2.rst_n, which is no flip-flop and 1 more
+
+Synthesis had built the mux as one ``OA222`` with a consensus term, (!scan_mode & slice_rst_n) | (scan_mode &
+rst_n) | (slice_rst_n & rst_n), so ``rst_n`` still reaches the slices with ``scan_mode`` held at 0.
+The slices' reset is now ``slice_rst_n || scan_mode`` (commit 9b703ec), which leaves ``rst_n`` out of the
+slices' reset altogether.
 
 Results
 -------
