@@ -60,6 +60,12 @@ rst_n) | (slice_rst_n & rst_n), so ``rst_n`` still reaches the slices with ``sca
 The slices' reset is now ``slice_rst_n || scan_mode`` (commit 9b703ec), which leaves ``rst_n`` out of the
 slices' reset altogether.
 
+The top built on that change placed differently, and its -60 ps gate left four flops plain, among them the power
+controller's clock-enable flops for the read ports and for slices 0 and 1 (-216 to -233 ps placed, +96 to +111 ps
+at the same pins when routed).
+Those are the flops behind the root clock gates whose SCOAP figures the plan cares about, so the top's gate went to
+-250 ps (commit 91bf082), and every reset flop outside the synchronisers is on a chain again.
+
 Results
 -------
 
@@ -71,16 +77,16 @@ Reset flops on chains       0                624                      0         
 Flops off the chains        712              2 (synchroniser)         745              12 (synchroniser)
 Chains                      16 of 1,200      15 of 1,245, 1 of 1,235  8 of 855 to 862  8 of 948
                                                                       and 43 (pclk)    and 81 (pclk)
-Placed setup, no repair     +2.0 ps          -18.1 ps                 -14.4 ps         -134.7 ps
-Routed setup, flow          +22.7 ps         +21.2 ps                 +1.6 ps          +3.2 ps
-Setup, sign-off             +27.6 ps         +25.4 ps                 +11.6 ps         +19.7 ps
-Hold, sign-off              +12.6 ps         +11.3 ps                 +10.7 ps         +12.7 ps
-Routed cell area, flow      13,289.0 um2     13,321.7 um2             5,781.5 um2      5,979.7 um2
+Placed setup, no repair     +2.0 ps          -18.1 ps                 -14.4 ps         -206.2 ps
+Routed setup, flow          +22.7 ps         +21.2 ps                 +1.6 ps          +1.1 ps
+Setup, sign-off             +27.6 ps         +25.4 ps                 +11.6 ps         +5.8 ps
+Hold, sign-off              +12.6 ps         +11.3 ps                 +10.7 ps         +11.1 ps
+Routed cell area, flow      13,289.0 um2     13,321.7 um2             5,781.5 um2      5,927.6 um2
 ==========================  ===============  =======================  ===============  ==================
 
 The figures before are the release run's (commit 09d5703).
-The sign-off figures after are from ``signoff run --only slack,electrical`` on the layouts of commit fcb74f9; both
-levels passed electrical as well.
+The sign-off figures after are from ``signoff run --only slack,electrical`` on the slice of commit fcb74f9 and
+the top of commit 91bf082, where both levels passed electrical as well, and the top crossings.
 The router left no marker at either level.
 ``make check-floorplan`` finds every flop on exactly one chain or off it as a synchroniser stage, and all 733 and
 624 muxes with B2 on the ``scan_en`` tree and A2 through one inverter.

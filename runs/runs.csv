@@ -39,4 +39,6 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25_scan_muxes 1,ed40f9f,sge_top,gds,34.8,0.0,8.1,0,0,5809.0,+60 ps gate: 677 muxed and 56 left plain; sign-off slew failed at the 8 pins of the scan_mode net
 2026-12-25_scan_muxes 2,5bf129b,sge_top,gds,6.7,0.0,11.1,0,0,5879.9,-60 ps gate takes all 733; scan_mode buffered; sign-off slack +11.0 ps and electrical pass
 2026-12-25_scan_muxes 3,fcb74f9,sge_slice,gds,21.2,0.0,11.8,0,0,13321.7,-60 ps gate takes all 624; sign-off slack +25.4 ps and electrical pass
-2026-12-25_scan_muxes 3,fcb74f9,sge_top,gds,3.2,0.0,12.8,0,0,5979.7,on the slice of run 3; sign-off slack +19.7 ps and electrical pass
+2026-12-25_scan_muxes 3,fcb74f9,sge_top,gds,3.2,0.0,12.8,0,0,5979.7,on the slice of run 3; sign-off slack +19.7 ps and electrical pass; the whole run failed crossings (rst_n reached the slices through the reset mux's consensus term)
+2026-12-25_scan_muxes 4,9b703ec,sge_top,gds,1.7,0.0,11.5,0,0,5862.5,slices' reset held off in scan_mode; the -60 ps gate left three clock-enable flops and one counter bit plain
+2026-12-25_scan_muxes 5,91bf082,sge_top,gds,1.1,0.0,11.3,0,0,5927.6,-250 ps gate takes all 733; sign-off slack +5.8 ps and hold +11.1 ps; electrical and crossings pass
