@@ -257,4 +257,5 @@ Third review
        but the synchroniser's stages is on a chain, so capture needs no slice reset.
      - The top's scan flush, whose slice boxes lose their chains on a reset during shift (``make scan-flush-bad``
        fails it with the slices on ``u_pwr.slice_rst_n``), and the top's sign-off crossings and shift timing
-     - SIGNOFF_DR26
+     - Passes: the top's whole sign-off passes crossings and shift timing (run 2026-12-25_sge_top_scan_signoff),
+       and the scan flush and its failing case pass on the routed netlists (commit 91bf082)

@@ -271,11 +271,12 @@ No other M7, V7, M8, V8 or M9 rule fires.
 Sign-off figures on the routed layouts
 --------------------------------------
 
-The release run (commit 09d5703) ran the whole sign-off of both levels on their final layouts, at 461.2 mW of
+The whole sign-off runs of the current layouts (runs 2026-12-25_sge_slice_scan_signoff and
+2026-12-25_sge_top_scan_signoff, with every reset flop on a scan chain) give the figures below, at 460.4 mW of
 full-gather power for the top.
 ``make stacked-ir`` adds the two levels at each slice's pins.
-The earlier run 2026-12-25_sge_top_ir, on the routed top of commit 2491337 before the tie-cell columns, gave
-VDD_AO 0.73% and VSS 0.81% with the same VDD_SW figure.
+The release run (commit 09d5703) gave VDD_AO 0.80%, VDD_SW 1.09%, VSS 0.90% at the top and stacked figures of at
+most 1.54%.
 
 .. list-table::
    :header-rows: 1
@@ -286,25 +287,26 @@ VDD_AO 0.73% and VSS 0.81% with the same VDD_SW figure.
      - Slice, limit 0.6%
      - Stacked, limit 2.4%
    * - VDD_AO
-     - 0.80% (5.62 mV)
+     - 0.78% (5.43 mV)
      - no slice pin
      - no slice rail
-     - 0.80%
+     - 0.78%
    * - VDD_SW
      - 1.09% (7.62 mV)
      - 1.09% at ``u_slice2``
-     - 0.45% (3.16 mV)
-     - 1.54% at ``u_slice2``
+     - 0.46% (3.21 mV)
+     - 1.55% at ``u_slice2``
    * - VSS
-     - 0.90% (6.32 mV), in the spine
+     - 0.81% (5.69 mV), at ``u_slice2``
      - 0.81% at ``u_slice2``
-     - 0.42% (2.96 mV)
-     - 1.24% at ``u_slice2``
+     - 0.44% (3.06 mV)
+     - 1.25% at ``u_slice2``
 
 Each rail meets its share with room: the denser M7 pins took the top's drop at the slice pins from the 13.7 mV
 and 15.5 mV that our own analysis gave with the old pins to 5.7 mV and 7.6 mV.
 The pictures show the worst drop in each square of the die, on a scale from none (blue) to each level's limit
-(red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from sign-off's voltage files.
+(red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from the voltage files of those
+two runs.
 At the top a slice is one point at its centre, where sign-off puts its current, so VDD_SW has no top picture.
 
 .. image:: images/ir_sge_top_VSS.png

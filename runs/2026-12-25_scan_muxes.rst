@@ -93,6 +93,21 @@ The router left no marker at either level.
 ``make scoap`` reads no flop off the chains over the limit and no point at or over 100 at the clamp enables or the
 root clock gates (Testability measures document).
 
+Flat timing of the final layouts (``make flat-timing``, the slice of commit fcb74f9 and the top of commit 91bf082),
+with the port budgets from the top's own registers:
+
+::
+
+    flat func SS: setup 4.9 ps (TNS 0.0 ps, 0 failing), hold 30.8 ps (TNS 0.0 ps, 0 failing)
+    flat func FF: setup 225.7 ps (TNS 0.0 ps, 0 failing), hold 11.3 ps (TNS 0.0 ps, 0 failing)
+    flat iso SS: setup 4.9 ps (TNS 0.0 ps, 0 failing), hold 30.8 ps (TNS 0.0 ps, 0 failing)
+    flat iso FF: setup 225.7 ps (TNS 0.0 ps, 0 failing), hold 11.3 ps (TNS 0.0 ps, 0 failing)
+    flat shift SS: setup 4363.9 ps (TNS 0.0 ps, 0 failing), hold 30.8 ps (TNS 0.0 ps, 0 failing)
+    flat shift FF: setup 4666.1 ps (TNS 0.0 ps, 0 failing), hold 11.3 ps (TNS 0.0 ps, 0 failing)
+
+The worst setup path is a read-port input, ``axr1_arready`` into ``u_axr1.u_ar_slice``, and the slices' reset from
+``u_pwr.slice_rst_n`` through the new OR gate keeps +84.7 ps or more.
+
 Not checked here: the whole sign-off runs of both levels, which have their own records.
 The routed netlists hold 16 slice and 30 top muxes that repair rebuilt under other names (one as an ``AO21`` and an
 ``AOI22``), so the scan flush traces chains through the logic of each cell rather than by name.

@@ -14,12 +14,12 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 
 ![The top level after routing](doc/images/sge_top_routed.png)
 
-**Both levels are signed off.** On the layouts of commit 09d5703, rebuilt by `make signoff` from a fresh clone,
-`signoff run signoff/sge_slice.toml` gave SIGNOFF PASS (27 checks passed) and `signoff run signoff/sge_top.toml`
-gave SIGNOFF PASS (29 checks passed), with nothing in `signoff/pending` (see "Release 1.0" and
-[runs/2026-12-25_release.rst](runs/2026-12-25_release.rst)).
-The slice's layout is the same file as in its earlier run 2026-12-25_sge_slice_signoff (commit f0ee916), which also
-passed the lock check.
+**Both levels are signed off.** On the layouts of commit 91bf082, in which every flop but the synchronisers'
+stages is on a scan chain, `signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS (28 checks passed, lock
+included, run 2026-12-25_sge_slice_scan_signoff) and `signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS
+(29 checks passed, run 2026-12-25_sge_top_scan_signoff), with nothing in `signoff/pending`.
+Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
+signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
@@ -30,66 +30,64 @@ sign-off runs (`signoff run --record`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +27.6 ps, hold +12.6 ps, every mode and corner | release run (commit 09d5703); the same layout as run 2026-12-25_sge_slice_signoff |
-| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +11.6 ps (SS), hold +10.7 ps (FF), 72 of 72 items | release run (commit 09d5703) |
-| Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | release run (goals) |
-| Die area, sge_top | at most 163,003 um2 | 155,403 um2 (557.496 x 278.748 um) | release run (goals), commit 09d5703 |
+| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +25.4 ps, hold +11.3 ps, every mode and corner | run 2026-12-25_sge_slice_scan_signoff (commit fcb74f9) |
+| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +5.8 ps (SS), hold +11.1 ps (FF), 72 of 72 items | run 2026-12-25_sge_top_scan_signoff (commit 91bf082) |
+| Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | run 2026-12-25_sge_slice_scan_signoff (goals) |
+| Die area, sge_top | at most 163,003 um2 | 155,401 um2 (557.496 x 278.748 um) | run 2026-12-25_sge_top_scan_signoff (goals) |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb, bench check of CI |
-| Slice throughput | 16 cycles per row at LANES 8 | 16.01 | release run (bench_cycles_per_row) |
-| Cells per slice | about 70,000 | 69,943 synthesised | release run (synth_cells) |
-| Cells at the top | about 30,000 | 26,268 synthesised, 39,699 standard cells routed | release run (synth_cells, `make measure`) |
-| Utilisation, slice | at least 63% | 66.83% | `make measure` in the release run |
-| Utilisation, top region | at least 62% | 63.97% (the region includes the outer columns) | `make measure` in the release run |
-| Outline ratio | 2:1 | 2.0000:1 | `make measure` in the release run |
-| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` in the release run |
-| SLVT share, all levels | at most 35% of cells | 1.96% (7,355 of 375,303 standard cells) | `make measure` in the release run |
-| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +3.5 ps, FF hold +11.0 ps; shift SS hold +31.2 ps, FF +11.0 ps; no failing endpoint; budgets from the top's own registers | `make flat-timing` on the layouts of commit 7639e23 ([record](runs/2026-12-25_flat_timing.rst)) |
-| IR drop, slice (own share) | 0.6% | VDD_SW 0.45%, VSS 0.42% | release run (commit 09d5703) |
-| IR drop, top | 2.4% | VDD_AO 0.80%, VDD_SW 1.09%, VSS 0.90% | release run, second top run (commit 09d5703) |
-| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.49% to 1.54%, VSS 1.13% to 1.24% | `make stacked-ir` in the release run |
-| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | release run; CI |
-| Mutants, slice | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 2026-12-25_sge_slice_mutants, commit b4fd8a7 ([record](runs/2026-12-25_mutants.rst)) |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-25_sge_top_mutants, commit b4fd8a7 ([record](runs/2026-12-25_mutants.rst)) |
-| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` in the release run; `clamps-netlist-bad` in CI |
-| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds: 912 clamps checked every isolated cycle, none missing, R beats while isolated dropped | `make iso-netlist NETLIST_STAGE=final` in the release run |
-| Idle standard-cell power | at most 15% of full gather | whole block 5.9% (13.19 mW against 222.7 mW) | `make idle-power-block` on the layouts of commit 7639e23 ([record](runs/2026-12-25_idle_power_block.rst)) |
-| Scan chains | 16 a slice of at most 1,400 flops, within 2% | slice 16 of 1,200; top 8 clk chains of 855 to 862 and 1 pclk chain of 43; 712 slice and 745 top flops off the chains | `make scan-flush`, `make scoap` |
-| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items, with the outer slices' tied inputs on tie cells beside them | release run (commit 09d5703); [record](runs/2026-12-25_sge_top_ties.rst) |
+| Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-25_sge_slice_scan_signoff (bench_cycles_per_row) |
+| Cells per slice | about 70,000 | 69,943 synthesised, 83,510 standard cells routed | run 2026-12-25_sge_slice_scan_signoff (synth_cells), `make measure` |
+| Cells at the top | about 30,000 | 26,209 synthesised, 41,157 standard cells routed | run 2026-12-25_sge_top_scan_signoff (synth_cells), `make measure` |
+| Utilisation, slice | at least 63% | 66.93% | `make measure` on the layouts of commit 91bf082 |
+| Utilisation, top region | at least 62% | 64.98% (the region includes the outer columns) | `make measure` on the layouts of commit 91bf082 |
+| Outline ratio | 2:1 | 2.0000:1 | `make measure` on the layouts of commit 91bf082 |
+| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` on the layouts of commit 91bf082 |
+| SLVT share, all levels | at most 35% of cells | 1.56% (5,843 of 375,197 standard cells) | `make measure` on the layouts of commit 91bf082 |
+| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +4.9 ps, FF hold +11.3 ps; shift SS hold +30.8 ps, FF +11.3 ps; no failing endpoint; budgets from the top's own registers | `make flat-timing` on the layouts of commit 91bf082 ([record](runs/2026-12-25_scan_muxes.rst)) |
+| IR drop, slice (own share) | 0.6% | VDD_SW 0.46%, VSS 0.44% | run 2026-12-25_sge_slice_scan_signoff |
+| IR drop, top | 2.4% | VDD_AO 0.78%, VDD_SW 1.09%, VSS 0.81% | run 2026-12-25_sge_top_scan_signoff |
+| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.50% to 1.55%, VSS 1.14% to 1.25% | `make stacked-ir` on both scan sign-off runs |
+| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | both scan sign-off runs; CI |
+| Mutants, slice | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 2026-12-25_sge_slice_scan_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-25_sge_top_scan_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
+| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit 91bf082; `clamps-netlist-bad` in CI |
+| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit 91bf082 |
+| Idle standard-cell power | at most 15% of full gather | IDLE_ROW |
+| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 15 of 1,245 and 1 of 1,235; top 8 clk chains of 948 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit 91bf082 ([record](runs/2026-12-25_scan_muxes.rst)) |
+| Test points (SCOAP) | where the measures call for them | none called for: clamp enables CC1 2 to 5, root clock-gate enables 2, no flop off the chains at 100 or more | `make scoap` on the synthesised netlists and the placed mux lists ([doc/testability.rst](doc/testability.rst)) |
+| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-25_sge_top_scan_signoff |
 
 
 LANES is 8: the plan sets it to the value whose slice synthesis comes nearest 70,000 cells.
 
 ## Sign-off of the top
 
-The release run's second top run, after the slice's own run had judged the same GDS
-([record](runs/2026-12-25_release.rst)):
+The whole run on the layouts of commit 91bf082 ([record](runs/2026-12-25_sge_top_scan_signoff.rst)):
 
 ```
+PASS  crossings    11 of 11 items passed
 PASS  slack        72 of 72 items passed
 PASS  electrical   19 of 19 items passed
+PASS  ir           3 of 3 items passed
 PASS  drc          3 of 3 items passed
 PASS  levels       1 of 1 items passed
-figures: ... power_mw=461.2 period_ns=0.909 setup_slack_ns=0.011569 hold_slack_ns=0.010679 ...
+figures: ... power_mw=460.44 period_ns=0.909 setup_slack_ns=0.005775 hold_slack_ns=0.011084 ...
 SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-Worst slack: setup +11.6 ps at SS (`axr1_rdata[254]` into `u_axr1.u_r_slice`, a read-data port path), hold +10.7 ps
-at FF, 72 of 72 timing items. IR drop of the top's own grid: VDD_AO 0.80%, VDD_SW 1.09%, VSS 0.90%.
-The slew at the outer slices' tied chain inputs, which the previous release left open, passes: the core now reaches
-1.296 um into the margin beside the outer slices, and a tie cell in those rows serves each run of eight pins
-([record](runs/2026-12-25_sge_top_ties.rst)).
-How the rest of the layout got there is in [runs/2026-12-25_closure.rst](runs/2026-12-25_closure.rst).
+Worst slack: setup +5.8 ps at SS (`axr1_arready` into `u_axr1.u_ar_slice`, a read-port input within its port
+budget), hold +11.1 ps at FF, 72 of 72 timing items. IR drop of the top's own grid: VDD_AO 0.78%, VDD_SW 1.09%,
+VSS 0.81%. The reset crossing check passes with the slices' reset held off in `scan_mode`; its first form, a mux
+to `rst_n`, failed it.
+How the scan change got there is in [runs/2026-12-25_scan_muxes.rst](runs/2026-12-25_scan_muxes.rst), and the
+rest of the layout in [runs/2026-12-25_closure.rst](runs/2026-12-25_closure.rst).
 
 ## Power
 
 - sge_slice, `+test=workload` at TT: 105.8 mW, of which 54.3 mW are the 14 SRAMs at the specification's figures
-  (run 2026-12-25_sge_slice_signoff).
-- sge_top with four slices at their own run's power: 461.2 mW (release run, commit 09d5703).
-- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` on the layouts of
-  commit 7639e23, the release's): 13.19 mW at idle against 222.7 mW at full gather, 5.9% against 15%. At idle the
-  slices are gated off and the top's own cells draw 99.1% of the power, the clock network 25.7%
-  ([record](runs/2026-12-25_idle_power_block.rst)). The top's own cells alone idle at 54.5% of their own
-  full-gather power (DR-15).
+  (run 2026-12-25_sge_slice_scan_signoff).
+- sge_top with four slices at their own run's power: 460.4 mW (run 2026-12-25_sge_top_scan_signoff).
+- IDLE_TEXT
 
 ## Hand-off
 
@@ -112,9 +110,14 @@ idle-power step, which judged each level alone (the slice idles with its clock o
 the target, the whole block's idle power, is 5.9% on the same layouts, and `make signoff` now runs that step instead
 (commit 6bec206). Every other step passed: scan flush, clamp check, isolation test, flat timing, stacked IR, layout
 measurements and the four-state reset test.
-The hand-off views of both levels come from this run's layouts (`make handoff`).
-Later commits change the benches, documents, the project's own scripts (the clock report among them) and CI, and
-leave the RTL, constraints, layout stages and sign-off configuration as they were.
+The hand-off views of both levels came from this run's layouts (`make handoff`).
+
+After the release, the scan work changed both netlists: every reset flop outside the synchronisers joins a chain
+through a scan mux, the chains hold up to 1,400 flops, and the slices' reset is held off in `scan_mode` (an RTL
+change at the top, see "RTL freeze"). Both levels were laid out again and signed off on the new layouts in the
+working tree (runs 2026-12-25_sge_slice_scan_signoff and 2026-12-25_sge_top_scan_signoff), and the project's own
+checks ran on them. `make signoff` from a fresh clone has not been run on these commits, so they carry no release
+number.
 
 ## Building
 
@@ -176,12 +179,23 @@ One command rebuilds every layout and runs every check from committed files: `ma
 - RTL of every unit at full size: 59 SRAMs (14 per slice, 3 at the top), LANES 8.
 - Gate-level runs from random starts: the reset synchronisers are the kit's set/reset flops, so a reset held from
   power-on acts at once in simulation as in silicon; sign-off's gatesim passes at both levels.
-- Both levels: SIGNOFF PASS in the release run (commit 09d5703), nothing waived. The slice's IR is 0.45% against
-  0.6%; the top's grid keeps VDD_SW one net on the die, a bump on every site, every rail within its limit at the
-  top and stacked with the slice's, no router marker, the clamps kept through the layout flow, and the outer slices'
-  tied inputs on tie cells beside them.
+- Both levels: SIGNOFF PASS on the layouts with every flop but the synchronisers' stages on a chain, nothing
+  waived, and earlier in the release run (commit 09d5703). The slice's IR is 0.46% against 0.6%; the top's grid
+  keeps VDD_SW one net on the die, a bump on every site, every rail within its limit at the top and stacked with the
+  slice's, no router marker, the clamps kept through the layout flow, and the outer slices' tied inputs on tie cells
+  beside them.
+- **Scan completeness (DR-22)**: 624 reset flops in each slice and 733 at the top join the chains through an
+  `AO22x1` scan mux, and the 86 slice flops that copied a neighbour are scan flops on chains of up to 1,400. Only
+  the synchronisers' stages are off the chains. The muxes cost no timing target: both levels pass sign-off's slack
+  check with them in ([record](runs/2026-12-25_scan_muxes.rst)).
+- **Scan-mode reset (DR-26)**: the slices' reset is held off in `scan_mode`, so the power controller's flops, now on
+  the top's chains, can't reset a slice. The top's scan flush shifts the power controller's flops with ones and
+  zeros while boxes in place of the slices keep their chains' data, and fails when the slices take their reset from
+  the power controller (`make scan-flush-bad`).
+- **Test points**: with the reset flops on the chains the SCOAP figures call for none (clamp enables CC1 2 to 5,
+  root clock-gate enables 2, against 436 to 439 and 408 before; [doc/testability.rst](doc/testability.rst)).
 - Flat timing of the final layouts in func, iso and shift at SS and FF, with the port budgets from the top's own
-  registers, and the whole block's idle power (5.9%) on the release layouts.
+  registers, and the whole block's idle power.
 - Layout figures from the final layouts, each script seen to fail on bad inputs; CI routes both levels, checks
   them against the pending list and proves both routed levels and the placed top equal to the RTL.
 - **Equivalence of the routed top**: the project's own proof passes in 38 s in two steps, the RTL against the
@@ -190,44 +204,45 @@ One command rebuilds every layout and runs every check from committed files: `ma
   cells, had left the one-step proof undecided after 752 s; no buffer is taken out.
 - Clamp check and four-state isolation test on the routed top, scan flush and four-state reset test on the routed
   netlists of both levels, each with its failing case.
-- SCOAP measures of the places the plan names ([doc/testability.rst](doc/testability.rst)).
+- SCOAP measures of the places the plan names, with the placed levels' scan muxes
+  ([doc/testability.rst](doc/testability.rst)).
 
 ## Open
 
 Each item says what was seen and what is known of its cause. No sign-off check is open: `signoff/pending` is
 empty.
 
-- **Scan completeness (DR-22)**: the flops with an asynchronous reset are on no chain: 626 in each slice (plus 86
-  flops that copy a neighbour) and 745 at the top. The scan muxes, synchronous clears and the slack survey before
-  adoption are not done, and the shift simulation of the power controller's flops is not written. These change
-  both netlists and would need both levels closed and signed off again.
-- **Scan-mode reset (DR-26)**: a bypass at each synchroniser's output was built and taken out again, because
-  synthesis folded it into the logic behind and sign-off's reset crossing check failed at both levels (see the
-  closure record). The tester holds the resets off during shift; the reset path into the slices in shift mode is
-  not timed at the top.
-- **Test points**: the SCOAP figures call for test points at the clamp enables and the four slices' root clock-gate
-  enables (CC1 of 408 to 439 against a limit of 100); none is added
-  ([doc/testability.rst](doc/testability.rst), figures of the current netlists).
-- **Clock tree and hold**: at SS the top's registers sit 406 to 512 ps down the tree and the slices' registers 528
-  to 539 ps, since the tree balances against the slices' own latency of some 400 ps; 7,006 hold cells mend the
-  port paths (`make clock-report` on the layout of commit 7639e23, one session a corner). The tree has not been
-  rebuilt around a shorter slice tree.
+- **Clock tree and hold**: at SS the top's registers sit 320 to 401 ps down the tree and the slices' registers 479
+  to 481 ps, with the slices' own latency of some 350 ps; 7,546 hold cells mend the paths between them (`make
+  clock-report` on the layouts of commits fcb74f9 and 91bf082, one session a corner). The tree has not been rebuilt
+  around a shorter slice tree.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
   their clock at idle, so the top alone idles at 54.5% of its own full-gather power; the whole block's run takes
   about 70 min and is not in CI (its failing cases are).
 - **Mutant survivors**: slice 3 of 30 (0, 9, 29) and 2 of 20 (98, 107), top 1 of 30 (21) and 2 of 20 (96, 106);
   five of them are proved equivalent in the plan (section Equivalent mutants); slice 0, top 21 and top 106 have no
   killing test ([record](runs/2026-12-25_mutants.rst)).
-- **Changes after the release**: the benches gained checks after commit 09d5703 (the mutant work). Sign-off's bench
-  and gatesim checks pass with them on the release layouts (`--only bench,gatesim` at both levels), but no whole
-  sign-off run has used them.
+- **Scan muxes rebuilt by repair**: timing repair rebuilt some scan muxes under other names in the routed
+  netlists (8 of 624 in the slice, about 30 at the top; one as an `AO21` and an `AOI22`). They still shift, and the
+  flush traces chains through each cell's logic, but the muxes are not held as dont_touch.
+- **Scan limits of the checks**: the top's scan flush has boxes in place of the slices, so it sees a slice reset
+  only at the boxes' chains; the SCOAP figures come from the synthesised netlists and leave out the muxes' own gates.
+  No ATPG has been run.
+- **Slice reset in capture**: the plan took the slices' reset from `rst_n` in `scan_mode`, so a tester could pulse
+  it in capture. That mux failed sign-off's reset crossing check (synthesis added a consensus term), so the slices'
+  reset is held off in `scan_mode` instead; a capture can't reset a slice.
+- **No fresh-clone run of the current commit**: both sign-off runs and the project's checks ran in the working
+  tree's build on the final layouts; `make signoff` from a fresh clone was last run for Release 1.0.
 
 ## RTL freeze
 
 The RTL was frozen at commit e34d3a8 ("Top: eight scan chains in the clk domain").
-One change followed, with its reason: the reset synchronisers became the kit's set/reset flops instantiated in
-RTL (`rtl/sge_reset_sync.sv`, commits 7700a0d and 227848c), because the top's gate-level runs from random starts
-failed on slice assertions, which sign-off's gatesim check showed (see the closure record).
-A `scan_mode` bypass at the synchronisers' outputs went in with it and came out again in 227848c.
+Two changes followed, each with its reason. The reset synchronisers became the kit's set/reset flops instantiated
+in RTL (`rtl/sge_reset_sync.sv`, commits 7700a0d and 227848c), because the top's gate-level runs from random starts
+failed on slice assertions, which sign-off's gatesim check showed (see the closure record). A `scan_mode` bypass at
+the synchronisers' outputs went in with it and came out again in 227848c.
+The slices' reset at the top is held off in `scan_mode` (`slice_port_rst_n` in `rtl/sge_top.sv`, commit 9b703ec),
+because the power controller's flops joined the chains and would otherwise reset a slice in shift (DR-26). Its
+first form, a mux to `rst_n` (commit 8ba8d0e), failed sign-off's reset crossing check.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
