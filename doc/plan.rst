@@ -889,8 +889,9 @@ the level's gate (DR-22).
 Each level writes the slack it read for every such flop to ``scan_muxes.txt``.
 The first run gated at +60 ps and left 5 slice flops and 56 top flops plain, but it read the placed paths before
 any timing repair: the same pins had +34.8 ps to +248 ps in the routed layouts, against the mux's 19 to 51 ps.
-Both levels now gate at -60 ps, which takes every reset flop (624 in a slice, 733 at the top), and the routed
-levels meet timing with the muxes in (run 2026-12-25_scan_muxes).
+The slice now gates at -60 ps and the top at -250 ps, where a later placement read the power controller's
+clock-enable flops at -216 to -233 ps before repair and +96 to +111 ps routed. That takes every reset flop (624 in a
+slice, 733 at the top), and the routed levels meet timing with the muxes in (run 2026-12-25_scan_muxes).
 No flop needed the plan's fallback, a synchronous clear on a plain scan flop.
 
 In ``scan_mode`` the slices' reset is held off (``slice_port_rst_n`` in ``sge_top`` is ``slice_rst_n`` or

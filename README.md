@@ -77,8 +77,8 @@ SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, fault
 
 Worst slack: setup +5.8 ps at SS (`axr1_arready` into `u_axr1.u_ar_slice`, a read-port input within its port
 budget), hold +11.1 ps at FF, 72 of 72 timing items. IR drop of the top's own grid: VDD_AO 0.78%, VDD_SW 1.09%,
-VSS 0.81%. The reset crossing check passes with the slices' reset held off in `scan_mode`; its first form, a mux
-to `rst_n`, failed it.
+VSS 0.81%. The reset crossing check passes with the slices' reset held off in `scan_mode`. Its first form, a mux
+to `rst_n`, had failed it.
 How the scan change got there is in [runs/2026-12-25_scan_muxes.rst](runs/2026-12-25_scan_muxes.rst), and the
 rest of the layout in [runs/2026-12-25_closure.rst](runs/2026-12-25_closure.rst).
 
