@@ -135,3 +135,22 @@ Clock network                   3.394       52.914
 
 Idle is 5.9% of full gather (at most 15%), the top's share 99.1% at idle and 10.8% at full gather, and the clock
 network's 25.7% and 23.8%. The windows and the annotation (99.64% of cell pins) are those of the first run.
+
+Layouts with the reset flops on the chains
+------------------------------------------
+
+``make idle-power-block`` on the slice of commit fcb74f9 and the top of commit 91bf082, in which every reset flop
+outside the synchronisers has its scan mux, took 59.6 min (simulator 27.7 min, dump 3.2 min, timer 28.6 min),
+with sign-off and CI runs sharing the machine.
+
+=============================== =========== ===============
+Standard-cell power, mW         Idle        Full gather
+=============================== =========== ===============
+Top's own cells                 12.487      23.235
+Each slice                      0.027       49.621 to 49.815
+Whole block                     12.597      222.109
+Clock network                   3.294       53.428
+=============================== =========== ===============
+
+Idle is 5.7% of full gather (at most 15%), the top's share 99.1% at idle and 10.5% at full gather, and the clock
+network's 26.1% and 24.1%. The windows are those of the earlier runs, and 99.65% of cell pins are annotated.

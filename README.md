@@ -52,7 +52,7 @@ sign-off runs (`signoff run --record`).
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-25_sge_top_scan_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
 | Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit 91bf082; `clamps-netlist-bad` in CI |
 | Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit 91bf082 |
-| Idle standard-cell power | at most 15% of full gather | IDLE_ROW |
+| Idle standard-cell power | at most 15% of full gather | whole block 5.7% (12.60 mW against 222.1 mW) | `make idle-power-block` on the layouts of commit 91bf082 ([record](runs/2026-12-25_idle_power_block.rst)) |
 | Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 15 of 1,245 and 1 of 1,235; top 8 clk chains of 948 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit 91bf082 ([record](runs/2026-12-25_scan_muxes.rst)) |
 | Test points (SCOAP) | where the measures call for them | none called for: clamp enables CC1 2 to 5, root clock-gate enables 2, no flop off the chains at 100 or more | `make scoap` on the synthesised netlists and the placed mux lists ([doc/testability.rst](doc/testability.rst)) |
 | Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-25_sge_top_scan_signoff |
@@ -87,7 +87,11 @@ rest of the layout in [runs/2026-12-25_closure.rst](runs/2026-12-25_closure.rst)
 - sge_slice, `+test=workload` at TT: 105.8 mW, of which 54.3 mW are the 14 SRAMs at the specification's figures
   (run 2026-12-25_sge_slice_scan_signoff).
 - sge_top with four slices at their own run's power: 460.4 mW (run 2026-12-25_sge_top_scan_signoff).
-- IDLE_TEXT
+- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` on the layouts of
+  commit 91bf082): 12.60 mW at idle against 222.1 mW at full gather, 5.7% against 15%. At idle the slices are gated
+  off and the top's own cells draw 99.1% of the power, the clock network 26.1%
+  ([record](runs/2026-12-25_idle_power_block.rst)). The top's own cells idle at 53.7% of their own full-gather
+  power in the same run (DR-15).
 
 ## Hand-off
 
@@ -217,8 +221,8 @@ empty.
   clock-report` on the layouts of commits fcb74f9 and 91bf082, one session a corner). The tree has not been rebuilt
   around a shorter slice tree.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
-  their clock at idle, so the top alone idles at 54.5% of its own full-gather power; the whole block's run takes
-  about 70 min and is not in CI (its failing cases are).
+  their clock at idle, so the top's own cells idle at 53.7% of their own full-gather power (12.49 against
+  23.24 mW). The whole block's run takes about an hour and is not in CI (its failing cases are).
 - **Mutant survivors**: slice 3 of 30 (0, 9, 29) and 2 of 20 (98, 107), top 1 of 30 (21) and 2 of 20 (96, 106);
   five of them are proved equivalent in the plan (section Equivalent mutants); slice 0, top 21 and top 106 have no
   killing test ([record](runs/2026-12-25_mutants.rst)).
