@@ -242,9 +242,9 @@ Third review
      - One simulation of the top bench on the top with four slice netlists, both windows from a flat power run that
        reads each copy's parasitics.
      - Idle-power run of the whole block (``make idle-power-block``)
-     - Passes: 13.19 mW at idle against 222.7 mW at full gather, 5.9% against 15%, on the release layouts
-       (commit 7639e23); the top's own cells draw 99.1% of the idle power and the clock network 25.7% (run
-       2026-12-25_idle_power_block; 5.7% on the layouts of commit 845b028)
+     - Passes: 12.60 mW at idle against 222.1 mW at full gather, 5.7% against 15%, on the layouts with the reset
+       flops on the chains (commit 91bf082); the top's own cells draw 99.1% of the idle power and the clock network
+       26.1% (run 2026-12-25_idle_power_block; 5.9% on the release layouts)
    * - DR-26
      - The slice's timing views come from its func constraints with ``scan_mode`` 0, so in shift the path from the
        top's ``rst_n`` through the reset muxes into every slice has no arc at the top, and flat timing runs func and
