@@ -109,5 +109,7 @@ The worst setup path is a read-port input, ``axr1_arready`` into ``u_axr1.u_ar_s
 ``u_pwr.slice_rst_n`` through the new OR gate keeps +84.7 ps or more.
 
 Not checked here: the whole sign-off runs of both levels, which have their own records.
-The routed netlists hold 16 slice and 30 top muxes that repair rebuilt under other names (one as an ``AO21`` and an
-``AOI22``), so the scan flush traces chains through the logic of each cell rather than by name.
+Repair rebuilt some muxes under other names in the routed netlists (8 in the slice and 4 at the top on the final
+layouts, 16 and 30 on earlier ones, one as an ``AO21`` and an ``AOI22``), so the scan flush traces chains through
+the logic of each cell rather than by name. ``make scan-flush`` passes on the final routed netlists of both levels,
+and ``make scan-flush-bad`` fails its two cases.

@@ -227,8 +227,9 @@ empty.
   five of them are proved equivalent in the plan (section Equivalent mutants); slice 0, top 21 and top 106 have no
   killing test ([record](runs/2026-12-25_mutants.rst)).
 - **Scan muxes rebuilt by repair**: timing repair rebuilt some scan muxes under other names in the routed
-  netlists (8 of 624 in the slice, about 30 at the top; one as an `AO21` and an `AOI22`). They still shift, and the
-  flush traces chains through each cell's logic, but the muxes are not held as dont_touch.
+  netlists, 8 of 624 in the slice and 4 of 733 at the top (one, in an earlier layout, as an `AO21` and an `AOI22`).
+  They still shift, and the flush traces chains through each cell's logic, but the muxes are not held as
+  dont_touch.
 - **Scan limits of the checks**: the top's scan flush has boxes in place of the slices, so it sees a slice reset
   only at the boxes' chains; the SCOAP figures come from the synthesised netlists and leave out the muxes' own gates.
   No ATPG has been run.
