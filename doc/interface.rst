@@ -99,7 +99,7 @@ apb_pslverr    out    1      pclk         1 only for a PUSH that the queue drops
 irq            out    1      pclk         ``|(IRQ_STATUS & IRQ_ENABLE)``, a ``pclk`` register
 rail_good      in     1      async        1 while the regulator holds VDD_SW in range
 scan_en        in     1      none         Scan shift enable, 0 in functional use
-scan_mode      in     1      none         Scan test mode, 0 in functional use. Opens the scan-out clamps
+scan_mode      in     1      none         Scan test mode, 0 in functional use. Opens the scan-out clamps and holds the slices' reset off
 scan_in_s<N>   in     16     clk          Scan inputs of slice N's chains
 scan_out_s<N>  out    16     clk          Scan outputs of slice N's chains
 scan_in_t      in     8      clk          Scan inputs of the top's ``clk`` chains
