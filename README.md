@@ -217,9 +217,11 @@ Each item says what was seen and what is known of its cause. No sign-off check i
 empty.
 
 - **Clock tree and hold**: at SS the top's registers sit 320 to 401 ps down the tree and the slices' registers 479
-  to 481 ps, with the slices' own latency of some 350 ps; 7,546 hold cells mend the paths between them (`make
-  clock-report` on the layouts of commits fcb74f9 and 91bf082, one session a corner). The tree has not been rebuilt
-  around a shorter slice tree.
+  to 481 ps, with the slices' own latency of some 350 ps (`make clock-report` on the layouts of commits fcb74f9 and
+  91bf082, one session a corner). The top holds 7,546 hold cells, 18% of its cells. Of their loads, 3,101 are
+  further hold cells, 2,696 logic gates, 2,068 flop D pins (1,665 of them in the read ports' register slices, which
+  take the read data from the ports), 390 scan inputs and 89 output buffers (an ad hoc count on the final
+  database). The tree has not been rebuilt, and no attempt was made to cut the hold cells.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
   their clock at idle, so the top's own cells idle at 53.7% of their own full-gather power (12.49 against
   23.24 mW). The whole block's run takes about an hour and is not in CI (its failing cases are).
