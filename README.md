@@ -145,7 +145,8 @@ The Murphi protocol models need the Debian package rumur.
 | `make scoap`, `make scoap-bad` | SCOAP testability measures of the synthesised netlists; the failing cases |
 | `make routed-pictures` | Pictures of the routed levels |
 | `make equiv-slice`, `make equiv-top` | Equivalence of each level's netlist with the RTL (`NETLIST_STAGE=final` for the routed ones) |
-| `make scan-flush`, `make scan-flush-bad` | Scan flush of both levels, and the check failing on a cut chain |
+| `make scan-flush`, `make scan-flush-bad` | Scan flush of both levels, the top's with the power controller's flops shifting beside slice boxes that lose their data on a reset; the failing cases (cut chains, slices reset from the power controller) |
+| `make check-floorplan`, `make check-floorplan-bad` | The placed levels against the floorplan and scan targets (chains, members through the scan muxes, flops off the chains by reason); the failing cases |
 | `make clamps-netlist`, `make clamps-netlist-bad`, `make iso-netlist` | Clamp check, its dropped-clamp case, and the isolation test on the top's netlist |
 | `make measure`, `make measure-bad` | Utilisation, channels, outline, SLVT share from the final layouts; the failing cases |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing of the top with its four slices; the failing cases |
