@@ -20,6 +20,8 @@ included, run 2026-12-25_sge_slice_scan_signoff) and `signoff run signoff/sge_to
 (29 checks passed, run 2026-12-25_sge_top_scan_signoff), with nothing in `signoff/pending`.
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
+CI (`bash .ci/run` on a clean clone with an empty HOME) passed all 30 stages on commit aa60b1b in 73 min, routing
+both levels to the same layouts; later commits change only documents, pictures and run records.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
