@@ -316,7 +316,7 @@ $(TOP_PNR)/clock.odb: $(STAMPS)/pnr-clock-sge_top.sha256
 	@grep -h "^ties:\|^clock: setup" $(TOP_PNR)/clock.log
 
 $(STAMPS)/pnr-route-sge_top.sha256: $(TOP_PNR)/clock.odb FORCE
-	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/clock.odb $(SLICE_VIEWS),route.tcl),$(PNR_SETTINGS))
+	$(call stamp,$(call stage_inputs,sge_top,$(TOP_PNR)/clock.odb $(SLICE_VIEWS) tools/router_hold.tcl,route.tcl),$(PNR_SETTINGS))
 
 $(TOP_PNR)/routed.odb: $(STAMPS)/pnr-route-sge_top.sha256
 	$(call place_and_route,flow/sge_top/route.tcl,$(TOP_PNR)/route.log)

@@ -3,6 +3,7 @@
 
 source flow/lib/stages.tcl
 source flow/sge_top/setup.tcl
+source tools/router_hold.tcl
 
 read_level_corners $level [list $routed_slice]
 read_db $pnr_dir/clock.odb
@@ -49,12 +50,21 @@ proc route_top {} {
   }
   # Delay cells for hold
   # Each input port's hold check sees the 5% derates on some 600 ps of tree, about 60 ps, which small buffers
-  # mended at 9,620 cells and crowded the north strip. The kit's delay cells each stand for three or four of
-  # them. Setup repair keeps to the ordinary buffers, because a delay cell on a setup path costs what it saves.
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  # mended at 9,620 cells and crowded the north strip. Setup repair keeps to the ordinary buffers, because a delay
+  # cell on a setup path costs what it saves.
+  # Hold repair takes the largest delay cell alone: HB4xp67 gives some 35 ps at FF for 0.102 um2, against 12 ps
+  # for 0.058 um2 (HB1xp67) and 15 ps for 0.073 um2 (BUFx2), and the some 1,750 read-data inputs that fall short
+  # miss by 10 to 40 ps each. With every delay cell and buffer free the repair strung two or three small cells on
+  # each; with HB4xp67 alone one cell mends most ends. The ordinary buffers are barred for the hold repair alone.
+  # No buffer is on the level's dont-use list, so freeing them again restores the list. The repair aims only at
+  # ends under the margin: left to itself the router also pads ends that meet it narrowly.
+  set delay_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
+  set buffers [get_lib_cells */BUF*_ASAP7_75t_*]
   repair_timing -setup
   unset_dont_use $delay_cells
-  repair_timing -hold {*}$hold_args
+  set_dont_use $buffers
+  repair_hold_to_margin {*}$hold_args
+  unset_dont_use $buffers
   set_dont_use $delay_cells
   repair_timing -setup
   detailed_placement
@@ -88,10 +98,14 @@ proc route_top {} {
   save_stage $pnr_dir detailed
 
   # The memories' 50 ps hold time binds once the wires are extracted.
+  # Hold repair here aims only at ends under the margin. With padding of the ends that met it narrowly, this
+  # repair put 1,514 buffers into a routed top whose worst hold on the extracted wires was +9.6 ps, up to six on
+  # one path from a slice into u_out that sign-off then read at +74.8 ps; without the padding the same database
+  # took 4.
   set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir detailed
-  repair_on_extracted_wires -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  repair_on_extracted_wires_to_margin -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir routed
   save_stage $pnr_dir routed
