@@ -33,6 +33,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hold margin at the registers that take the slices' results
+# Sign-off's extraction reads the top's tree some 10 ps slower at FF than the router's at the registers of u_out's
+# input stages (u_out.u_west_in.skid_data[192]: 363.8 against 353.3 ps), while a slice's clock pin, a few cells from
+# the root, moves by 2 ps. Paths from a slice into these registers lose the whole difference: sign-off read +0.1 ps
+# of hold where the router had read +9.7 ps, and 90 such ends under 8 ps. Their clock pins get that much more hold
+# uncertainty for the two hold repairs alone.
+# The SDC's hold uncertainty (constraints/sge_margins.sdc) and the margin on top of it (ps)
+set sdc_hold_uncertainty 8
+set slice_result_margin 10
+proc hold_margin_from_slices {on} {
+  global sdc_hold_uncertainty slice_result_margin
+  set pins [get_pins {u_out.u_west_in.*/CLK u_out.u_east_in.*/CLK}]
+  if {[llength $pins] == 0} {
+    error "route: no register clock pin in u_out's input stages"
+  }
+  if {$on} {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $slice_result_margin}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # The level's route as in the library, with twice the router's default rounds against overflow, and a gate that
 # lets at most four gcells one track over pass: the north strip above u_slice3 ended 50 and 100 rounds alike
 # with one gcell one track over (usage 23 of 22).
@@ -63,7 +85,9 @@ proc route_top {} {
   repair_timing -setup
   unset_dont_use $delay_cells
   set_dont_use $buffers
+  hold_margin_from_slices 1
   repair_hold_to_margin {*}$hold_args
+  hold_margin_from_slices 0
   unset_dont_use $buffers
   set_dont_use $delay_cells
   repair_timing -setup
@@ -105,7 +129,9 @@ proc route_top {} {
   set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir detailed
+  hold_margin_from_slices 1
   repair_on_extracted_wires_to_margin -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  hold_margin_from_slices 0
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir routed
   save_stage $pnr_dir routed
