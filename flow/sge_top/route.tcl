@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 # input stages (u_out.u_west_in.skid_data[192]: 363.8 against 353.3 ps), while a slice's clock pin, a few cells from
 # the root, moves by 2 ps. Paths from a slice into these registers lose the whole difference: sign-off read +0.1 ps
 # of hold where the router had read +9.7 ps, and 90 such ends under 8 ps. Their clock pins get that much more hold
-# uncertainty for the two hold repairs alone.
+# uncertainty for the repair on extracted wires alone: given to the repair on global routes as well, it took 2,958
+# hold cells there instead of 2,030, since the estimates read these ends otherwise than the extraction does.
 # The SDC's hold uncertainty (constraints/sge_margins.sdc) and the margin on top of it (ps)
 set sdc_hold_uncertainty 8
 set slice_result_margin 10
@@ -85,9 +86,7 @@ proc route_top {} {
   repair_timing -setup
   unset_dont_use $delay_cells
   set_dont_use $buffers
-  hold_margin_from_slices 1
   repair_hold_to_margin {*}$hold_args
-  hold_margin_from_slices 0
   unset_dont_use $buffers
   set_dont_use $delay_cells
   repair_timing -setup
