@@ -234,17 +234,17 @@ Item                             State
 ===============================  ===================================================================================
 Idle power of the top's cells    The whole block meets 15% (DR-25); the top's own registers keep their clock at idle,
                                  so the top's own cells idle at about half their full-gather power (DR-15)
-Mutant survivors                 Slice 0, top 21 and top 106 have no killing test; five more are proved equivalent
-                                 (plan, Equivalent mutants)
+Mutant survivors                 Slice survivor 0 and top survivors 21 and 106 have no killing test; five more are
+                                 proved equivalent (plan, Equivalent mutants)
 Scan muxes                       Timing repair rebuilt some scan muxes under other names; they shift, but are not
                                  held as dont_touch
 Scan checks                      The top's flush has boxes in place of the slices; SCOAP leaves out the muxes' own
                                  gates; no ATPG
 Slice reset in capture           Held off in ``scan_mode`` (DR-26), so a capture cannot reset a slice
-Clock tree                       Balanced against the slices' own latency, some 560 to 600 ps at SS; the read
-                                 ports' registers are clocked a tree level early on purpose; the slices' registers
-                                 sit some 20 ps before the top's at FF, and 4,943 hold cells remain (12.9% of the
-                                 top's cells; ``make clock-report``)
+Clock tree and hold              Balanced against the slices' own latency, some 550 to 605 ps at SS; the read
+                                 ports' registers are clocked a tree level early on purpose; 2,487 hold cells
+                                 remain (6.9% of the top's cells; ``make clock-report``), about 1,650 of them on the
+                                 read-data inputs, whose budget calls for one delay cell each
 ===============================  ===================================================================================
 
 ``signoff/pending`` is empty: no sign-off check of either level is waived.

@@ -168,7 +168,11 @@ earliest register would then lead the mean arrival at SS by more than 30 ps on t
 to its leaf, since sign-off holds port registers within 45 ps of the mean (``flow/sge_top/clock.tcl``; record
 2026-12-25_sge_top_clock_hold).
 From the tree on, the top's repair times on estimates that follow the kit's extraction rules, and the repair on
-global routes aims at 12 ps of hold.
+global routes aims at 12 ps of hold. Hold repair takes the kit's largest delay cell (HB4xp67) on the global routes
+and aims only at ends under its margin; almost every read-data input takes one such cell, since its budget counts
+from the mean clock arrival with the early derate and its register's clock with the late one. The repair on
+extracted wires gives the registers of ``u_out``'s input stages 10 ps more hold margin, which sign-off's extraction
+of the top's tree takes from the paths out of the slices.
 
 ==============  =======================================================  =====================================
 Level           Tree                                                     Source
@@ -176,12 +180,12 @@ Level           Tree                                                     Source
 ``sge_slice``   19,912 sinks, 511 buffers; latency 400.5 to 407.2 ps,     run 2026-12-24_sge_slice_gds
                 skew 6.8 ps, largest slew at a register 37.7 ps; worst
                 clock-pin slew at the typical corner 33.6 ps
-``sge_top``     ``clk`` at SS: read ports' registers 559.3 to 572.3 ps    ``make clock-report`` on the layouts
-                (all four a level early), the top's other registers      of commit c5a40b5
-                578.5 to 605.1 ps, the slices' registers 552.3 to
-                564.7 ps (their pins plus their views' own latency);
-                at FF 329.9 to 343.3, 338.3 to 356.8 and 314.6 to
-                336.5 ps; 4,943 hold cells of 38,298 cells
+``sge_top``     ``clk`` at SS: read ports' registers 558.1 to 569.3 ps    ``make clock-report`` on the layouts
+                (all four a level early), the top's other registers      of commit 9ce036e
+                575.4 to 604.3 ps, the slices' registers 552.3 to
+                565.0 ps (their pins plus their views' own latency);
+                at FF 328.8 to 339.8, 337.0 to 356.0 and 314.7 to
+                337.0 ps; 2,487 hold cells of 35,816 cells
 ==============  =======================================================  =====================================
 
 .. include:: interface.rst

@@ -53,3 +53,11 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25_sge_top_clock_hold 12,45e6798,sge_top,gds,16.2,0.0,8.9,0,0,5429.2,read ports' gates back on their leaves where they would lead the mean by over 30 ps (u_axr0 and u_axr1); utilisation 62.70%; 2775 hold cells of 35520
 2026-12-25_sge_top_final_signoff,c5a40b5,sge_top,signoff,10.7,0.0,9.5,0,0,5449.9,SIGNOFF PASS 29 checks; IR VDD_AO 0.75% VDD_SW 1.09% VSS 0.85%; 4943 hold cells of 38298
 2026-12-25_sge_slice_final_signoff,daf1dcc,sge_slice,signoff,25.4,0.0,11.3,0,0,13191.2,SIGNOFF PASS 28 checks on the GDS without timestamps; layout equal to that of fcb74f9
+2026-12-26_sge_top_hold_repair v0b,c5a40b5*,sge_top,global route,21.4,0.0,8.2,,,,scratch session from the clock stage of c5a40b5: the flow's hold repair as it was; 3429 hold cells
+2026-12-26_sge_top_hold_repair v2,c5a40b5*,sge_top,global route,10.5,0.0,5.7,,,,scratch session: HB4xp67 alone and only ends under the margin; 2084 hold cells
+2026-12-26_sge_top_hold_repair v7,c5a40b5*,sge_top,global route,7.2,0.0,5.7,,,,scratch session: as v2 with 484 input port buffers made HB4xp67; 1581 hold cells; not taken
+2026-12-26_sge_top_hold_repair,34524cb,sge_top,gds,3.2,0.0,8.2,0,0,5513.1,hold repair with HB4xp67 alone and only at ends under the margin; utilisation 63.29%; 2121 hold cells of 35465
+2026-12-26_sge_top_hold_signoff,34524cb,sge_top,signoff,12.8,0.0,0.1,0,0,5326.0,SIGNOFF PASS 29 checks; hold +0.1 ps at FF on u_slice1 to u_out.u_west_in; 2121 hold cells of 35465
+2026-12-26_sge_top_hold_repair e86a9c0,e86a9c0,sge_top,gds,3.5,0.0,8.2,0,0,5604.6,10 ps more hold uncertainty at u_out's input stages in both hold repairs; 3029 hold cells
+2026-12-26_sge_top_hold_repair 9ce036e,9ce036e,sge_top,gds,5.5,0.0,8.6,0,0,5539.8,the 10 ps for the repair on extracted wires alone; utilisation 63.48%; 2487 hold cells of 35816
+2026-12-26_sge_top_final_signoff,9ce036e,sge_top,signoff,12.5,0.0,4.2,0,0,5352.7,SIGNOFF PASS 29 checks; IR VDD_AO 0.75% VDD_SW 1.09% VSS 0.83%; 2487 hold cells of 35816
