@@ -119,7 +119,7 @@ First review
      - Lesser
      - The plan's Floorplan section derives the spine: 31.992 um on the present outline.
      - Floorplan check script in CI (utilisation, channels, outline)
-     - Passes: ``make check-floorplan`` in CI; the top region measured 64.16% on the routed top of commit c5a40b5 (``make measure``)
+     - Passes: ``make check-floorplan`` in CI; the top region measured 63.48% on the routed top of commit 9ce036e (``make measure``)
    * - DR-15
      - The idle-power target names no corner, and the read-port register slices run at idle.
      - Lesser

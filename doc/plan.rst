@@ -767,8 +767,8 @@ The table below compares the outline with the layout of the first whole top sign
 
 Utilisation is judged at the final layout, as cells with taps plus macros over the core: at least 63% in a slice, and
 at least 62% in the top over its own region (the core less the slice footprints and the channels).
-The routed top on this outline measures 64.16% (``make measure`` on the layouts of commit c5a40b5), with its cells
-grown by 24.0% over synthesis; the slice measures 66.93%.
+The routed top on this outline measures 63.48% (``make measure`` on the layouts of commit 9ce036e; 64.16% on those
+of commit c5a40b5, whose cells had grown by 24.0% over synthesis); the slice measures 66.93%.
 
 ==============  ====================================  ====================================
 Item            Layout that the top's sign-off read   This outline
@@ -777,7 +777,7 @@ Die             553.608 x 276.804 um                  557.064 x 278.532 um
 North strip     7.614 um                              9.342 um
 Channels        10.008 um                             11.976 um
 Spine           32.472 um                             31.992 um
-Top region      69.88%                                64.16%
+Top region      69.88%                                63.48%
 ==============  ====================================  ====================================
 
 Pins

@@ -59,8 +59,9 @@ that padding, not the clock tree, put the cells onto the paths from the slices.
 The first survey of the earlier record had found 366 such ends short of the margin on the platform's per-layer
 estimates; on estimates that follow the extraction rules, on the clock-stage database of commit c5a40b5, only one
 end from a slice was short of 8 ps on the global routes.
-The earlier reading is therefore withdrawn: the slices' registers lead the top's by some 20 ps at FF, but that lead
-costs no hold cells in this layout.
+The earlier reading is therefore corrected: on the router's own extraction the slices' lead of some 20 ps at FF
+costs these paths no hold cells. What does bind them at sign-off is the next section's difference between the two
+extractions of the top's tree.
 
 What the repair on global routes mends
 --------------------------------------
@@ -180,7 +181,7 @@ Cells (taps and fill left out)     38,298              35,465              35,81
 Hold cells' share                  12.9%               6.0%                6.9%
 Utilisation, top region            64.16%              63.29%              63.48%
 Routed setup / hold (flow)         +1.0 / +12.1 ps     +3.2 / +8.2 ps      +5.5 / +8.6 ps
-Sign-off setup / hold              +10.7 / +9.5 ps     +12.8 / +0.1 ps     +12.5 / +4.2 ps  
+Sign-off setup / hold              +10.7 / +9.5 ps     +12.8 / +0.1 ps     +12.5 / +4.2 ps
 Router markers, wiring faults      0, 0                0, 0                0, 0
 Read ports' registers, SS          559.3 to 572.3 ps   557.5 to 569.9 ps   558.1 to 569.3 ps
 Other top registers, SS            578.5 to 605.1 ps   576.1 to 603.6 ps   575.4 to 604.3 ps

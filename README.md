@@ -14,16 +14,17 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 
 ![The top level after routing](doc/images/sge_top_routed.png)
 
-**Both levels are signed off.** On the layouts of commit c5a40b5, `signoff run signoff/sge_slice.toml --record`
-gave SIGNOFF PASS (28 checks passed, lock included, run 2026-12-25_sge_slice_final_signoff) and `signoff run
-signoff/sge_top.toml --record` gave SIGNOFF PASS (29 checks passed, run 2026-12-25_sge_top_final_signoff), with
-nothing in `signoff/pending`. Every flop but the synchronisers' stages is on a scan chain, and the top now holds
-4,943 hold cells instead of 7,546.
+**Both levels are signed off.** `signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS on the slice's
+layout of commit c5a40b5 (28 checks passed, lock included, run 2026-12-25_sge_slice_final_signoff; the slice's
+layout is unchanged since), and `signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS on the top's layout of
+commit 9ce036e (run 2026-12-26_sge_top_final_signoff), with nothing in `signoff/pending`. Every flop but the
+synchronisers' stages is on a scan chain, and the top now holds 2,487 hold cells (6.9% of its cells) instead of
+4,943 (12.9%) and 7,546 (18.3%).
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
-CI (`bash .ci/run` on a clean clone of commit c5a40b5 with an empty HOME) passed all 30 stages in 97 min beside the
-top's sign-off run, routing both levels to the same layouts; later commits change only documents, pictures and run
-records.
+CI (`bash .ci/run` on a clean clone of commit 9ce036e with an empty HOME) passed all 30 stages in 85 min beside the
+top's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; later commits change
+only documents, pictures and run records.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
@@ -35,38 +36,38 @@ sign-off runs (`signoff run --record`).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +25.4 ps, hold +11.3 ps, every mode and corner | run 2026-12-25_sge_slice_final_signoff (layout of commit c5a40b5, equal to that of fcb74f9) |
-| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +10.7 ps (SS), hold +9.5 ps (FF), 72 of 72 items | run 2026-12-25_sge_top_final_signoff (commit c5a40b5) |
+| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +12.5 ps (SS), hold +4.2 ps (FF), 72 of 72 items | run 2026-12-26_sge_top_final_signoff (commit 9ce036e) |
 | Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | run 2026-12-25_sge_slice_final_signoff (goals) |
-| Die area, sge_top | at most 163,003 um2 | 155,160 um2 (557.064 x 278.532 um) | run 2026-12-25_sge_top_final_signoff (goals) |
+| Die area, sge_top | at most 163,003 um2 | 155,160 um2 (557.064 x 278.532 um) | run 2026-12-26_sge_top_final_signoff (goals) |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb, bench check of CI |
 | Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-25_sge_slice_final_signoff (bench_cycles_per_row) |
 | Cells per slice | about 70,000 | 69,943 synthesised, 83,510 standard cells routed | run 2026-12-25_sge_slice_final_signoff (synth_cells), `make measure` |
-| Cells at the top | about 30,000 | 26,209 synthesised, 38,298 standard cells routed (4,943 of them hold cells) | run 2026-12-25_sge_top_final_signoff (synth_cells), `make measure` |
-| Utilisation, slice | at least 63% | 66.93% | `make measure` on the layouts of commit c5a40b5 |
-| Utilisation, top region | at least 62% | 64.16% (the region includes the outer columns) | `make measure` on the layouts of commit c5a40b5 |
-| Outline ratio | 2:1 | 2.0000:1 | `make measure` on the layouts of commit c5a40b5 |
-| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` on the layouts of commit c5a40b5 |
-| SLVT share, all levels | at most 35% of cells | 1.62% (6,041 of 372,338 standard cells) | `make measure` on the layouts of commit c5a40b5 |
-| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +1.2 ps, FF hold +11.8 ps; shift SS hold +32.1 ps, FF +11.8 ps; no failing endpoint; budgets from the top's own registers | `make flat-timing` on the layouts of commit c5a40b5 |
+| Cells at the top | about 30,000 | 26,209 synthesised, 35,816 standard cells routed (2,487 of them hold cells) | run 2026-12-26_sge_top_final_signoff (synth_cells), `make measure` and `make clock-report` on the layouts of commit 9ce036e |
+| Utilisation, slice | at least 63% | 66.93% | `make measure` on the slice's layout of commit c5a40b5 (unchanged since) |
+| Utilisation, top region | at least 62% | 63.48% (the region includes the outer columns) | `make measure` on the layouts of commit 9ce036e |
+| Outline ratio | 2:1 | 2.0000:1 | `make measure` on the layouts of commit 9ce036e |
+| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` on the layouts of commit 9ce036e |
+| SLVT share, all levels | at most 35% of cells | 1.67% (6,182 of 369,856 standard cells) | `make measure` on the layouts of commit 9ce036e |
+| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +10.3 ps, FF hold +10.3 ps; shift SS hold +31.7 ps, FF +10.3 ps; no failing endpoint; budgets from the top's own registers | `make flat-timing` on the layouts of commit 9ce036e |
 | IR drop, slice (own share) | 0.6% | VDD_SW 0.46%, VSS 0.44% | run 2026-12-25_sge_slice_final_signoff |
-| IR drop, top | 2.4% | VDD_AO 0.75%, VDD_SW 1.09%, VSS 0.85% | run 2026-12-25_sge_top_final_signoff |
-| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.50% to 1.55%, VSS 1.13% to 1.26% | `make stacked-ir` on both final sign-off runs |
+| IR drop, top | 2.4% | VDD_AO 0.75%, VDD_SW 1.09%, VSS 0.83% | run 2026-12-26_sge_top_final_signoff |
+| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.50% to 1.55%, VSS 1.13% to 1.26% | `make stacked-ir` on runs 2026-12-25_sge_slice_final_signoff and 2026-12-26_sge_top_final_signoff |
 | Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | both final sign-off runs; CI |
 | Mutants, slice | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 2026-12-25_sge_slice_final_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-25_sge_top_final_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
-| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit c5a40b5; `clamps-netlist-bad` in CI |
-| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit c5a40b5 |
-| Idle standard-cell power | at most 15% of full gather | whole block 5.7% (12.60 mW against 222.1 mW) on the layouts of commit 91bf082; not run again on those of commit c5a40b5 | `make idle-power-block` ([record](runs/2026-12-25_idle_power_block.rst)) |
-| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 15 of 1,245 and 1 of 1,235; top 8 clk chains of 948 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit c5a40b5 ([record](runs/2026-12-25_scan_muxes.rst)) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-26_sge_top_final_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
+| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit 9ce036e; `clamps-netlist-bad` in CI |
+| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit 9ce036e |
+| Idle standard-cell power | at most 15% of full gather | whole block 5.7% (12.56 mW against 222.2 mW) | `make idle-power-block` on the layouts of commit 9ce036e ([record](runs/2026-12-26_sge_top_final_signoff.rst); method in [record](runs/2026-12-25_idle_power_block.rst)) |
+| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 15 of 1,245 and 1 of 1,235; top 8 clk chains of 948 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit 9ce036e ([record](runs/2026-12-25_scan_muxes.rst)) |
 | Test points (SCOAP) | where the measures call for them | none called for: clamp enables CC1 2 to 5, root clock-gate enables 2, no flop off the chains at 100 or more | `make scoap` on the synthesised netlists and the placed mux lists ([doc/testability.rst](doc/testability.rst)) |
-| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-25_sge_top_final_signoff |
+| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-26_sge_top_final_signoff |
 
 
 LANES is 8: the plan sets it to the value whose slice synthesis comes nearest 70,000 cells.
 
 ## Sign-off of the top
 
-The whole run on the layouts of commit c5a40b5 ([record](runs/2026-12-25_sge_top_final_signoff.rst)):
+The whole run on the layouts of commit 9ce036e ([record](runs/2026-12-26_sge_top_final_signoff.rst)):
 
 ```
 PASS  electrical   19 of 19 items passed
@@ -76,16 +77,17 @@ PASS  ir           3 of 3 items passed
 PASS  clocks       24 of 24 items passed
 PASS  drc          3 of 3 items passed
 PASS  levels       1 of 1 items passed
-figures: ... power_mw=460.74 period_ns=0.909 setup_slack_ns=0.010689 hold_slack_ns=0.009493 ...
+figures: ... power_mw=460.54 period_ns=0.909 setup_slack_ns=0.012533 hold_slack_ns=0.004245 ...
 SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-Worst slack: setup +10.7 ps at SS (`axr3_rvalid` into `u_axr3.outstanding`, a read-port input within its port
-budget), hold +9.5 ps at FF (`axr3_rdata[64]` into `u_axr3.u_r_slice`), 72 of 72 timing items. Port registers lie
-within 21.3 ps of the mean clock arrival at SS (at most 45.45 ps). IR drop of the top's own grid: VDD_AO 0.75%,
-VDD_SW 1.09%, VSS 0.85%.
+Worst slack: setup +12.5 ps at SS (`axr3_arready` into `u_axr3.outstanding[1]`, a read-port input within its port
+budget), hold +4.2 ps at FF (`axr1_rid[4]` into `u_axr1.u_r_slice`), 72 of 72 timing items. Port registers lie
+within 21.0 ps of the mean clock arrival at SS (at most 45.45 ps). IR drop of the top's own grid: VDD_AO 0.75%,
+VDD_SW 1.09%, VSS 0.83%.
 How the clock and hold work got there is in
-[runs/2026-12-25_sge_top_clock_hold.rst](runs/2026-12-25_sge_top_clock_hold.rst), the scan change in
+[runs/2026-12-25_sge_top_clock_hold.rst](runs/2026-12-25_sge_top_clock_hold.rst) and
+[runs/2026-12-26_sge_top_hold_repair.rst](runs/2026-12-26_sge_top_hold_repair.rst), the scan change in
 [runs/2026-12-25_scan_muxes.rst](runs/2026-12-25_scan_muxes.rst), and the rest of the layout in
 [runs/2026-12-25_closure.rst](runs/2026-12-25_closure.rst).
 
@@ -93,13 +95,13 @@ How the clock and hold work got there is in
 
 - sge_slice, `+test=workload` at TT: 105.8 mW, of which 54.3 mW are the 14 SRAMs at the specification's figures
   (run 2026-12-25_sge_slice_final_signoff).
-- sge_top with four slices at their own run's power: 460.7 mW (run 2026-12-25_sge_top_final_signoff).
+- sge_top with four slices at their own run's power: 460.5 mW (run 2026-12-26_sge_top_final_signoff).
 - Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` on the layouts of
-  commit 91bf082; not run again on the final layouts, whose top has 2,603 fewer hold cells): 12.60 mW at idle
-  against 222.1 mW at full gather, 5.7% against 15%. At idle the slices are gated
-  off and the top's own cells draw 99.1% of the power, the clock network 26.1%
-  ([record](runs/2026-12-25_idle_power_block.rst)). The top's own cells idle at 53.7% of their own full-gather
-  power in the same run (DR-15).
+  commit 9ce036e): 12.56 mW at idle against 222.2 mW at full gather, 5.7% against 15%. At idle the slices are gated
+  off and the top's own cells draw 99.1% of the power, the clock network 28.5%
+  ([record](runs/2026-12-26_sge_top_final_signoff.rst); the method in
+  [runs/2026-12-25_idle_power_block.rst](runs/2026-12-25_idle_power_block.rst)). The top's own cells idle at 53.3%
+  of their own full-gather power in the same run (12.45 against 23.36 mW, DR-15).
 
 ## Hand-off
 
@@ -127,10 +129,10 @@ The hand-off views of both levels came from this run's layouts (`make handoff`).
 After the release, the scan work changed both netlists: every reset flop outside the synchronisers joins a chain
 through a scan mux, the chains hold up to 1,400 flops, and the slices' reset is held off in `scan_mode` (an RTL
 change at the top, see "RTL freeze"). Then the top's clock stage, repair estimates and outline changed to cut its
-hold cells (record 2026-12-25_sge_top_clock_hold). Both levels were laid out again and signed off on the final
-layouts in the working tree (runs 2026-12-25_sge_slice_final_signoff and 2026-12-25_sge_top_final_signoff), and the
-project's own checks ran on them, but for the whole block's idle power. `make signoff` from a fresh clone has not
-been run on these commits, so they carry no release number.
+hold cells (record 2026-12-25_sge_top_clock_hold), and then its hold repair (record
+2026-12-26_sge_top_hold_repair). Both levels were laid out again and signed off on the final layouts in the working
+tree (runs 2026-12-25_sge_slice_final_signoff and 2026-12-26_sge_top_final_signoff), and the project's own checks
+ran on them. `make signoff` from a fresh clone has not been run on these commits, so they carry no release number.
 
 ## Building
 
@@ -220,11 +222,18 @@ One command rebuilds every layout and runs every check from committed files: `ma
   netlists of both levels, each with its failing case.
 - SCOAP measures of the places the plan names, with the placed levels' scan muxes
   ([doc/testability.rst](doc/testability.rst)).
-- **Hold share at the top**: 4,943 hold cells instead of 7,546, from estimates that follow the extraction rules, the
-  read ports' registers a tree level early (held within 30 ps of the mean arrival on the estimates, against
-  sign-off's 45 ps for port registers) and the repair on global routes aiming at 12 ps; the strip is sized at the
-  62% target with the die rounded up, which the router clears
-  ([record](runs/2026-12-25_sge_top_clock_hold.rst)).
+- **Hold share at the top**: 2,487 hold cells, 6.9% of the top's 35,816 cells, against 4,943 (12.9%) and 7,546
+  (18.3%) before. The repair times on estimates that follow the extraction rules, the read ports' registers are
+  clocked a tree level early (held within 30 ps of the mean arrival on the estimates, against sign-off's 45 ps for
+  port registers), the strip is sized at the 62% target with the die rounded up
+  ([record](runs/2026-12-25_sge_top_clock_hold.rst)), and hold repair takes the kit's largest delay cell and aims
+  only at ends under its margin: the router's padding of ends that met the margin narrowly had put 1,514 cells on
+  the extracted wires, up to six on paths that sign-off read at +74.8 ps
+  ([record](runs/2026-12-26_sge_top_hold_repair.rst)). Without the padding, sign-off read hold at +0.1 ps on the
+  paths from the slices into `u_out`'s input stages (run 2026-12-26_sge_top_hold_signoff), since its extraction
+  puts the top's tree 10 ps later there at FF than the router's does; the repair on extracted wires now gives
+  those registers 10 ps more margin. About 1,650 of the cells left sit on the read-data inputs, one a pin: their
+  budget, 0 ps from the mean clock arrival with the 5% derates on both clock paths, calls for them.
 - **Layout reproducibility**: the GDS carries no timestamps, so a rebuild from a clean checkout gives the GDS that
   sign-off judged; the layout scripts reach the router's own commands only through `tools/router_hooks.tcl`.
 
@@ -234,20 +243,26 @@ Each item says what was seen and what is known of its cause. No sign-off check i
 empty.
 
 - **Clock tree and hold**: the top's tree is balanced against the slices' own latency, some 550 to 605 ps at SS
-  (`make clock-report` on the layouts of commit c5a40b5, one session a corner; before commit 0284543 the report
-  timed the tree without its wires and read 320 to 401 ps). Hold cells fell from 7,546 (18.3% of the top's cells)
-  to 4,943 (12.9%): the top's repair times on estimates that follow the extraction rules, the read ports' registers
-  are clocked a tree level early, and the repair on global routes aims at 12 ps
-  ([record](runs/2026-12-25_sge_top_clock_hold.rst)). Still open: the slices' registers sit some 20 ps before the
-  top's at FF and 14 to 53 ps at SS, which makes the slices' paths into the top hold-critical, and the count moves
-  by some 2,000 cells from one placement to the next (2,775 on the layout of commit 45e6798, which failed sign-off's
-  slew check on `scan_mode`). The slices' own trees were not changed.
+  (`make clock-report` on the layouts of commit 9ce036e, one session a corner). 2,487 hold cells remain (6.9% of the
+  top's cells), some 1,650 of them one HB4xp67 on each read-data input
+  ([record](runs/2026-12-26_sge_top_hold_repair.rst)). Neither a faster tree to the slices' pins nor read ports
+  clocked further ahead of the mean (they lead it by 10 to 22 ps at SS, against sign-off's 45 ps) was tried; input
+  port buffers made delay cells would save 500 to 1,000 more cells on the global routes, but broke setup on ports
+  with several loads until the next repair, and were left out. The paths from the slices into the top are
+  hold-critical at sign-off not through the tree as built (on the router's estimates one such end fell short, and
+  the cells that sat there came from the router's padding) but because the router's extraction reads the top's
+  clock tree some 10 ps faster at FF than sign-off's does. The flow makes up for it with a margin at that one group
+  of ends, measured on one layout; the two extractions were not matched, and the worst hold at sign-off is +4.2 ps.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
-  their clock at idle, so the top's own cells idle at 53.7% of their own full-gather power (12.49 against
-  23.24 mW). The whole block's run takes about an hour and is not in CI (its failing cases are).
+  their clock at idle, so the top's own cells idle at 53.3% of their own full-gather power (12.45 against
+  23.36 mW, `make idle-power-block` on the layouts of commit 9ce036e). The whole block's run takes about an hour and is not in CI (its failing cases are).
 - **Mutant survivors**: slice 3 of 30 (0, 9, 29) and 2 of 20 (98, 107), top 1 of 30 (21) and 2 of 20 (96, 106);
   five of them are proved equivalent in the plan (section Equivalent mutants); slice 0, top 21 and top 106 have no
-  killing test ([record](runs/2026-12-25_mutants.rst)).
+  killing test ([record](runs/2026-12-25_mutants.rst)). A bench check that each slice's outputs change only at
+  rising edges of clk killed top 21 in the project's own RTL runs, but sign-off's mutant and gate-level runs build
+  the bench on a flattened design with no slice scope, where its reads of the slices' pins don't build; it was
+  taken out before it landed. A check at the top's pins would need a cycle-exact latency through the slice, which
+  the plan doesn't give.
 - **Scan muxes rebuilt by repair**: timing repair rebuilt some scan muxes under other names in the routed
   netlists, 8 of 624 in the slice and 13 of 733 at the top (one, in an earlier layout, as an `AO21` and an
   `AOI22`).
@@ -259,11 +274,9 @@ empty.
 - **Slice reset in capture**: the plan took the slices' reset from `rst_n` in `scan_mode`, so a tester could pulse
   it in capture. That mux failed sign-off's reset crossing check (synthesis added a consensus term), so the slices'
   reset is held off in `scan_mode` instead; a capture can't reset a slice.
-- **Idle power on the final layouts**: the whole block's idle power (5.7% against 15%) comes from the layouts of
-  commit 91bf082; `make idle-power-block` was not run on the final ones, whose top has 2,603 fewer hold cells.
 - **No fresh-clone run of the current commit**: both sign-off runs and the project's checks ran in the working
   tree's build on the final layouts; `make signoff` from a fresh clone was last run for Release 1.0. CI's clean
-  clone of commit c5a40b5 rebuilt both layouts, GDS included, byte for byte.
+  clone of commit 9ce036e rebuilt both layouts, GDS included, byte for byte.
 
 ## RTL freeze
 
