@@ -23,9 +23,9 @@ set outer_halo 0.27
 # The first routed top grew its cells by 21% over synthesis (repair and hold buffers) and its router left
 # shorts in the strip above u_slice3, where global routing was one track over. The strip is sized for that growth
 # at the top's utilisation target, over the region with its outer columns, and the channels take the plan's
-# widest. With the read ports clocked early the routed top grew its cells by 19.5%; sized at 64% its strip came
-# out 8.910 um wide and at 62% 9.126 um with the die rounded down, and both left shorts in the strip above
-# u_slice2's read-port pins, so the die rounds up (9.342 um, routed clean).
+# widest. With the read ports clocked early the routed top of commit 45174b0 grew its cells by 19.5%; sized at
+# 64% its strip came out 8.910 um wide and at 62% 9.126 um with the die rounded down, and both left shorts in the
+# strip above u_slice2's read-port pins, so the die rounds up (9.342 um, routed clean).
 set routed_growth 1.21
 set routed_utilisation 0.62
 set channel_max 12.0
