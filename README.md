@@ -23,8 +23,9 @@ synchronisers' stages is on a scan chain, and the top now holds 2,487 hold cells
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
 CI (`bash .ci/run` on a clean clone of commit 9ce036e with an empty HOME) passed all 30 stages in 85 min beside the
-top's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; later commits change
-only documents, pictures and run records.
+top's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte. Later commits
+change documents, pictures, run records and one comment in `flow/sge_top/setup.tcl`, after which `make gds-top`
+rebuilt the top from its floorplan to the same GDS bytes.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
