@@ -236,7 +236,8 @@ One command rebuilds every layout and runs every check from committed files: `ma
   those registers 10 ps more margin. About 1,650 of the cells left sit on the read-data inputs, one a pin: their
   budget, 0 ps from the mean clock arrival with the 5% derates on both clock paths, calls for them.
 - **Layout reproducibility**: the GDS carries no timestamps, so a rebuild from a clean checkout gives the GDS that
-  sign-off judged; the layout scripts reach the router's own commands only through `tools/router_hooks.tcl`.
+  sign-off judged; the layout scripts reach the router's own commands only through `tools/router_hooks.tcl` and,
+  for the top's hold repair, `tools/router_hold.tcl`.
 
 ## Open
 
