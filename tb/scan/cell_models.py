@@ -24,7 +24,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--own", default=os.path.join(os.path.dirname(__file__), "seq_cells.v"))
-    parser.add_argument("--netlist", help="netlist whose kit cells must all have a model")
+    parser.add_argument("--netlist", action="append", default=[], help="netlist whose kit cells must all have a model")
     args = parser.parse_args()
 
     text = ""
@@ -40,14 +40,14 @@ def main():
 
     models = "".join(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}") for flavour in FLAVOURS)
 
-    if args.netlist:
-        with open(args.netlist) as file:
+    defined = set(re.findall(r"^\s*module\s+(\w+)", models, flags=re.M))
+    for netlist in args.netlist:
+        with open(netlist) as file:
             used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", file.read(), flags=re.M))
-        defined = set(re.findall(r"^\s*module\s+(\w+)", models, flags=re.M))
         missing = sorted(used - defined)
         if missing:
-            raise SystemExit(f"no model for {len(missing)} cells of {args.netlist}: {' '.join(missing[:10])}")
-        print(f"{len(used)} kinds of kit cell in {args.netlist}, each with a model")
+            raise SystemExit(f"no model for {len(missing)} cells of {netlist}: {' '.join(missing[:10])}")
+        print(f"{len(used)} kinds of kit cell in {netlist}, each with a model")
 
     with open(args.output, "w") as file:
         file.write("`timescale 1ns/1ps\n")

@@ -1,10 +1,12 @@
 // Shift-mode flush of the scan chains of one clock
 // The chain lengths come from a chain list (+chains=FILE, or the plusarg that LIST names), in the order of its lines
 // for this clock. Each chain takes random bits; every bit must leave the chain after as many clocks as the chain has
-// members, inverted once for each member, since the scan flops and the reset flops have QN alone.
+// members, inverted once for each member, since the scan flops and the reset flops have QN alone. PREFIX goes ahead
+// of the chain names in the messages, for a list that an instance's chains share.
 module scan_flush_domain #(
   parameter string CLOCK = "clk",
   parameter string LIST = "chains",
+  parameter string PREFIX = "",
   parameter int CHAINS = 1,
   parameter int EXTRA = 256
 ) (
@@ -54,8 +56,19 @@ module scan_flush_domain #(
         if (count > MAX_LENGTH) begin
           $fatal(1, "chain %s has %0d flops, more than %0d", in_name, count, MAX_LENGTH);
         end
+        // The bench connects the chains by position, so a bus bit must be on the line of its own index.
+        if (in_name[in_name.len() - 1] == "]") begin
+          int open;
+          open = in_name.len() - 1;
+          while (open > 0 && in_name[open] != "[") begin
+            open--;
+          end
+          if (in_name.substr(open + 1, in_name.len() - 2).atoi() != chain) begin
+            $fatal(1, "%s lists %s as %s chain %0d", path, in_name, CLOCK, chain);
+          end
+        end
         length[chain] = count;
-        port[chain] = in_name;
+        port[chain] = {PREFIX, in_name};
         longest = count > longest ? count : longest;
         chain++;
       end
