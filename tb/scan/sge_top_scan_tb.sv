@@ -1,22 +1,27 @@
-// Scan flush of the placed sge_top: 8 chains on clk, 1 on pclk and the 64 chains of the slice boxes
+// Scan flush of sge_top with the slice's netlist in all four slices: 9 top chains and 64 slice chains
 module sge_top_scan_tb;
+
+  // The slice chains shift first until every slice flop holds a checked bit, and only then the top's chains
+  // start. They are checked over 3,072 bits, so they still take checked bits when the top's chains end, some 1,690
+  // clocks later. A slice reset at any time while the top's flops shift must then clear checked bits.
+  localparam int SLICE_BITS = 3072;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic start = 1'b0;
+  logic slice_start = 1'b0;
+  logic top_start = 1'b0;
   logic [7:0] scan_in_t;
   logic [7:0] scan_out_t;
   logic scan_in_p;
   logic scan_out_p;
-  logic [63:0] scan_in_s;
-  logic [63:0] scan_out_s;
+  logic [15:0] scan_in_s [4];
+  logic [15:0] scan_out_s [4];
   logic clk_done;
   logic pclk_done;
-  logic slice_done;
+  logic [3:0] slice_done;
   int clk_failed;
   int pclk_failed;
-  int slice_failed;
-  int resets_at_start;
+  int slice_failed [4];
 
   // pclk runs at another rate, so the two domains shift independently.
   always #1 clk = ~clk;
@@ -34,20 +39,21 @@ module sge_top_scan_tb;
     .scan_out_t(scan_out_t),
     .scan_in_p(scan_in_p),
     .scan_out_p(scan_out_p),
-    .scan_in_s0(scan_in_s[15:0]),
-    .scan_out_s0(scan_out_s[15:0]),
-    .scan_in_s1(scan_in_s[31:16]),
-    .scan_out_s1(scan_out_s[31:16]),
-    .scan_in_s2(scan_in_s[47:32]),
-    .scan_out_s2(scan_out_s[47:32]),
-    .scan_in_s3(scan_in_s[63:48]),
-    .scan_out_s3(scan_out_s[63:48])
+    .scan_in_s0(scan_in_s[0]),
+    .scan_out_s0(scan_out_s[0]),
+    .scan_in_s1(scan_in_s[1]),
+    .scan_out_s1(scan_out_s[1]),
+    .scan_in_s2(scan_in_s[2]),
+    .scan_out_s2(scan_out_s[2]),
+    .scan_in_s3(scan_in_s[3]),
+    .scan_out_s3(scan_out_s[3])
   );
   /* verilator lint_on PINMISSING */
 
+  // Top chains
   scan_flush_domain #(.CLOCK("clk"), .CHAINS(8)) u_clk_chains (
     .clk(clk),
-    .start(start),
+    .start(top_start),
     .scan_in(scan_in_t),
     .scan_out(scan_out_t),
     .done(clk_done),
@@ -56,45 +62,57 @@ module sge_top_scan_tb;
 
   scan_flush_domain #(.CLOCK("pclk"), .CHAINS(1)) u_pclk_chain (
     .clk(pclk),
-    .start(start),
+    .start(top_start),
     .scan_in(scan_in_p),
     .scan_out(scan_out_p),
     .done(pclk_done),
     .failed_chains(pclk_failed)
   );
 
-  // The slice chains are checked for 2,048 bits, longer than the top's clk chains take, so that they keep their
-  // data for the whole time that the top's flops shift.
-  scan_flush_domain #(.CLOCK("clk"), .LIST("slice_chains"), .CHAINS(64), .EXTRA(2048)) u_slice_chains (
-    .clk(clk),
-    .start(start),
-    .scan_in(scan_in_s),
-    .scan_out(scan_out_s),
-    .done(slice_done),
-    .failed_chains(slice_failed)
-  );
-
-  function automatic int slice_resets();
-    return u_dut.u_slice0.reset_count + u_dut.u_slice1.reset_count + u_dut.u_slice2.reset_count
-      + u_dut.u_slice3.reset_count;
-  endfunction
+  // Slice chains, each slice from the slice's own chain list
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    scan_flush_domain #(
+      .CLOCK("clk"),
+      .LIST("slice_chains"),
+      .PREFIX($sformatf("u_slice%0d.", s)),
+      .CHAINS(16),
+      .EXTRA(SLICE_BITS)
+    ) u_chains (
+      .clk(clk),
+      .start(slice_start),
+      .scan_in(scan_in_s[s]),
+      .scan_out(scan_out_s[s]),
+      .done(slice_done[s]),
+      .failed_chains(slice_failed[s])
+    );
+  end
 
   initial begin
-    #10 start = 1'b1;
-    resets_at_start = slice_resets();
+    #20000 $fatal(1, "scan flush sge_top: not done after 20 us");
+  end
 
-    wait (clk_done);
-    if (slice_done) begin
-      $fatal(1, "the slice chains stopped before the top's clk chains");
+  initial begin
+    int top_failed;
+    int slices_failed;
+
+    #10 slice_start = 1'b1;
+    wait (g_slice[0].u_chains.cycle >= g_slice[0].u_chains.longest);
+    top_start = 1'b1;
+
+    wait (clk_done && pclk_done);
+    if (g_slice[0].u_chains.cycle >= SLICE_BITS - 1) begin
+      $fatal(1, "the slice chains took their last checked bit before the top's chains ended");
     end
 
-    wait (pclk_done && slice_done);
-    if (clk_failed + pclk_failed + slice_failed != 0 || slice_resets() != resets_at_start) begin
-      $display("scan flush sge_top: %0d top chains FAIL, %0d slice chains FAIL, %0d slice resets during shift",
-               clk_failed + pclk_failed, slice_failed, slice_resets() - resets_at_start);
+    wait (slice_done == 4'b1111);
+    top_failed = clk_failed + pclk_failed;
+    slices_failed = slice_failed.sum();
+    if (top_failed + slices_failed != 0) begin
+      $display("scan flush sge_top: %0d top chains FAIL, %0d slice chains FAIL (u_slice0 to u_slice3: %0d %0d %0d %0d)",
+               top_failed, slices_failed, slice_failed[0], slice_failed[1], slice_failed[2], slice_failed[3]);
       $fatal(1, "scan flush failed");
     end
-    $display("scan flush sge_top: PASS");
+    $display("scan flush sge_top: PASS, 9 top chains and 64 slice chains");
     $finish;
   end
 
