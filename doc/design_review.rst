@@ -255,7 +255,9 @@ Third review
        reset crossing check, since synthesis added a consensus term through which ``rst_n`` reached the slices in
        the functional mode; a bypass at each synchroniser's output had failed the same way earlier. Every slice flop
        but the synchroniser's stages is on a chain, so capture needs no slice reset.
-     - The top's scan flush, whose slice boxes lose their chains on a reset during shift (``make scan-flush-bad``
-       fails it with the slices on ``u_pwr.slice_rst_n``), and the top's sign-off crossings and shift timing
+     - The top's scan flush on the whole block, whose 64 slice chains must keep their data while the power
+       controller's flops shift (``make scan-flush-bad`` fails them with the slices on ``u_pwr.slice_rst_n``), and
+       the top's sign-off crossings and shift timing
      - Passes: the top's whole sign-off passes crossings and shift timing (run 2026-12-25_sge_top_scan_signoff),
-       and the scan flush and its failing case pass on the routed netlists (commit 91bf082)
+       and the whole block's scan flush and its failing case pass on the routed netlists of commit 9ce036e (run
+       2026-12-26_scan_flush_block)

@@ -238,8 +238,8 @@ Mutant survivors                 Slice survivor 0 and top survivors 21 and 106 h
                                  proved equivalent (plan, Equivalent mutants)
 Scan muxes                       Timing repair rebuilt some scan muxes under other names; they shift, but are not
                                  held as dont_touch
-Scan checks                      The top's flush has boxes in place of the slices; SCOAP leaves out the muxes' own
-                                 gates; no ATPG
+Scan checks                      The top's flush runs on the whole block with the slices' own chains. SCOAP leaves
+                                 out the muxes' own gates, and no ATPG has been run
 Slice reset in capture           Held off in ``scan_mode`` (DR-26), so a capture cannot reset a slice
 Clock tree and hold              Balanced against the slices' own latency, some 550 to 605 ps at SS; the read
                                  ports' registers are clocked a tree level early on purpose; 2,487 hold cells

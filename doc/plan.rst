@@ -935,20 +935,24 @@ and the root clock-gate enables 2, against 436 to 439 and 408 before, and no flo
 of 100 (Testability measures document).
 A scan shift simulation through every chain (``make scan-flush``) and a short four-state simulation after reset check
 the result.
-The flush runs on each level's placed or routed netlist with ``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn``
-held high.
+The flush runs on the slice's netlist and on the whole block, which is the top's netlist with the slice's netlist in
+all four slices, placed or routed, with ``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn`` held high.
 It first traces every chain from its scan input to its scan output through the cells that pass a bit in shift, so a
 scan mux that the router has rebuilt under another name still counts, and each chain must have the members that the
 chain list gives.
 Random bits then shift through all chains together, and each bit must come out after one clock per member, inverted
 once per member.
-In the top's flush each slice is a box of 16 chains of three stages that clear while its ``rst_n`` is low.
-These 64 chains shift through ``scan_in_s<N>`` and ``scan_out_s<N>`` for as long as the top's own chains shift.
-The power controller's flops are on the top's chains (19 of them in the routed top) and carry both values, so a slice
-reset taken from one of them during shift fails the slice chains.
+In the whole block the slices' own 64 chains shift through ``scan_in_s<N>`` and ``scan_out_s<N>`` beside the top's
+nine, each slice from the slice's chain list.
+The slice chains start first, and the top's chains start only once every slice flop holds a checked bit.
+The slice chains are checked over 3,072 bits, so they still take checked bits when the top's chains end, some 1,690
+clocks later, and a slice reset at any time while the top shifts clears bits that the flush reads.
+The power controller's flops are on the top's ``clk`` chains (19 of them in the routed top) and carry both values,
+so a slice reset taken from one of them fails the slice chains.
 ``make scan-flush-bad`` shows the flush failing in two cases.
 A slice with one chain cut at a scan flop and another at a reset flop's scan mux fails on those two chains alone, and
-a top whose slices take ``rst_n`` straight from ``u_pwr.slice_rst_n`` fails on its slice chains alone.
+a top whose slices take ``rst_n`` straight from ``u_pwr.slice_rst_n`` fails on its slice chains alone, all 64 of
+them on the routed netlists of commit 9ce036e (run 2026-12-26_scan_flush_block).
 
 Protocol models
 ===============

@@ -157,7 +157,7 @@ The Murphi protocol models need the Debian package rumur.
 | `make scoap`, `make scoap-bad` | SCOAP testability measures of the synthesised netlists; the failing cases |
 | `make routed-pictures` | Pictures of the routed levels |
 | `make equiv-slice`, `make equiv-top` | Equivalence of each level's netlist with the RTL (`NETLIST_STAGE=final` for the routed ones) |
-| `make scan-flush`, `make scan-flush-bad` | Scan flush of both levels, the top's with the power controller's flops shifting beside slice boxes that lose their data on a reset; the failing cases (cut chains, slices reset from the power controller) |
+| `make scan-flush`, `make scan-flush-bad` | Scan flush of the slice and of the whole block (the top with the slice's netlist in all four slices), where the slices' own 64 chains must keep their data while the top's chains shift the power controller's flops with ones and zeros; the failing cases (cut chains, slices reset from the power controller) ([record](runs/2026-12-26_scan_flush_block.rst)) |
 | `make check-floorplan`, `make check-floorplan-bad` | The placed levels against the floorplan and scan targets (chains, members through the scan muxes, flops off the chains by reason); the failing cases |
 | `make clamps-netlist`, `make clamps-netlist-bad`, `make iso-netlist` | Clamp check, its dropped-clamp case, and the isolation test on the top's netlist |
 | `make measure`, `make measure-bad` | Utilisation, channels, outline, SLVT share from the final layouts; the failing cases |
@@ -206,9 +206,9 @@ One command rebuilds every layout and runs every check from committed files: `ma
   the synchronisers' stages are off the chains. The muxes cost no timing target: both levels pass sign-off's slack
   check with them in ([record](runs/2026-12-25_scan_muxes.rst)).
 - **Scan-mode reset (DR-26)**: the slices' reset is held off in `scan_mode`, so the power controller's flops, now on
-  the top's chains, can't reset a slice. The top's scan flush shifts the power controller's flops with ones and
-  zeros while boxes in place of the slices keep their chains' data, and fails when the slices take their reset from
-  the power controller (`make scan-flush-bad`).
+  the top's chains, can't reset a slice. The top's scan flush runs on the whole block: it shifts the power
+  controller's flops with ones and zeros while the four slices' own chains keep their data, and fails on the slice
+  chains alone when the slices take their reset from the power controller (`make scan-flush-bad`).
 - **Test points**: with the reset flops on the chains the SCOAP figures call for none (clamp enables CC1 2 to 5,
   root clock-gate enables 2, against 436 to 439 and 408 before; [doc/testability.rst](doc/testability.rst)).
 - Flat timing of the final layouts in func, iso and shift at SS and FF, with the port budgets from the top's own
@@ -270,9 +270,8 @@ empty.
   `AOI22`).
   They still shift, and the flush traces chains through each cell's logic, but the muxes are not held as
   dont_touch.
-- **Scan limits of the checks**: the top's scan flush has boxes in place of the slices, so it sees a slice reset
-  only at the boxes' chains; the SCOAP figures come from the synthesised netlists and leave out the muxes' own gates.
-  No ATPG has been run.
+- **Scan limits of the checks**: the SCOAP figures come from the synthesised netlists and leave out the muxes' own
+  gates. No ATPG has been run.
 - **Slice reset in capture**: the plan took the slices' reset from `rst_n` in `scan_mode`, so a tester could pulse
   it in capture. That mux failed sign-off's reset crossing check (synthesis added a consensus term), so the slices'
   reset is held off in `scan_mode` instead; a capture can't reset a slice.
