@@ -50,6 +50,15 @@ module sge_tb_axi_mem
   int           id_retired [128];
   int           id_count [128];
 
+  // Trains, off while train_bursts is 0
+  int           train_bursts;
+  int           finish_gap;
+  int           finish_spread;
+  bit           slot_train [SLOTS];
+  int           ar_quiet;
+  int           finish_wait;
+  int           finish_due;
+
   // Statistics, read by the bench
   longint       cycle;
   int           rows_done;
@@ -62,6 +71,8 @@ module sge_tb_axi_mem
   int           r_stall_cycles;
   int           r_idle_cycles;
   int           held_ars;
+  int           even_run;
+  int           even_run_max;
 
   longint       next_seq;
   int           current;
@@ -119,6 +130,11 @@ module sge_tb_axi_mem
     held_ars = 0;
     r_stall_cycles = 0;
     r_idle_cycles = 0;
+    even_run = 0;
+    even_run_max = 0;
+    train_bursts = 0;
+    finish_gap = 0;
+    finish_spread = 0;
   end
 
   // R beats still to come on this port
@@ -228,6 +244,75 @@ module sge_tb_axi_mem
     return chosen;
   endfunction
 
+  function automatic bit slot_ready(input int slot);
+    return slot_valid[slot] && slot_due[slot] <= cycle && slot_order[slot] == id_retired[slot_id[slot]];
+  endfunction
+
+  // Next R beat in trains. Row bursts wait until train_bursts of them are due, and the train then goes beat by beat
+  // across its bursts, fewest beats sent first: beat 0 of every burst, then beat 1, and on up to the beat before the
+  // last. Last beats leave finish_gap to finish_gap + finish_spread cycles apart, one row at a time. List bursts are
+  // never held.
+  function automatic int pick_train();
+    int chosen;
+    int running;
+    int fresh;
+
+    chosen = -1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_ready(slot) && slot_id[slot][6] && (chosen < 0 || slot_seq[slot] < slot_seq[chosen])) begin
+        chosen = slot;
+      end
+    end
+    if (chosen >= 0) begin
+      return chosen;
+    end
+
+    // Last beats
+    if (finish_wait >= finish_due) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_ready(slot) && slot_beat[slot] == slot_len[slot] &&
+            (chosen < 0 || slot_seq[slot] < slot_seq[chosen])) begin
+          chosen = slot;
+        end
+      end
+      if (chosen >= 0) begin
+        finish_wait = 0;
+        finish_due = finish_gap + $urandom_range(finish_spread);
+        return chosen;
+      end
+    end
+
+    // A new train once the last one has only last beats left. After 64 cycles without an AR the bursts that are due
+    // leave as a shorter train, or the end of a run would wait for ever.
+    running = 0;
+    fresh = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_train[slot] && slot_beat[slot] < slot_len[slot]) begin
+        running++;
+      end
+      if (slot_ready(slot) && !slot_train[slot]) begin
+        fresh++;
+      end
+    end
+    if (running == 0 && fresh > 0 && (fresh >= train_bursts || ar_quiet >= 64)) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_ready(slot)) begin
+          slot_train[slot] = 1'b1;
+        end
+      end
+    end
+
+    // Fewest beats sent, then oldest
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_train[slot] && slot_beat[slot] < slot_len[slot] &&
+          (chosen < 0 || slot_beat[slot] < slot_beat[chosen] ||
+           (slot_beat[slot] == slot_beat[chosen] && slot_seq[slot] < slot_seq[chosen]))) begin
+        chosen = slot;
+      end
+    end
+    return chosen;
+  endfunction
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arready <= 1'b0;
@@ -238,6 +323,7 @@ module sge_tb_axi_mem
       rlast <= 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_valid[slot] = 1'b0;
+        slot_train[slot] = 1'b0;
       end
       for (int id = 0; id < 128; id++) begin
         id_issued[id] = 0;
@@ -252,12 +338,17 @@ module sge_tb_axi_mem
       last_arready = 1'b0;
       last_ar = '0;
       cycle = 0;
+      ar_quiet = 0;
+      finish_wait = 0;
+      finish_due = 0;
     end else begin
       int slot;
       int free_slots;
       logic [39:0] beat_address;
 
       cycle++;
+      ar_quiet++;
+      finish_wait++;
       if (!hold_check) begin
         held_ars = 0;
       end
@@ -282,6 +373,7 @@ module sge_tb_axi_mem
         id_issued[arid]++;
         id_count[arid]++;
         next_seq++;
+        ar_quiet = 0;
         if (arid[6]) begin
           list_outstanding += int'(arlen) + 1;
           if (list_outstanding > 8) begin
@@ -304,6 +396,8 @@ module sge_tb_axi_mem
           list_outstanding--;
         end else begin
           row_beats++;
+          even_run = slot_beat[current] % 2 == 0 ? even_run + 1 : 0;
+          even_run_max = even_run > even_run_max ? even_run : even_run_max;
         end
         if (rresp != 2'b00) begin
           error_beats++;
@@ -311,6 +405,7 @@ module sge_tb_axi_mem
         slot_beat[current]++;
         if (rlast) begin
           slot_valid[current] = 1'b0;
+          slot_train[current] = 1'b0;
           id_retired[slot_id[current]]++;
           id_count[slot_id[current]]--;
           bursts_open--;
@@ -324,7 +419,9 @@ module sge_tb_axi_mem
       // Present the next R beat
       if (!rvalid || rready) begin
         slot = -1;
-        if ($urandom_range(99) < rvalid_percent) begin
+        if (train_bursts > 0) begin
+          slot = pick_train();
+        end else if ($urandom_range(99) < rvalid_percent) begin
           slot = pick_slot();
         end
         if (slot >= 0) begin
