@@ -54,7 +54,8 @@
       "+test=errors",
       "+test=chain",
       "+test=latency",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=trains"
     ],
     "timescale": "1ns/1ps"
   },

@@ -591,6 +591,13 @@ def slice_stalls():
     return run
 
 
+def slice_trains():
+    run = Run("slice", "trains", 206)
+    for number in range(2):
+        slice_range(run, [run.random_bag(size) for size in run.sizes_around(24, 16)], trk=number)
+    return run
+
+
 def slice_chain():
     run = Run("slice", "chain", 203)
     # Own ranges on trk 0 and 1; the bench sends outer results on trk 2 and 3
@@ -606,7 +613,8 @@ def slice_chain():
 
 
 RUNS = [top_workload, top_bags, top_outer_only, top_inner_first, top_backpressure, top_errors, top_registers,
-        top_power, top_latency, top_resets, slice_workload, slice_errors, slice_chain, slice_latency, slice_stalls]
+        top_power, top_latency, top_resets, slice_workload, slice_errors, slice_chain, slice_latency, slice_stalls,
+        slice_trains]
 
 
 def main():

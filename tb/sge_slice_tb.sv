@@ -654,6 +654,24 @@ module sge_slice_tb;
     end
   endtask
 
+  // Row bursts in trains of 32, half the table. While a train's even beats arrive, bank 0 takes a beat in nearly
+  // every cycle, and the rows of the train before complete one at a time. The reader takes a row in 16 cycles, and
+  // with 18 to 21 cycles between last beats it waits before each row and then reads its first beats back to back.
+  task automatic run_trains();
+    watchdog_us = 40.0;
+    u_mem.train_bursts = 32;
+    u_mem.finish_gap = 18;
+    u_mem.finish_spread = 3;
+    send_group(0);
+    wait_quiet(35.0, "trains");
+    check_reads("trains");
+    $display("trains: %0d row beats, %0d cycles with rready low, longest run of even beats %0d", u_mem.row_beats,
+             u_mem.r_stall_cycles, u_mem.even_run_max);
+    if (u_mem.even_run_max < u_mem.train_bursts) begin
+      fail($sformatf("longest run of even row beats %0d, shorter than a train", u_mem.even_run_max));
+    end
+  endtask
+
   task automatic run_chain();
     watchdog_us = 40.0;
     rs_out_percent = 70;
@@ -759,6 +777,7 @@ module sge_slice_tb;
       "chain": run_chain();
       "latency": run_latency();
       "stalls": run_stalls();
+      "trains": run_trains();
       default: fail({"unknown test ", test});
     endcase
 
