@@ -31,7 +31,7 @@ endmodule
 CELLS
 
 top_runs=(workload bags outer_only inner_first backpressure errors registers power latency resets)
-slice_runs=(workload errors chain latency stalls)
+slice_runs=(workload errors chain latency stalls trains)
 
 rtl_files() {
   local source=${STUB_DIR:-}
