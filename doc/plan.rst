@@ -980,6 +980,44 @@ The model fixes when ``rready`` falls: while either bank's write buffer is full,
 drain.
 The model leaves out the data, the head lookup pipeline and the adder's back-pressure.
 
+Slice testbench
+===============
+
+The slice testbench (``sge_slice_tb``) drives one slice through its read port and its work and result chains.
+Every result beat is checked against the reference model, and every range must end with its token.
+It has six runs.
+
+============  ==========================================================================================================
+Run           Stimulus
+============  ==========================================================================================================
+``workload``  Three ranges of 32 bags of about 16 rows, bursts returned whole and oldest first. Prints the slice's rate
+              as ``FIGURE cycles_per_row``.
+``errors``    Read errors on lists and rows, faulty lists (decreasing offsets, over-long and cut varints), and nine
+              list errors in a row, one more than the slots.
+``chain``     Own ranges beside outer results on trk 2 and 3, which must pass unchanged and in order, and forwarded
+              work held at ``wk_out`` for 400 cycles.
+``latency``   A round trip of 1,112 cycles, at which the rate needs all 64 entries, then mostly empty bags with rows
+              400 to 800 cycles late and out of order, and rows that cancel.
+``stalls``    ``rvalid`` and ``arready`` at 50% and 40% with interleaving, the result output held for 1,500 cycles,
+              then held over a range of 4-row bags while at least 100 rows must be read.
+``trains``    Row bursts in trains, returned beat by beat across the train, as described below.
+============  ==========================================================================================================
+
+The trains run takes the R flow control to its limit, where ``rready`` must fall before a write buffer overflows
+(Interface, section Order and collisions).
+The memory holds row bursts until 32 are due, half the table, and then returns beat 0 of each, then beat 1, and so
+on up to beat 6.
+During the rounds of even beats, bank 0 receives a beat in nearly every cycle.
+Meanwhile the rows of the train before get their last beats 18 to 21 cycles apart.
+The reader takes a row in 16 cycles, because the adder takes a beat every other cycle, so it waits before each of
+these rows and then reads the row's first four beats back to back.
+It then reads bank 0 three times in six cycles instead of once every four cycles, and each read holds off one of
+the write buffer's writes.
+The flow control counts a bank-0 beat in return stage 1 against bank 0, and with it the write buffer holds at most 4
+beats.
+Without it, as in survivor 0 of sign-off's mutant check, the buffer overflowed within 4,000 cycles of the RTL
+simulation at each of 40 seeds, and the run failed on the pooled data or hung.
+
 Equivalent mutants
 ==================
 
