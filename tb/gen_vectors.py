@@ -163,7 +163,7 @@ class Run:
     # One descriptor: lists into the image, errors into the tables
     def descriptor(self, bags, group=0, table_base=SHARED_TABLE, first_offset=None, idx_skew=None,
                    cross_4k=False, fault=None, list_read_error=None, row_error_bags=(), write_error_bags=(),
-                   garbage=True, work=None):
+                   garbage=True, work=None, list_align=32, off_skew=None):
         rng = self.rng
         if first_offset is None:
             first_offset = rng.choice([0, rng.randrange(1, 300)])
@@ -186,8 +186,11 @@ class Run:
             offsets[position + 1] -= 1
         index_bytes = b"".join(b"".join(bag) for bag in encoded)
 
-        off_base = self.place(4 * len(offsets), align=32, skew=4 * rng.randrange(4), cross_4k=cross_4k)
-        idx_base = self.place(first_offset + len(index_bytes) + 1, align=32, skew=idx_skew, cross_4k=cross_4k)
+        if off_skew is None:
+            off_skew = 4 * rng.randrange(4)
+        off_base = self.place(4 * len(offsets), align=list_align, skew=off_skew, cross_4k=cross_4k)
+        idx_base = self.place(first_offset + len(index_bytes) + 1, align=list_align, skew=idx_skew,
+                              cross_4k=cross_4k)
         for position, offset in enumerate(offsets):
             self.memory.image.write_u32(off_base + 4 * position, offset & MASK32)
         self.memory.image.write(idx_base + first_offset, index_bytes)
@@ -530,6 +533,24 @@ def top_resets():
     return run
 
 
+def top_symmetry():
+    run = Run("top", "symmetry", 111)
+    # Four ranges of one shape, 128 bags and 1,152 rows each, every index two bytes. A range's offsets take 512
+    # bytes and its indices 2,304, so all four ranges start at the same place in a 256-byte block.
+    # The first 24 bags have 16 rows, so early in each range the next index read and the second offset read both
+    # want the whole 8-beat list FIFO, and the walker's choice between them shows at the port. The other bags have
+    # 6 to 8 rows, which keeps the write port below full rate.
+    sizes = [16] * 24 + [run.rng.randint(6, 8) for _ in range(104)]
+    while sum(sizes) != 1152:
+        slot = 24 + run.rng.randrange(104)
+        step = 1 if sum(sizes) < 1152 else -1
+        if 6 <= sizes[slot] + step <= 8:
+            sizes[slot] += step
+    shape = [[128 + run.rng.randrange(TABLE_ROWS - 128) for _ in range(size)] for size in sizes]
+    run.descriptor(shape * 4, first_offset=0, idx_skew=0, off_skew=0, list_align=256, garbage=False)
+    return run
+
+
 # Slice bench runs: ranges sent straight to one slice
 
 def slice_range(run, bags, group=0, hops=0, trk=0, first_bag=0, bag_count=None, **options):
@@ -613,8 +634,8 @@ def slice_chain():
 
 
 RUNS = [top_workload, top_bags, top_outer_only, top_inner_first, top_backpressure, top_errors, top_registers,
-        top_power, top_latency, top_resets, slice_workload, slice_errors, slice_chain, slice_latency, slice_stalls,
-        slice_trains]
+        top_power, top_latency, top_resets, top_symmetry, slice_workload, slice_errors, slice_chain, slice_latency,
+        slice_stalls, slice_trains]
 
 
 def main():
