@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=power",
       "+test=latency",
-      "+test=resets"
+      "+test=resets",
+      "+test=symmetry"
     ],
     "timescale": "1ns/1ps"
   },

@@ -434,6 +434,13 @@ module sge_top_tb;
     return int'(desc_word(index, 7));
   endfunction
 
+  // A 32-bit word of the lists in the memory image
+  function automatic logic [31:0] memory_word(input logic [39:0] address);
+    logic [255:0] beat;
+    beat = u_mem0.image[image_index(address)];
+    return beat[32 * address[4:2] +: 32];
+  endfunction
+
   // Watchdog
   real watchdog_us;
 
@@ -497,6 +504,44 @@ module sge_top_tb;
       cycles = int'(first_ar_cycle - rise);
     end
   endtask
+
+  // Read requests of the four ports
+  localparam int AR_LOG = 2048;
+
+  bit          ar_logging;
+  int          ar_count [4];
+  longint      ar_cycle [4][AR_LOG];
+  logic [6:0]  ar_id [4][AR_LOG];
+  logic [7:0]  ar_len [4][AR_LOG];
+  logic [39:0] ar_addr [4][AR_LOG];
+
+  function automatic void log_ar(input int port, input logic [6:0] id, input logic [39:0] address,
+                                 input logic [7:0] length);
+    if (ar_count[port] < AR_LOG) begin
+      ar_cycle[port][ar_count[port]] = cycle;
+      ar_id[port][ar_count[port]] = id;
+      ar_len[port][ar_count[port]] = length;
+      ar_addr[port][ar_count[port]] = address;
+    end
+    ar_count[port]++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ar_logging) begin
+      if (axr0_arvalid === 1'b1 && axr0_arready === 1'b1) begin
+        log_ar(0, axr0_arid, axr0_araddr, axr0_arlen);
+      end
+      if (axr1_arvalid === 1'b1 && axr1_arready === 1'b1) begin
+        log_ar(1, axr1_arid, axr1_araddr, axr1_arlen);
+      end
+      if (axr2_arvalid === 1'b1 && axr2_arready === 1'b1) begin
+        log_ar(2, axr2_arid, axr2_araddr, axr2_arlen);
+      end
+      if (axr3_arvalid === 1'b1 && axr3_arready === 1'b1) begin
+        log_ar(3, axr3_arid, axr3_araddr, axr3_arlen);
+      end
+    end
+  end
 
   // Quiet ports while rst_n is low: no transfer is accepted or offered
   int reset_cycles;
@@ -1639,6 +1684,97 @@ module sge_top_tb;
     end
   endtask
 
+  // One descriptor whose four ranges have one shape, on a memory of fixed latency that never holds a channel back.
+  // The slices are one design, each starts from reset and each finds the same data at the same offsets from its own
+  // bases, so every port must show the same reads at the same cycles after its first. Inner and outer slices differ
+  // only in when their command arrives and in the results that pass through the inner ones, which reach the reads
+  // only once a slice's eight accumulator slots fill, and bags of 6 rows or more never let that happen.
+  task automatic run_symmetry();
+    logic [39:0] table_base;
+    logic [39:0] off_base;
+    logic [39:0] idx_base;
+    logic [39:0] off_start [4];
+    logic [39:0] off_end [4];
+    logic [39:0] idx_start [4];
+    int          bags;
+    int          rows;
+    string       reads [4][AR_LOG];
+
+    watchdog_us = 60.0;
+    latency = 50;
+    jitter = 0;
+    interleave = 0;
+    power_up();
+    for (int port = 0; port < 4; port++) begin
+      ar_count[port] = 0;
+    end
+    ar_logging = 1'b1;
+    gather_group(0, 40'h0, 40.0, "symmetry");
+    ar_logging = 1'b0;
+
+    // Range bases of each slice
+    table_base = desc_word(0, 0)[39:0] & ~40'hFF;
+    off_base = desc_word(0, 1)[39:0] & ~40'h3;
+    idx_base = desc_word(0, 2)[39:0];
+    bags = desc_bags(0) / 4;
+    rows = desc_rows(0) / 4;
+    for (int port = 0; port < 4; port++) begin
+      logic [39:0] address;
+      address = off_base + 40'(4 * bags * port);
+      off_start[port] = address & ~40'h1F;
+      off_end[port] = address + 40'(4 * (bags + 1));
+      idx_start[port] = (idx_base + 40'(memory_word(address))) & ~40'h1F;
+    end
+
+    // Each read as text, its address relative to the base of its list or table
+    for (int port = 0; port < 4; port++) begin
+      int row_reads;
+      row_reads = 0;
+      if (ar_count[port] == 0 || ar_count[port] > AR_LOG) begin
+        fail($sformatf("symmetry: %0d reads on port %0d, the log holds 1 to %0d", ar_count[port], port, AR_LOG));
+        return;
+      end
+      for (int read = 0; read < ar_count[port]; read++) begin
+        logic [39:0] address;
+        string       kind;
+        address = ar_addr[port][read];
+        if (!ar_id[port][read][6]) begin
+          kind = "row";
+          address -= table_base;
+          row_reads++;
+        end else if (address >= off_start[port] && address < off_end[port]) begin
+          kind = "offset list";
+          address -= off_start[port];
+        end else begin
+          kind = "index list";
+          address -= idx_start[port];
+        end
+        reads[port][read] = $sformatf("%s read, id %h, arlen %0d, base + %0h, cycle +%0d", kind,
+                                      ar_id[port][read], ar_len[port][read], address,
+                                      ar_cycle[port][read] - ar_cycle[port][0]);
+      end
+      if (row_reads != rows) begin
+        fail($sformatf("symmetry: %0d row reads on port %0d, its range has %0d rows", row_reads, port, rows));
+      end
+    end
+
+    // Ports 1 to 3 against port 0
+    for (int port = 1; port < 4; port++) begin
+      if (ar_count[port] != ar_count[0]) begin
+        fail($sformatf("symmetry: %0d reads on port %0d, %0d on port 0", ar_count[port], port, ar_count[0]));
+      end
+      for (int read = 0; read < ar_count[port] && read < ar_count[0]; read++) begin
+        if (reads[port][read] != reads[0][read]) begin
+          fail($sformatf("symmetry: read %0d on port %0d: %s; on port 0: %s", read, port, reads[port][read],
+                         reads[0][read]));
+          break;
+        end
+      end
+    end
+    $display("symmetry: %0d reads on each port, the last %0d cycles after the first", ar_count[0],
+             ar_cycle[0][ar_count[0] - 1] - ar_cycle[0][0]);
+  endtask
+
   initial begin
     string path;
 
@@ -1647,6 +1783,7 @@ module sge_top_tb;
     completion_first = -1;
     measuring = 1'b0;
     watch_ar = 1'b0;
+    ar_logging = 1'b0;
     first_ar_cycle = -1;
     last_burst_cycle = 0;
     bursts_ended = 0;
@@ -1691,6 +1828,7 @@ module sge_top_tb;
       "power": run_power();
       "latency": run_latency();
       "resets": run_resets();
+      "symmetry": run_symmetry();
       default: fail({"unknown test ", test});
     endcase
 
