@@ -1771,7 +1771,7 @@ module sge_top_tb;
         end
       end
     end
-    $display("symmetry: %0d reads on each port, the last %0d cycles after the first", ar_count[0],
+    $display("symmetry: %0d reads on port 0, the last %0d cycles after the first", ar_count[0],
              ar_cycle[0][ar_count[0] - 1] - ar_cycle[0][0]);
   endtask
 
