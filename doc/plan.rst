@@ -1022,6 +1022,44 @@ beats.
 Without it, as in survivor 0 of sign-off's mutant check, the buffer overflowed within 4,000 cycles of the RTL
 simulation at each of 40 seeds, and the run failed on the pooled data or hung.
 
+Symmetry run
+============
+
+The four slices are one design, and the top handles its two chains alike, so a slice's reads follow only from its
+own range and from what its read port returns.
+The top testbench's symmetry run (``+test=symmetry``) compares the four read ports with each other.
+That catches a slice that keeps to the interface but behaves unlike its neighbours, and needs no cycle-exact
+latency through a slice.
+
+The run gathers one descriptor of 512 bags whose four ranges have one shape.
+Every range has the same 128 bags of the same two-byte indices, and the lists are placed so that each range's
+offsets and indices start at the same point of a 256-byte block, because the walker splits its list reads at those
+blocks.
+The memory has a fixed latency of 50 cycles, with no jitter and no interleaving, and never holds AR or R back.
+The bench logs every AR at the pins and requires ports 1, 2 and 3 to repeat port 0 read for read:
+
+* the same ARID and ARLEN,
+* the same list or table, and the same address less that range's own base,
+* the same number of cycles after the port's first AR.
+
+It also checks every bag, the read counts and the registers, as the other gathers do.
+
+The comparison holds for inner and outer slices alike.
+Each slice starts from reset and sees the same inputs as the others, only later or earlier.
+Inner and outer slices differ in when their command arrives and in the outer slice's results that pass through the
+inner one, and results can reach a slice's reads only once all eight of its accumulator slots are in use.
+Every bag has 6 rows or more, 96 cycles of a slice at LANES 8, so the four slices together finish at most one bag
+every 24 cycles on average, while the write port takes one every 16, and the slots never fill.
+
+Two top mutants passed every other run and fail this one (record 2026-12-26_symmetry_run).
+With ``u_slice0`` clocked on the falling edge, each memory round trip of that slice is one cycle shorter, so its
+first index read follows its first AR by 67 cycles where the other ports show 68.
+With ``last_index`` toggled at each list AR in ``u_slice2``'s fetch, the walker takes the other of two list reads
+that are ready together.
+The first 24 bags of each range have 16 rows for that case.
+Early in the range the next index read and the second offset read then both wait for the whole 8-beat list FIFO,
+and port 2 issues an index read where the other ports issue an offset read.
+
 Equivalent mutants
 ==================
 

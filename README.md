@@ -259,12 +259,12 @@ empty.
   their clock at idle, so the top's own cells idle at 53.3% of their own full-gather power (12.45 against
   23.36 mW, `make idle-power-block` on the layouts of commit 9ce036e). The whole block's run takes about an hour and is not in CI (its failing cases are).
 - **Mutant survivors**: slice 3 of 30 (0, 9, 29) and 2 of 20 (98, 107), top 1 of 30 (21) and 2 of 20 (96, 106);
-  five of them are proved equivalent in the plan (section Equivalent mutants); slice 0, top 21 and top 106 have no
-  killing test ([record](runs/2026-12-25_mutants.rst)). A bench check that each slice's outputs change only at
-  rising edges of clk killed top 21 in the project's own RTL runs, but sign-off's mutant and gate-level runs build
-  the bench on a flattened design with no slice scope, where its reads of the slices' pins don't build; it was
-  taken out before it landed. A check at the top's pins would need a cycle-exact latency through the slice, which
-  the plan doesn't give.
+  five of them are proved equivalent in the plan (section Equivalent mutants), and slice 0 has no killing test
+  ([record](runs/2026-12-25_mutants.rst)). Top 21 and 106 now fail the top bench's symmetry run, which compares the
+  four read ports with each other (plan, section Symmetry run): built on the mutant netlist of the top's final
+  sign-off, the bench fails that run on each of them and passes every run with no mutant on
+  ([record](runs/2026-12-26_symmetry_run.rst)). Sign-off's mutant check has not been run since, so the counts
+  above are still those of the final sign-off.
 - **Scan muxes rebuilt by repair**: timing repair rebuilt some scan muxes under other names in the routed
   netlists, 8 of 624 in the slice and 13 of 733 at the top (one, in an earlier layout, as an `AO21` and an
   `AOI22`).
