@@ -23,7 +23,7 @@ Twelve such bags were not enough.
 Method
 ------
 
-The bench of commit 3e6dedc was built on the mutant netlist that the final sign-off wrote, with the Verilator
+The bench of commit c6221d4 was built on the mutant netlist that the final sign-off wrote, with the Verilator
 command lines that sign-off keeps beside its mutant runs and the ``rtl/`` and ``tb/`` of that commit, and run from
 the project's root as
 ``bench +verilator+seed+1 +verilator+rand+reset+1 +test=symmetry +period_ns=0.909 +signoff_mutant=N``.
