@@ -62,3 +62,4 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26_sge_top_hold_repair 9ce036e,9ce036e,sge_top,gds,5.5,0.0,8.6,0,0,5539.8,the 10 ps for the repair on extracted wires alone; utilisation 63.48%; 2487 hold cells of 35816
 2026-12-26_sge_top_final_signoff,9ce036e,sge_top,signoff,12.5,0.0,4.2,0,0,5352.7,SIGNOFF PASS 29 checks; IR VDD_AO 0.75% VDD_SW 1.09% VSS 0.83%; 2487 hold cells of 35816
 2026-12-26_sge_slice_bench_signoff,01f3b2e,sge_slice,signoff,25.4,0.0,11.3,0,0,13191.2,SIGNOFF PASS 28 checks; trains run added; mutants 28 of 30 and 18 of 20
+2026-12-26_sge_top_bench_signoff,01f3b2e,sge_top,signoff,12.5,0.0,4.2,0,0,5352.7,SIGNOFF PASS 29 checks on the layouts of 9ce036e; symmetry run added; mutants 30 of 30 and 19 of 20
