@@ -234,9 +234,8 @@ Item                             State
 ===============================  ===================================================================================
 Idle power of the top's cells    The whole block meets 15% (DR-25); the top's own registers keep their clock at idle,
                                  so the top's own cells idle at about half their full-gather power (DR-15)
-Mutant survivors                 Slice survivor 0 has no killing test; top survivors 21 and 106 fail the symmetry
-                                 run (plan, Symmetry run), which sign-off's mutant check has not yet counted; five
-                                 more are proved equivalent (plan, Equivalent mutants)
+Mutant survivors                 Five are left, each argued in the plan to change no output (Equivalent mutants);
+                                 the trains and symmetry runs catch the three that had no test
 Scan muxes                       Timing repair rebuilt some scan muxes under other names; they shift, but are not
                                  held as dont_touch
 Scan checks                      The top's flush runs on the whole block with the slices' own chains. SCOAP leaves

@@ -14,18 +14,18 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 
 ![The top level after routing](doc/images/sge_top_routed.png)
 
-**Both levels are signed off.** `signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS on the slice's
-layout of commit c5a40b5 (28 checks passed, lock included, run 2026-12-25_sge_slice_final_signoff; the slice's
-layout is unchanged since), and `signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS on the top's layout of
-commit 9ce036e (run 2026-12-26_sge_top_final_signoff), with nothing in `signoff/pending`. Every flop but the
-synchronisers' stages is on a scan chain, and the top now holds 2,487 hold cells (6.9% of its cells) instead of
-4,943 (12.9%) and 7,546 (18.3%).
+**Both levels are signed off.** At commit 01f3b2e, `signoff run signoff/sge_slice.toml --record` gave SIGNOFF
+PASS on the slice's layout of commit c5a40b5 (28 checks passed, lock included, run
+2026-12-26_sge_slice_bench_signoff; the slice's layout is unchanged since), and `signoff run signoff/sge_top.toml
+--record` gave SIGNOFF PASS on the top's layout of commit 9ce036e (29 checks, run 2026-12-26_sge_top_bench_signoff),
+with nothing in `signoff/pending`. Commits after 9ce036e change the benches, the scan flush, documents and records,
+not the layouts. Every flop but the synchronisers' stages is on a scan chain, the top holds 2,487 hold cells (6.9% of
+its cells) instead of 4,943 (12.9%) and 7,546 (18.3%), and every mutant survivor left is one that the plan argues
+changes no output.
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
-CI (`bash .ci/run` on a clean clone of commit 9ce036e with an empty HOME) passed all 30 stages in 85 min beside the
-top's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte. Later commits
-change documents, pictures, run records and one comment in `flow/sge_top/setup.tcl`, after which `make gds-top`
-rebuilt the top from its floorplan to the same GDS bytes.
+CI (`bash .ci/run` on a clean clone of commit 01f3b2e with an empty HOME) passed all 30 stages in 70 min beside the
+slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
@@ -36,12 +36,12 @@ sign-off runs (`signoff run --record`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +25.4 ps, hold +11.3 ps, every mode and corner | run 2026-12-25_sge_slice_final_signoff (layout of commit c5a40b5, equal to that of fcb74f9) |
-| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +12.5 ps (SS), hold +4.2 ps (FF), 72 of 72 items | run 2026-12-26_sge_top_final_signoff (commit 9ce036e) |
-| Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | run 2026-12-25_sge_slice_final_signoff (goals) |
-| Die area, sge_top | at most 163,003 um2 | 155,160 um2 (557.064 x 278.532 um) | run 2026-12-26_sge_top_final_signoff (goals) |
+| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +25.4 ps, hold +11.3 ps, every mode and corner | run 2026-12-26_sge_slice_bench_signoff (layout of commit c5a40b5, equal to that of fcb74f9) |
+| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +12.5 ps (SS), hold +4.2 ps (FF), 72 of 72 items | run 2026-12-26_sge_top_bench_signoff (layouts of commit 9ce036e) |
+| Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | run 2026-12-26_sge_slice_bench_signoff (goals) |
+| Die area, sge_top | at most 163,003 um2 | 155,160 um2 (557.064 x 278.532 um) | run 2026-12-26_sge_top_bench_signoff (goals) |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb, bench check of CI |
-| Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-25_sge_slice_final_signoff (bench_cycles_per_row) |
+| Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-26_sge_slice_bench_signoff (bench_cycles_per_row) |
 | Cells per slice | about 70,000 | 69,943 synthesised, 83,510 standard cells routed | run 2026-12-25_sge_slice_final_signoff (synth_cells), `make measure` |
 | Cells at the top | about 30,000 | 26,209 synthesised, 35,816 standard cells routed (2,487 of them hold cells) | run 2026-12-26_sge_top_final_signoff (synth_cells), `make measure` and `make clock-report` on the layouts of commit 9ce036e |
 | Utilisation, slice | at least 63% | 66.93% | `make measure` on the slice's layout of commit c5a40b5 (unchanged since) |
@@ -50,25 +50,27 @@ sign-off runs (`signoff run --record`).
 | Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` on the layouts of commit 9ce036e |
 | SLVT share, all levels | at most 35% of cells | 1.67% (6,182 of 369,856 standard cells) | `make measure` on the layouts of commit 9ce036e |
 | Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +10.3 ps, FF hold +10.3 ps; shift SS hold +31.7 ps, FF +10.3 ps; no failing endpoint; budgets from the top's own registers | `make flat-timing` on the layouts of commit 9ce036e |
-| IR drop, slice (own share) | 0.6% | VDD_SW 0.46%, VSS 0.44% | run 2026-12-25_sge_slice_final_signoff |
-| IR drop, top | 2.4% | VDD_AO 0.75%, VDD_SW 1.09%, VSS 0.83% | run 2026-12-26_sge_top_final_signoff |
+| IR drop, slice (own share) | 0.6% | VDD_SW 0.46%, VSS 0.44% | run 2026-12-26_sge_slice_bench_signoff |
+| IR drop, top | 2.4% | VDD_AO 0.75%, VDD_SW 1.09%, VSS 0.83% | run 2026-12-26_sge_top_bench_signoff |
 | Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.50% to 1.55%, VSS 1.13% to 1.26% | `make stacked-ir` on runs 2026-12-25_sge_slice_final_signoff and 2026-12-26_sge_top_final_signoff |
-| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | both final sign-off runs; CI |
-| Mutants, slice | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 2026-12-25_sge_slice_final_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-26_sge_top_final_signoff ([record](runs/2026-12-25_mutants.rst) for the survivors) |
+| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff; CI |
+| Mutants, slice | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 2026-12-26_sge_slice_bench_signoff ([record](runs/2026-12-26_mutants.rst) for the survivors) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 2026-12-26_sge_top_bench_signoff ([record](runs/2026-12-26_mutants.rst) for the survivors) |
 | Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit 9ce036e; `clamps-netlist-bad` in CI |
 | Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit 9ce036e |
 | Idle standard-cell power | at most 15% of full gather | whole block 5.7% (12.56 mW against 222.2 mW) | `make idle-power-block` on the layouts of commit 9ce036e ([record](runs/2026-12-26_sge_top_final_signoff.rst); method in [record](runs/2026-12-25_idle_power_block.rst)) |
 | Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 15 of 1,245 and 1 of 1,235; top 8 clk chains of 948 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit 9ce036e ([record](runs/2026-12-25_scan_muxes.rst)) |
 | Test points (SCOAP) | where the measures call for them | none called for: clamp enables CC1 2 to 5, root clock-gate enables 2, no flop off the chains at 100 or more | `make scoap` on the synthesised netlists and the placed mux lists ([doc/testability.rst](doc/testability.rst)) |
-| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-26_sge_top_final_signoff |
+| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-26_sge_top_bench_signoff |
 
 
 LANES is 8: the plan sets it to the value whose slice synthesis comes nearest 70,000 cells.
 
 ## Sign-off of the top
 
-The whole run on the layouts of commit 9ce036e ([record](runs/2026-12-26_sge_top_final_signoff.rst)):
+The whole run at commit 01f3b2e on the layouts of commit 9ce036e
+([record](runs/2026-12-26_sge_top_bench_signoff.rst); the same figures as run 2026-12-26_sge_top_final_signoff,
+[record](runs/2026-12-26_sge_top_final_signoff.rst), before the bench changes):
 
 ```
 PASS  electrical   19 of 19 items passed
@@ -133,7 +135,8 @@ change at the top, see "RTL freeze"). Then the top's clock stage, repair estimat
 hold cells (record 2026-12-25_sge_top_clock_hold), and then its hold repair (record
 2026-12-26_sge_top_hold_repair). Both levels were laid out again and signed off on the final layouts in the working
 tree (runs 2026-12-25_sge_slice_final_signoff and 2026-12-26_sge_top_final_signoff), and the project's own checks
-ran on them. `make signoff` from a fresh clone has not been run on these commits, so they carry no release number.
+ran on them. The benches then gained the trains and symmetry runs, and both levels were signed off again on the same
+layouts (runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff). `make signoff` from a fresh clone has not been run on these commits, so they carry no release number.
 
 ## Building
 
@@ -235,6 +238,14 @@ One command rebuilds every layout and runs every check from committed files: `ma
   puts the top's tree 10 ps later there at FF than the router's does; the repair on extracted wires now gives
   those registers 10 ps more margin. About 1,650 of the cells left sit on the read-data inputs, one a pin: their
   budget, 0 ps from the mean clock arrival with the 5% derates on both clock paths, calls for them.
+- **Mutant survivors**: slice 28 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (runs
+  2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff). Slice survivor 0, an R flow control
+  that leaves the bank-0 beat in return stage 1 out of its count, overflows bank 0's write buffer in the slice
+  bench's trains run (plan, section Slice testbench); top survivors 21 (`u_slice0` on the falling edge) and 106
+  (another order of list reads in `u_slice2`) fail the top bench's symmetry run, which gives the four slices the
+  same work and compares their read ports (plan, section Symmetry run). The five left (slice 9, 29, 98, 107 and
+  top 96) are argued in the plan's section Equivalent mutants to change no output; sign-off's own proof did not
+  decide them in its time ([record](runs/2026-12-26_mutants.rst)).
 - **Layout reproducibility**: the GDS carries no timestamps, so a rebuild from a clean checkout gives the GDS that
   sign-off judged; the layout scripts reach the router's own commands only through `tools/router_hooks.tcl` and,
   for the top's hold repair, `tools/router_hold.tcl`.
@@ -258,26 +269,30 @@ empty.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
   their clock at idle, so the top's own cells idle at 53.3% of their own full-gather power (12.45 against
   23.36 mW, `make idle-power-block` on the layouts of commit 9ce036e). The whole block's run takes about an hour and is not in CI (its failing cases are).
-- **Mutant survivors**: slice 3 of 30 (0, 9, 29) and 2 of 20 (98, 107), top 1 of 30 (21) and 2 of 20 (96, 106);
-  five of them are proved equivalent in the plan (section Equivalent mutants), and slice 0 has no killing test
-  ([record](runs/2026-12-25_mutants.rst)). Top 21 and 106 now fail the top bench's symmetry run, which compares the
-  four read ports with each other (plan, section Symmetry run): built on the mutant netlist of the top's final
-  sign-off, the bench fails that run on each of them and passes every run with no mutant on
-  ([record](runs/2026-12-26_symmetry_run.rst)). Sign-off's mutant check has not been run since, so the counts
-  above are still those of the final sign-off.
+- **Random starts in the RTL bench**: from Verilator's random start with seed 1 (`+verilator+rand+reset+2`) the
+  top bench stops at 1 ns, before any reset, on the RTL's assertion `a_no_overflow` in `u_slice3`, since the bench
+  holds `rst_n` high at the start to give the resets a falling edge; on the RTL as sign-off's mutant check reads it,
+  seed 2 reports `arvalid not 0 in reset`, since the simulator models an asynchronous reset by its falling edge and
+  a synchroniser that starts at 0 gives none. Both fail the bench of commit e34a1f9 the same way; sign-off's
+  gate-level runs (three random starts and all ones) pass ([record](runs/2026-12-26_mutants.rst)).
+- **Mutant tests that rest on timing**: the trains run reaches the write buffer's limit only with the rows paced
+  against the reader's 16 cycles a row, and the symmetry run catches survivor 106 only with the first 24 bags of
+  each range at 16 rows; a change of the slice's timing may call for new spacing.
 - **Scan muxes rebuilt by repair**: timing repair rebuilt some scan muxes under other names in the routed
   netlists, 8 of 624 in the slice and 13 of 733 at the top (one, in an earlier layout, as an `AO21` and an
   `AOI22`).
   They still shift, and the flush traces chains through each cell's logic, but the muxes are not held as
   dont_touch.
 - **Scan limits of the checks**: the SCOAP figures come from the synthesised netlists and leave out the muxes' own
-  gates. No ATPG has been run.
+  gates. No ATPG has been run. In the flush's failing case the slices already reset before the top's chains start
+  shifting, so that case alone does not show a reset that comes only while the top shifts
+  ([record](runs/2026-12-26_scan_flush_block.rst)).
 - **Slice reset in capture**: the plan took the slices' reset from `rst_n` in `scan_mode`, so a tester could pulse
   it in capture. That mux failed sign-off's reset crossing check (synthesis added a consensus term), so the slices'
   reset is held off in `scan_mode` instead; a capture can't reset a slice.
 - **No fresh-clone run of the current commit**: both sign-off runs and the project's checks ran in the working
   tree's build on the final layouts; `make signoff` from a fresh clone was last run for Release 1.0. CI's clean
-  clone of commit 9ce036e rebuilt both layouts, GDS included, byte for byte.
+  clone of commit 01f3b2e rebuilt both layouts, GDS included, byte for byte.
 
 ## RTL freeze
 
