@@ -266,6 +266,8 @@ empty.
   the cells that sat there came from the router's padding) but because the router's extraction reads the top's
   clock tree some 10 ps faster at FF than sign-off's does. The flow makes up for it with a margin at that one group
   of ends, measured on one layout; the two extractions were not matched, and the worst hold at sign-off is +4.2 ps.
+  Net by net, sign-off reads most nets 5 to 15% lighter than the router, but the top's ten largest clock nets 3 to
+  11% heavier ([record](runs/2026-12-26_extraction_compare.rst)).
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
   their clock at idle, so the top's own cells idle at 53.3% of their own full-gather power (12.45 against
   23.36 mW, `make idle-power-block` on the layouts of commit 9ce036e). The whole block's run takes about an hour and is not in CI (its failing cases are).
