@@ -259,7 +259,9 @@ empty.
   (`make clock-report` on the layouts of commit 9ce036e, one session a corner). 2,487 hold cells remain (6.9% of the
   top's cells), some 1,650 of them one HB4xp67 on each read-data input
   ([record](runs/2026-12-26_sge_top_hold_repair.rst)). Neither a faster tree to the slices' pins nor read ports
-  clocked further ahead of the mean (they lead it by 10 to 22 ps at SS, against sign-off's 45 ps) was tried; input
+  clocked further ahead of the mean (they lead it by 10 to 22 ps at SS, against sign-off's 45 ps) was tried; the
+  second meets a limit of its own, since the read ports' registers also take `arready`, and the worst setup path at
+  sign-off (+12.5 ps) is `axr3_arready` into `u_axr3.outstanding[1]`, which each picosecond of extra lead would cut; input
   port buffers made delay cells would save 500 to 1,000 more cells on the global routes, but broke setup on ports
   with several loads until the next repair, and were left out. The paths from the slices into the top are
   hold-critical at sign-off not through the tree as built (on the router's estimates one such end fell short, and
