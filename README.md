@@ -18,8 +18,9 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 PASS on the slice's layout of commit c5a40b5 (28 checks passed, lock included, run
 2026-12-26_sge_slice_bench_signoff; the slice's layout is unchanged since), and `signoff run signoff/sge_top.toml
 --record` gave SIGNOFF PASS on the top's layout of commit 9ce036e (29 checks, run 2026-12-26_sge_top_bench_signoff),
-with nothing in `signoff/pending`. Commits after 9ce036e change the benches, the scan flush, documents and records,
-not the layouts. Every flop but the synchronisers' stages is on a scan chain, the top holds 2,487 hold cells (6.9% of
+with nothing in `signoff/pending`. Commits after 9ce036e change the benches, the scan flush, a measurement script,
+documents, records and one comment in `flow/sge_top/setup.tcl`, not the layouts; CI rebuilt both GDS files from
+commit 01f3b2e byte for byte. Every flop but the synchronisers' stages is on a scan chain, the top holds 2,487 hold cells (6.9% of
 its cells) instead of 4,943 (12.9%) and 7,546 (18.3%), and every mutant survivor left is one that the plan argues
 changes no output.
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
