@@ -65,9 +65,10 @@ Weaknesses seen on the way
   If the adder or reader timing changes, the run may need new spacing to reach the buffer's limit.
 - The symmetry run needs the first 24 bags of each range at 16 rows; with bags of 4 to 8 rows throughout, survivor
   106 passed it.
-- From Verilator's random start with seed 1 (``+verilator+rand+reset+2``), the RTL bench stops at 1 ns, before any
-  reset, on ``a_no_overflow`` in ``u_slice3``: the bench holds ``rst_n`` high at the start to give the resets a
-  falling edge, so the RTL's assertions act on the random start state.
+- From Verilator's random start with seed 1 (``+verilator+rand+reset+2``), the RTL bench stops at 1 ns on
+  ``a_no_overflow`` in ``u_slice3``. A waveform of the first 3 ns shows bank 0's count starting at 5 with a push
+  pending, no edge of the slice's clock, and the failure at the instant ``rst_n`` first falls: the simulator judges
+  the property as the reset asserts, before its disable acts.
   On the mutant build (the RTL as sign-off reads it) seed 2 reports ``arvalid not 0 in reset`` in the first reset:
   the simulator models an asynchronous reset by its falling edge, and a synchroniser that starts at 0 gives none.
   Both fail the workload run of the bench before these changes as well; sign-off's gate-level runs (three random

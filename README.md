@@ -275,8 +275,9 @@ empty.
   their clock at idle, so the top's own cells idle at 53.3% of their own full-gather power (12.45 against
   23.36 mW, `make idle-power-block` on the layouts of commit 9ce036e). The whole block's run takes about an hour and is not in CI (its failing cases are).
 - **Random starts in the RTL bench**: from Verilator's random start with seed 1 (`+verilator+rand+reset+2`) the
-  top bench stops at 1 ns, before any reset, on the RTL's assertion `a_no_overflow` in `u_slice3`, since the bench
-  holds `rst_n` high at the start to give the resets a falling edge; on the RTL as sign-off's mutant check reads it,
+  top bench stops at 1 ns on the RTL's assertion `a_no_overflow` in `u_slice3`: the write buffer's count starts at
+  5, and the assertion fires at the instant `rst_n` first falls, with no clock edge before it, so the simulator
+  judges it as the reset asserts, before its disable acts; on the RTL as sign-off's mutant check reads it,
   seed 2 reports `arvalid not 0 in reset`, since the simulator models an asynchronous reset by its falling edge and
   a synchroniser that starts at 0 gives none. Both fail the bench of commit e34a1f9 the same way; sign-off's
   gate-level runs (three random starts and all ones) pass ([record](runs/2026-12-26_mutants.rst)).
