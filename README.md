@@ -26,7 +26,8 @@ changes no output.
 Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
 CI (`bash .ci/run` on a clean clone of commit 01f3b2e with an empty HOME) passed all 30 stages in 70 min beside the
-slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte.
+slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; a clean clone of
+commit f7d34c4 (records and documents since) passed all 30 again in 66 min with the same GDS bytes.
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
