@@ -35,11 +35,12 @@ LEVEL_SDC_sge_top := $(wildcard constraints/sge_top_*.sdc) constraints/sge_margi
 
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only when they change,
-# so a stage reruns on content alone.
+# so a stage reruns on content alone. Each make writes its own new copy, since CI's lanes run side by side and
+# each of them weighs the stamps of the stages that it reads.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 STAMPS := $(BUILD)/stamps
@@ -128,16 +129,52 @@ validate:
 
 # What CI runs; every stage runs, and the last line counts them
 # CI takes both levels through routing; the netlist checks read the routed netlists.
-TEST_STAGES := model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top place-top check-floorplan check-floorplan-bad early-placed
-TEST_STAGES += gds-slice gds-top routed-check routed-check-bad
+TEST_STAGES := views model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top place-top check-floorplan check-floorplan-bad early-placed
+TEST_STAGES += gds-slice gds-top routed-check routed-check-bad stages-bad
+
+# CI's schedule: phases separated by ';', lanes side by side separated by '|' (scripts/run_stages.py).
+# The memories' views come first, since both lanes of the second phase read them. The benches and mutants run
+# beside synthesis and layout on six sign-off jobs against the layout's eight threads; then the checks of the
+# netlists and layouts run in four lanes, each with its own build folders.
+TEST_SCHEDULE := views ;
+TEST_SCHEDULE += SIGNOFF_JOBS=6 model-test bench $(if $(MUTANT_LEVELS),mutants) | place-top gds-slice gds-top ;
+TEST_SCHEDULE += early-slice early-top idle-power-block-bad | early-placed
+TEST_SCHEDULE += | check-floorplan check-floorplan-bad routed-check routed-check-bad equiv-slice equiv-top-placed equiv-top
+TEST_SCHEDULE +=   measure measure-bad power-sources-bad stacked-ir-bad clamps-netlist clamps-netlist-bad iso-netlist stages-bad
+TEST_SCHEDULE += | scan-flush scan-flush-bad reset-test reset-test-bad scoap-bad flat-timing-bad
+
+RUN_STAGES := python3 scripts/run_stages.py
 
 test:
-	@passed=0; failed=0; \
-	for stage in $(TEST_STAGES); do \
-	  if $(MAKE) --no-print-directory -k $$stage NETLIST_STAGE=final; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$stage"; fi; \
+	@$(RUN_STAGES) --stages "$(TEST_STAGES)" --schedule "$(TEST_SCHEDULE)" --log-dir $(BUILD)/ci -- \
+	  $(MAKE) --no-print-directory -k {stage} NETLIST_STAGE=final
+
+# The runner's failing cases: a stage that fails must be counted, and a schedule that leaves out, repeats or
+# invents a stage must stop the run before any stage starts.
+STAGES_BAD := tests/cases/run_stages
+
+.PHONY: stages-bad
+
+stages-bad:
+	@status=0; \
+	for case in \
+	  "fails|1|2 passed, 1 failed|good_a bad good_b|good_a | bad good_b" \
+	  "left_out|2|left out: good_b|good_a good_b|good_a" \
+	  "twice|2|named more than once: good_a|good_a good_b|good_a ; good_a good_b" \
+	  "unknown|2|not a stage: other|good_a|good_a other" \
+	  "good|0|2 passed, 0 failed|good_a good_b|good_a | good_b"; \
+	do \
+	  name=$${case%%|*}; rest=$${case#*|}; code=$${rest%%|*}; rest=$${rest#*|}; message=$${rest%%|*}; \
+	  rest=$${rest#*|}; stages=$${rest%%|*}; schedule=$${rest#*|}; \
+	  output=$$($(RUN_STAGES) --stages "$$stages" --schedule "$$schedule" --log-dir $(BUILD)/stages_bad/$$name -- \
+	    bash $(STAGES_BAD)/stage.sh {stage} 2>&1); exit_code=$$?; \
+	  if [ $$exit_code -eq $$code ] && printf '%s\n' "$$output" | grep -qF -- "$$message"; then \
+	    echo "run_stages $$name: exit $$exit_code and '$$message', as it must"; \
+	  else \
+	    echo "run_stages $$name: exit $$exit_code, expected $$code and '$$message'"; printf '%s\n' "$$output"; status=1; \
+	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/early $(BUILD)/checks $(BUILD)/handoff $(STAMPS)
