@@ -27,7 +27,9 @@ Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below)
 signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
 CI (`bash .ci/run` on a clean clone of commit 01f3b2e with an empty HOME) passed all 30 stages in 70 min beside the
 slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; a clean clone of
-commit f7d34c4 (records and documents since) passed all 30 again in 66 min with the same GDS bytes.
+commit f7d34c4 (records and documents since) passed all 30 again in 66 min with the same GDS bytes. Since commit
+9559565 CI runs its stages in phases of side-by-side lanes: a clean clone of that commit passed all 32 stages in
+32 min, beside a sign-off run, with the same GDS bytes ([record](runs/2026-12-26_ci_lanes.rst)).
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
 ## Targets and results
@@ -150,7 +152,7 @@ The Murphi protocol models need the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: model tests, both benches, coverage and mutants of both levels, `--early` on both synthesised and both placed levels, both levels through detailed routing and GDS, the routed check (router markers, wiring faults, slack against the pending list) and its failing cases, equivalence of both routed levels and the placed top, the layout measurements, and the clamp check, isolation test, scan flush and reset test on the routed netlists, each project check with its failing cases |
+| `make test` | What CI runs, in the phases and side-by-side lanes of `TEST_SCHEDULE` in the Makefile (`make stages-bad`: the runner's failing cases): the memories' views, model tests, both benches, coverage and mutants of both levels, `--early` on both synthesised and both placed levels, both levels through detailed routing and GDS, the routed check (router markers, wiring faults, slack against the pending list) and its failing cases, equivalence of both routed levels and the placed top, the layout measurements, and the clamp check, isolation test, scan flush and reset test on the routed netlists, each project check with its failing cases |
 | `make bench`, `make mutants` | Both benches on the RTL; coverage and mutants of both levels |
 | `make synth-slice`, `make synth-top` | Synthesis at the slow corner |
 | `make place-slice`, `make place-top` | Outline, floorplan, grid, scan, placement |
