@@ -262,9 +262,15 @@ empty.
 - **Clock tree and hold**: the top's tree is balanced against the slices' own latency, some 550 to 605 ps at SS
   (`make clock-report` on the layouts of commit 9ce036e, one session a corner). 2,487 hold cells remain (6.9% of the
   top's cells), some 1,650 of them one HB4xp67 on each read-data input
-  ([record](runs/2026-12-26_sge_top_hold_repair.rst)). Neither a faster tree to the slices' pins nor read ports
-  clocked further ahead of the mean (they lead it by 10 to 22 ps at SS, against sign-off's 45 ps) was tried; the
-  second meets a limit of its own, since the read ports' registers also take `arready`, and the worst setup path at
+  ([record](runs/2026-12-26_sge_top_hold_repair.rst)). Those 1,650 follow from the read-data inputs' budget of
+  0 ps minimum input delay: each input's hold counts the 5% derates on both sides of the clock latency, the 8 ps
+  uncertainty and the flop's hold time, some 45 ps at FF against the port buffer's and the AO32's 25 to 35 ps. A
+  faster tree to the slices' pins was not tried, and by these figures would not remove them: the slices' clock pins
+  sit at some 92 ps at FF and their registers at 315 to 337 ps, so with no tree at all above the pins the latency
+  would still be some 230 ps and each input would still need some 35 ps (a reasoning on the figures of the two
+  records and `make clock-report`, not a run). Read ports
+  clocked further ahead of the mean (they lead it by 10 to 22 ps at SS, against sign-off's 45 ps) were not tried
+  either; that meets a limit of its own, since the read ports' registers also take `arready`, and the worst setup path at
   sign-off (+12.5 ps) is `axr3_arready` into `u_axr3.outstanding[1]`, which each picosecond of extra lead would cut; input
   port buffers made delay cells would save 500 to 1,000 more cells on the global routes, but broke setup on ports
   with several loads until the next repair, and were left out. The paths from the slices into the top are
