@@ -23,8 +23,10 @@ documents, records and one comment in `flow/sge_top/setup.tcl`, not the layouts;
 commit 01f3b2e byte for byte. Every flop but the synchronisers' stages is on a scan chain, the top holds 2,487 hold cells (6.9% of
 its cells) instead of 4,943 (12.9%) and 7,546 (18.3%), and every mutant survivor left is one that the plan argues
 changes no output.
-Both runs used the working tree's build. Release 1.0 (commit 09d5703, see below) is the last state that `make
-signoff` rebuilt and signed off from a fresh clone; no fresh-clone run has been made of the current commit.
+Both runs used the working tree's build. Release 1.1 (commit e18b02b, see below) is `make signoff` from a fresh
+clone with an empty build folder: it rebuilt both GDS files byte for byte, and both levels gave SIGNOFF PASS there
+with the same figures, and every one of the project's own checks passed (13 of 13 steps,
+[record](runs/2026-12-26_release_1_1.rst)).
 CI (`bash .ci/run` on a clean clone of commit 01f3b2e with an empty HOME) passed all 30 stages in 70 min beside the
 slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; a clean clone of
 commit f7d34c4 (records and documents since) passed all 30 again in 66 min with the same GDS bytes. Since commit
@@ -119,6 +121,17 @@ None of them is committed. Chip integration is described in [doc/integration.rst
 and registers in [doc/interface.rst](doc/interface.rst), and the power grid in
 [doc/power_grid.rst](doc/power_grid.rst).
 
+## Release 1.1
+
+Release 1.1 rests on commit e18b02b and on its `make signoff` run from a fresh clone with an empty build folder, an
+empty HOME and the lock beside it, recorded in [runs/2026-12-26_release_1_1.rst](runs/2026-12-26_release_1_1.rst):
+13 of 13 steps passed in 4 h 20 min. Both levels give SIGNOFF PASS with their lock checks (slice 28 checks, top 29),
+on GDS files byte for byte those of runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff,
+and the scan flush, clamp check, isolation test, flat timing, stacked IR, the whole block's idle power (5.7%), the
+layout measurements and the four-state reset test pass on the final netlists and layouts. The hand-off views of
+both levels came from this run's layouts (`make handoff`). The commits after it change CI's schedule and stamps,
+the README and records, and no design, bench, constraint, layout script or sign-off configuration.
+
 ## Release 1.0
 
 Release 1.0 rests on commit 09d5703 and on its `make signoff` run from a fresh clone with an empty build folder,
@@ -140,7 +153,7 @@ hold cells (record 2026-12-25_sge_top_clock_hold), and then its hold repair (rec
 2026-12-26_sge_top_hold_repair). Both levels were laid out again and signed off on the final layouts in the working
 tree (runs 2026-12-25_sge_slice_final_signoff and 2026-12-26_sge_top_final_signoff), and the project's own checks
 ran on them. The benches then gained the trains and symmetry runs, and both levels were signed off again on the same
-layouts (runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff). `make signoff` from a fresh clone has not been run on these commits, so they carry no release number.
+layouts (runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff). Release 1.1 is these layouts, rebuilt and signed off from a fresh clone.
 
 ## Building
 
@@ -305,9 +318,9 @@ empty.
 - **Slice reset in capture**: the plan took the slices' reset from `rst_n` in `scan_mode`, so a tester could pulse
   it in capture. That mux failed sign-off's reset crossing check (synthesis added a consensus term), so the slices'
   reset is held off in `scan_mode` instead; a capture can't reset a slice.
-- **No fresh-clone run of the current commit**: both sign-off runs and the project's checks ran in the working
-  tree's build on the final layouts; `make signoff` from a fresh clone was last run for Release 1.0. CI's clean
-  clone of commit 01f3b2e rebuilt both layouts, GDS included, byte for byte.
+- **Release run time**: `make signoff` runs its steps one after the other and took 4 h 20 min for Release 1.1;
+  the project's checks (flat timing 46 min, the whole block's idle power 56 min) could run beside the sign-off
+  runs, but that was not tried.
 
 ## RTL freeze
 
