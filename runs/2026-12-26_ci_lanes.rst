@@ -45,4 +45,20 @@ Before this run, phase 3 alone was run on a build in which every stage before it
 
 Weakness: when a layout stage of phase 2 fails, several lanes of phase 3 ask make for the same missing layout at
 once and each starts the failing stage again, side by side; their results are then not to be trusted beyond the
-first failure. Not tried: a run on an otherwise idle machine.
+first failure.
+
+Second run, on an idle machine
+------------------------------
+
+``bash .ci/run`` on a clean clone of commit 42a2853 (README and records since commit 9559565) with an empty HOME,
+started 2026-12-26 16:37 UTC with nothing else running::
+
+    [ 13:14] gds-top passed in 7 min 8 s
+    [ 17:49] mutants passed in 15 min 45 s
+    [ 26:06] early-placed passed in 8 min 16 s
+    [ 28:20] idle-power-block-bad passed in 6 min 27 s
+    [ 28:43] flat-timing-bad passed in 8 min 53 s
+    32 passed, 0 failed
+
+The job took 30 min with its packages, and both GDS files again had the bytes above. The mutants of phase 2 now set
+its length; the layout lane ended 4.5 min before them.
