@@ -60,5 +60,5 @@ started 2026-12-26 16:37 UTC with nothing else running::
     [ 28:43] flat-timing-bad passed in 8 min 53 s
     32 passed, 0 failed
 
-The job took 30 min with its packages, and both GDS files again had the bytes above. The mutants of phase 2 now set
+The job took 29 min with its packages, and both GDS files again had the bytes above. The mutants of phase 2 now set
 its length; the layout lane ended 4.5 min before them.

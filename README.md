@@ -31,7 +31,7 @@ CI (`bash .ci/run` on a clean clone of commit 01f3b2e with an empty HOME) passed
 slice's sign-off run, and rebuilt both GDS files that the two sign-off runs judged, byte for byte; a clean clone of
 commit f7d34c4 (records and documents since) passed all 30 again in 66 min with the same GDS bytes. Since commit
 9559565 CI runs its stages in phases of side-by-side lanes: a clean clone of that commit passed all 32 stages in
-32 min, beside a sign-off run, and a clean clone of commit 42a2853 in 30 min on an idle machine, both with the
+32 min, beside a sign-off run, and a clean clone of commit 42a2853 in 29 min on an idle machine, both with the
 same GDS bytes ([record](runs/2026-12-26_ci_lanes.rst)).
 Open engineering items, none of them a sign-off check, are listed under "Open".
 
