@@ -75,6 +75,8 @@ module sge_regs (
   logic [2:0]       err_cause;
   logic [7:0][31:0] stage;
   logic [31:0]      read_value;
+  logic             status_inflight;
+  logic [3:0]       status_slice_busy;
 
   assign word = bus_addr[11:2];
   assign write = bus_valid && bus_write;
@@ -154,6 +156,19 @@ module sge_regs (
     end
   end
 
+  // STATUS snapshot
+  // drained and queue_count are registers, so inflight and slice_busy are taken a cycle late as well, and STATUS
+  // shows one cycle's state. slice_busy still reads 0 from the first cycle the clamps close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_inflight <= 1'b0;
+      status_slice_busy <= '0;
+    end else begin
+      status_inflight <= inflight;
+      status_slice_busy <= slice_busy;
+    end
+  end
+
   // Read data
   always_comb begin
     read_value = '0;
@@ -161,7 +176,8 @@ module sge_regs (
     case (word)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value[0] = dispatch_en;
-      ADDR_STATUS: read_value = {8'h00, slice_busy, iso_en, pwr_state, 6'h00, drained, inflight, 1'b0, queue_count};
+      ADDR_STATUS: read_value = {8'h00, status_slice_busy & ~{4{iso_en}}, iso_en, pwr_state, 6'h00, drained, status_inflight, 1'b0,
+                                  queue_count};
       ADDR_IRQ_STATUS: read_value[3:0] = irq_status;
       ADDR_IRQ_ENABLE: read_value[3:0] = irq_enable;
       ADDR_DONE_COUNT: read_value = done_count;
