@@ -1,11 +1,17 @@
 // List buffer control: one list RAM as a circular buffer of 64-bit words, with a two-word read queue
-module sge_walker_buffer (
+module sge_walker_buffer #(
+  parameter bit APPEND = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Range start
-  input  logic        init,
+  // List start: the writer's position, then the reader's
+  input  logic        write_init,
+  input  logic        read_init,
   input  logic [11:3] init_addr,
+
+  // Buffer position minus list address, in 256-byte blocks
+  output logic [3:0]  write_offset,
 
   // Writes from the list FIFO
   input  logic        write_request,
@@ -28,8 +34,15 @@ module sge_walker_buffer (
   input  logic [63:0] ram_rdata
 );
 
-  // Word pointers are address bits 11:3. The writer runs at most 1 KB ahead of the reader, so a difference
-  // of 1 to 255 words means data is there and a negative one (start inside a beat) means none yet.
+  // Word pointers are buffer positions, address bits 11:3 plus write_offset blocks. The writer runs at most 1 KB
+  // ahead of the reader, so a difference of 1 to 255 words means data is there and a negative one (start inside a
+  // beat) means none yet. With APPEND, a new list starts in the block after the last word written, at its address
+  // within the block, so the reader can still finish the list before it; the reader moves to the new list at
+  // read_init.
+  logic        init;
+  logic [3:0]  start_block;
+  logic [8:0]  start_pointer;
+  logic [8:0]  next_read_pointer;
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic [8:0]  filled;
@@ -43,6 +56,20 @@ module sge_walker_buffer (
   logic [63:0] head_data;
   logic [63:0] next_data;
   logic        push;
+
+  assign init = write_init || read_init;
+  assign start_block = APPEND ? write_pointer[8:5] + {3'd0, write_pointer[4:0] != 5'd0} : init_addr[11:8];
+  assign start_pointer = {start_block, init_addr[7:3]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_offset <= '0;
+      next_read_pointer <= '0;
+    end else if (write_init) begin
+      write_offset <= start_block - init_addr[11:8];
+      next_read_pointer <= start_pointer;
+    end
+  end
 
   assign filled = write_pointer - read_pointer;
   assign available = filled != 9'd0 && !filled[8];
@@ -62,26 +89,29 @@ module sge_walker_buffer (
       pending <= '0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-    end else if (init) begin
-      write_pointer <= {init_addr[11:5], 2'b00};
-      read_pointer <= init_addr[11:3];
-      pending <= '0;
-      read_stage1 <= 1'b0;
-      read_stage2 <= 1'b0;
     end else begin
-      if (write_grant) begin
+      if (write_init) begin
+        write_pointer <= {start_pointer[8:2], 2'b00};
+      end else if (write_grant) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (read_issue) begin
-        read_pointer <= read_pointer + 9'd1;
+      if (read_init) begin
+        read_pointer <= write_init ? start_pointer : next_read_pointer;
+        pending <= '0;
+        read_stage1 <= 1'b0;
+        read_stage2 <= 1'b0;
+      end else begin
+        if (read_issue) begin
+          read_pointer <= read_pointer + 9'd1;
+        end
+        if (read_issue && !word_pop) begin
+          pending <= pending + 2'd1;
+        end else if (word_pop && !read_issue) begin
+          pending <= pending - 2'd1;
+        end
+        read_stage1 <= read_issue;
+        read_stage2 <= read_stage1;
       end
-      if (read_issue && !word_pop) begin
-        pending <= pending + 2'd1;
-      end else if (word_pop && !read_issue) begin
-        pending <= pending - 2'd1;
-      end
-      read_stage1 <= read_issue;
-      read_stage2 <= read_stage1;
     end
   end
 
@@ -111,7 +141,7 @@ module sge_walker_buffer (
     if (!rst_n) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
-    end else if (init) begin
+    end else if (read_init) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else if (push && !word_pop) begin

@@ -18,6 +18,7 @@ module sge_walker_decoder
   input  logic [2:0]        index_byte,
   input  logic              list_error,
   input  logic              quiet,
+  input  logic              lists_done,
 
   // Bag records
   input  logic              bag_valid,
@@ -67,6 +68,9 @@ module sge_walker_decoder
   logic [BAG_W-1:0] bag_number;
   logic [BAG_W-1:0] bags_left;
   logic        consume;
+  logic        take_bag;
+  logic        discard_pop;
+  logic [BAG_W-1:0] discard_left;
 
   // Emission
   logic        emit;
@@ -114,7 +118,22 @@ module sge_walker_decoder
 
   assign consume = state == DECODE_BYTE && advance && word_valid && !list_error;
   assign word_pop = consume && byte_pointer == 3'd7;
-  assign bag_pop = state == DECODE_BAG && advance && !list_error && bags_left != '0 && bag_valid;
+  assign take_bag = state == DECODE_BAG && advance && !list_error && bags_left != '0 && bag_valid;
+  assign discard_pop = state == DECODE_FINISH && discard_left != '0 && bag_valid;
+  assign bag_pop = take_bag || discard_pop;
+
+  // Records left after an error
+  // Once the range's lists are complete the parser may already be on the next range, so an error in the index
+  // bytes takes exactly this range's remaining records off the queue instead of flushing it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_left <= '0;
+    end else if (data_error && lists_done && state == DECODE_BYTE) begin
+      discard_left <= bags_left - 1'b1;
+    end else if (discard_pop) begin
+      discard_left <= discard_left - 1'b1;
+    end
+  end
 
   // Emission
   always_comb begin
@@ -128,7 +147,7 @@ module sge_walker_decoder
     done = 1'b0;
     case (state)
       DECODE_BAG: begin
-        if (bag_pop) begin
+        if (take_bag) begin
           if (bag_error) begin
             data_error = 1'b1;
           end else if (bag_empty) begin
@@ -152,7 +171,7 @@ module sge_walker_decoder
         end
       end
       DECODE_FINISH: begin
-        if (quiet && advance) begin
+        if (quiet && advance && discard_left == '0) begin
           emit = 1'b1;
           emit_kind = ITEM_END;
           emit_error = list_error;
@@ -191,7 +210,7 @@ module sge_walker_decoder
             state <= DECODE_FINISH;
           end else if (advance && bags_left == '0) begin
             state <= DECODE_FINISH;
-          end else if (bag_pop && !bag_empty) begin
+          end else if (take_bag && !bag_empty) begin
             state <= DECODE_BYTE;
           end
         end
@@ -219,7 +238,7 @@ module sge_walker_decoder
     if (start) begin
       bag_number <= first_bag;
       bags_left <= bag_count;
-    end else if ((bag_pop && bag_empty) || (consume && !more_bytes && remaining_one)) begin
+    end else if ((take_bag && bag_empty) || (consume && !more_bytes && remaining_one)) begin
       bag_number <= bag_number + 1'b1;
       bags_left <= bags_left - 1'b1;
     end
@@ -232,7 +251,7 @@ module sge_walker_decoder
 
   // Varint state
   always_ff @(posedge clk) begin
-    if (bag_pop) begin
+    if (take_bag) begin
       remaining <= bag_length;
       remaining_one <= bag_single;
       remaining_two <= bag_length == 32'd2;

@@ -20,9 +20,11 @@ module sge_walker_fetch
   input  logic [ADDR_W-1:5] index_addr,
   input  logic [27:0]       index_needed,
 
-  // Reader positions in the buffers (address bits 10:9)
+  // Reader positions in the buffers (buffer position bits 10:9), and the index buffer's offset from the list
+  // address in 256-byte blocks
   input  logic [1:0]        offset_read_half,
   input  logic [1:0]        index_read_half,
+  input  logic [3:0]        index_offset,
 
   // List reads
   output logic              ar_valid,
@@ -44,7 +46,8 @@ module sge_walker_fetch
   input  logic              offset_write_grant,
   input  logic              index_write_grant,
 
-  output logic              quiet
+  output logic              quiet,
+  output logic              complete
 );
 
   localparam int LIST_DEPTH = 8;
@@ -78,6 +81,7 @@ module sge_walker_fetch
   logic [3:0]  room;
   logic        offset_half_ok;
   logic        index_half_ok;
+  logic [3:0]  index_block;
   logic        offset_ok;
   logic        index_ok;
   logic        pick_index;
@@ -121,7 +125,8 @@ module sge_walker_fetch
   assign index_len = index_left < index_natural ? index_left : index_natural;
   assign room = 4'd8 - reserved;
   assign offset_half_ok = offset_fetch[5:4] - offset_read_half != 2'd2;
-  assign index_half_ok = index_fetch[5:4] - index_read_half != 2'd2;
+  assign index_block = index_fetch[6:3] + index_offset;
+  assign index_half_ok = index_block[2:1] - index_read_half != 2'd2;
   assign offset_ok = !offset_halt && offset_len != 4'd0 && offset_half_ok && offset_len <= room;
   assign index_ok = index_active && index_len != 4'd0 && index_half_ok && index_len <= room;
   assign pick_index = index_ok && (!offset_ok || !last_index);
@@ -256,6 +261,10 @@ module sge_walker_fetch
   end
 
   assign quiet = reserved == 4'd0 && !ar_valid && !issued;
+
+  // Every list read of the range issued and its beats written, once the parser has settled index_needed
+  assign complete = quiet && offset_left == 14'd0 && index_active && index_difference == 29'd0 &&
+                    index_remaining == 29'd0 && index_left == 4'd0;
 
   // Burst tags: list beats return in request order, since every list read has the same ID
   sge_fifo #(

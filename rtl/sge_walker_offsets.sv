@@ -14,6 +14,7 @@ module sge_walker_offsets
   input  logic [ADDR_W-1:0] index_base,
   input  logic [BAG_W-1:0]  bag_count,
   input  logic              stop,
+  input  logic              flush,
 
   // Offset words
   input  logic              word_valid,
@@ -34,7 +35,8 @@ module sge_walker_offsets
   output logic [27:0]       index_needed,
 
   output logic              halt,
-  output logic              empty
+  output logic              empty,
+  output logic              finished
 );
 
   localparam int RECORD_W = 35;
@@ -199,9 +201,10 @@ module sge_walker_offsets
     end
   end
 
-  // Bag queue; records left after an error are flushed
+  // Bag queue; records left after an error are flushed. It may still hold the previous range's records when a
+  // range starts, so a flush waits until the decoder has taken those.
   assign record_in = {stage2_error, stage2_length == 32'd0, stage2_length == 32'd1, stage2_length};
-  assign queue_pop = bag_pop || (stop && !queue_empty);
+  assign queue_pop = bag_pop || (flush && !queue_empty);
 
   sge_fifo #(
     .WIDTH(RECORD_W),
@@ -224,6 +227,7 @@ module sge_walker_offsets
   assign bag_single = record_out[32];
   assign bag_length = record_out[31:0];
   assign empty = queue_empty && !stage1_valid && !stage2_valid;
+  assign finished = offsets_left == 17'd0 && !stage1_valid && !stage2_valid && !start;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) record_push |-> !queue_full)
