@@ -141,6 +141,7 @@ TEST_SCHEDULE += SIGNOFF_JOBS=6 model-test bench $(if $(MUTANT_LEVELS),mutants) 
 TEST_SCHEDULE += early-slice early-top idle-power-block-bad | early-placed
 TEST_SCHEDULE += | check-floorplan check-floorplan-bad routed-check routed-check-bad equiv-slice equiv-top-placed equiv-top
 TEST_SCHEDULE +=   measure measure-bad power-sources-bad stacked-ir-bad clamps-netlist clamps-netlist-bad iso-netlist stages-bad
+TEST_SCHEDULE +=   handoff-sdc-bad
 TEST_SCHEDULE += | scan-flush scan-flush-bad reset-test reset-test-bad scoap-bad flat-timing-bad
 
 RUN_STAGES := python3 scripts/run_stages.py
@@ -481,3 +482,6 @@ include mk/routed.mk
 # Hand-off views of both routed levels, and the whole sign-off with the project's own checks
 include mk/handoff.mk
 include mk/signoff.mk
+
+# The hand-off SDC check's failing cases; the check itself runs in every make handoff
+TEST_STAGES += handoff-sdc-bad

@@ -34,7 +34,12 @@ HANDOFF_BLOCKS_sge_slice :=
 HANDOFF_BLOCKS_sge_top := $(SLICE_VIEWS)
 
 # Files of one level: $(call handoff_files,LEVEL)
-handoff_files = $(1).gds $(1).lef $(1).v $(CORNERS:%=$(1)_%.lib) $(CORNERS:%=$(1)_%.spef) $(MODES_$(1):%=$(1)_%.sdc)
+# Each mode has an SDC per corner, because the register nearest the mean clock arrival differs by corner.
+handoff_sdc = $(foreach mode,$(MODES_$(1)),$(CORNERS:%=$(1)_$(mode)_%.sdc))
+handoff_files = $(1).gds $(1).lef $(1).v $(CORNERS:%=$(1)_%.lib) $(CORNERS:%=$(1)_%.spef) $(call handoff_sdc,$(1))
+handoff_arrivals = $(foreach mode,$(MODES_$(1)),$(CORNERS:%=$(HANDOFF_LOGS)/$(1)_$(mode)_%_arrival.txt))
+
+CHECK_HANDOFF_SDC := python3 scripts/check_handoff_sdc.py
 
 # Rules of one level: $(call handoff_level,LEVEL)
 define handoff_level
@@ -57,19 +62,33 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(STAMPS)/handoff-spef-$(1).sha256
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	SPEF_LEVEL=$(1) SPEF_CORNER=$$* SPEF_FILE=$$@ $$(call place_and_route,flow/lib/spef.tcl,$(HANDOFF_LOGS)/$(1)_spef_$$*.log)
 
-# Constraints of each mode, with the files that it sources from constraints/ inlined
-$(STAMPS)/handoff-sdc-$(1).sha256: FORCE
-	$$(call stamp,$(LEVEL_SDC_$(1)) flow/lib/stages.tcl,)
+# Reference registers of the port budgets on the routed tree, one session a mode and corner
+$(STAMPS)/handoff-arrival-$(1).sha256: $(PNR)/$(1)/final.odb $(HANDOFF_BLOCKS_$(1)) FORCE
+	$$(call stamp,$(PNR)/$(1)/final.odb $(HANDOFF_BLOCKS_$(1)) $$(VIEWS) $(LEVEL_SDC_$(1)) flow/$(1)/setup.tcl flow/lib/handoff_arrival.tcl $$(STAGE_LIBRARY),$$(PNR_SETTINGS))
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(STAMPS)/handoff-sdc-$(1).sha256
+$(HANDOFF_LOGS)/$(1)_%_arrival.txt: $(STAMPS)/handoff-arrival-$(1).sha256
+	@mkdir -p $(HANDOFF_LOGS)
+	stem=$$*; ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$$$${stem%_*} ARRIVAL_CORNER=$$$${stem##*_} ARRIVAL_FILE=$$@ \
+	  $$(call place_and_route,flow/lib/handoff_arrival.tcl,$(HANDOFF_LOGS)/$(1)_$$*_arrival.log)
+
+# Constraints of each mode and corner: the files that it sources from constraints/ inlined, and the reference pins
+# written in, so that nothing outside the hand-off is read
+$(STAMPS)/handoff-sdc-$(1).sha256: FORCE
+	$$(call stamp,$(LEVEL_SDC_$(1)) flow/lib/stages.tcl flow/lib/handoff_sdc.tcl,)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_LOGS)/$(1)_%_arrival.txt $(STAMPS)/handoff-sdc-$(1).sha256
 	@mkdir -p $(HANDOFF)/$(1)
-	echo 'source flow/lib/stages.tcl; set out [open $$@ w]; copy_sdc constraints/$(1)_$$*.sdc $$$$out {}; close $$$$out' | tclsh /dev/stdin
+	stem=$$*; tclsh flow/lib/handoff_sdc.tcl $(1) $$$${stem%_*} $$$${stem##*_} $$< $$@
 
 # Manifest, written again for a new commit or run name
+# SDC files that an earlier hand-off wrote and this one does not are removed first, and the check then reads every
+# SDC in the folder.
 $(STAMPS)/handoff-manifest-$(1).sha256: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) FORCE
-	$$(call stamp,$(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) $(PNR)/$(1)/final.odb $(PNR)/$(1)/finish.log,$$(handoff_commit) $$(HANDOFF_RUN_$(1)))
+	$$(call stamp,$(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) $(call handoff_arrivals,$(1)) $(PNR)/$(1)/final.odb $(PNR)/$(1)/finish.log,$$(handoff_commit) $$(HANDOFF_RUN_$(1)))
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $(STAMPS)/handoff-manifest-$(1).sha256
+	rm -f $$(filter-out $(addprefix $(HANDOFF)/$(1)/,$(call handoff_sdc,$(1))),$$(wildcard $(HANDOFF)/$(1)/*.sdc))
+	$(CHECK_HANDOFF_SDC) $(HANDOFF)/$(1)
 	$$(call write_manifest,$(1))
 endef
 
@@ -90,23 +109,56 @@ define write_manifest
 	  echo "Final database: $$database of $$(date -u -r $$database '+%Y-%m-%d %H:%M UTC'), sha256 $$(sha256sum < $$database | cut -c1-64)"; \
 	  echo "$$finish" | sed 's/^/Finish: /'; \
 	  echo; \
-	  echo "Each $(1)_MODE.sdc is the entry file of its mode. It sources the sign-off command's sdc.tcl for"; \
-	  echo "at_mean_arrival. Set ::clock_tree_built to 1 before reading it, so that the port budgets count"; \
-	  echo "from the routed clock tree."; \
+	  echo "Each $(1)_MODE_CORNER.sdc holds one mode's constraints for one corner and sources nothing. Its port"; \
+	  echo "budgets count from the register that the routed clock tree put nearest the mean clock arrival at that"; \
+	  echo "corner, named by -reference_pin, and its clocks are propagated."; \
 	  echo; \
-	  printf '%-22s  %-64s  %s\n' File sha256 Contents; \
+	  printf '%-28s  %-64s  %s\n' File sha256 Contents; \
 	  for file in $(call handoff_files,$(1)); do \
-	    kind=$${file##*_}; kind=$${kind%.*}; \
+	    kind=$${file##*_}; kind=$${kind%.*}; stem=$${file%_*}; mode=$${stem##*_}; \
 	    case $$file in \
 	      *.gds) what="layout (GDS) with the kit's cells and any blocks merged in";; \
 	      *.lef) what="abstract (LEF) of the routed level";; \
 	      *.v) what="routed netlist (Verilog) without taps and fillers";; \
 	      *.lib) what="timing view (Liberty) at the $$kind corner on extracted wires";; \
 	      *.spef) what="parasitics (SPEF) at the $$kind corner from the kit's extraction rules";; \
-	      *.sdc) what="constraints of the $$kind mode with its constraints/ files inlined";; \
+	      *.sdc) what="constraints of the $$mode mode at the $$kind corner, standing alone";; \
 	    esac; \
-	    printf '%-22s  %s  %s\n' $$file $$(sha256sum < $(HANDOFF)/$(1)/$$file | cut -c1-64) "$$what"; \
+	    printf '%-28s  %s  %s\n' $$file $$(sha256sum < $(HANDOFF)/$(1)/$$file | cut -c1-64) "$$what"; \
+	  done; \
+	  echo; \
+	  echo "Reference registers of the port budgets, with their clock latency from the block's clock pin and the"; \
+	  echo "mean latency of the clock's registers (ps):"; \
+	  echo; \
+	  printf '%-6s  %-8s  %-5s  %8s  %8s  %s\n' Mode Corner Clock Latency Mean Pin; \
+	  for mode in $(MODES_$(1)); do \
+	    for corner in $(CORNERS); do \
+	      while read clock pin latency mean; do \
+	        printf '%-6s  %-8s  %-5s  %8s  %8s  %s\n' $$mode $$corner $$clock $$latency $$mean "$$pin"; \
+	      done < $(HANDOFF_LOGS)/$(1)_$${mode}_$${corner}_arrival.txt || exit 1; \
+	    done; \
 	  done; \
 	} > $@.new && mv $@.new $@
 	@cat $@
 endef
+
+# Failing cases of the hand-off SDC check: each case, the exit code and the line that the check must give
+.PHONY: handoff-sdc-bad
+
+HANDOFF_SDC_CASES := outside:1:'sources \.\./helpers/sdc\.tcl, outside the folder' \
+  variable:1:"can't be resolved" mean:1:'calls at_mean_arrival' missing:1:'which is missing' \
+  empty:1:'FAIL .*no SDC' good:0:'PASS .*2 SDC files'
+
+handoff-sdc-bad:
+	@status=0; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; code=$${rest%%:*}; expected=$${rest#*:}; \
+	  output=$$($(CHECK_HANDOFF_SDC) tests/cases/handoff_sdc_$$name 2>&1); exit_code=$$?; \
+	  echo "$$output"; \
+	  if [ $$exit_code -eq $$code ] && echo "$$output" | grep -Eq "$$expected"; then \
+	    echo "handoff_sdc_$$name: exit $$exit_code, as it must"; \
+	  else \
+	    echo "handoff_sdc_$$name: exit $$exit_code, expected $$code and '$$expected'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
