@@ -179,6 +179,7 @@ A row read fetches one 256-byte embedding row as one burst of 8 beats.
 * ``arlen = 7``, ``arsize = 5``, ``arburst = 1``.
 * A slice issues one row read per index, in the order of its bags and of the indices within each bag.
   A repeated index is read again.
+* A slice's row reads follow its ranges in the order of their work commands.
 * An entry is reused only after its row has left the reassembly buffer, so two row reads with the same ID are never
   outstanding at once.
 * Up to 64 row reads are outstanding on one port.
@@ -196,13 +197,15 @@ A list read fetches part of a range's offset list or index list.
 * For a range of bags ``first .. first + count - 1`` the slice reads every 32-byte beat that holds a byte of
   ``[off_base + 4 * first, off_base + 4 * (first + count + 1))`` and every beat that holds a byte of
   ``[idx_base + offsets[first], idx_base + offsets[first + count])``.
-  In a range without a list error it reads each such beat exactly once and no other beat.
+  In a range without a list error it reads each such beat once for each list that has bytes in it, and no other
+  beat, so a beat that holds both offsets and index bytes is read twice.
 * Outstanding list beats never exceed the free space of the slice's 8-beat list FIFO, so at most 8 list beats are
   outstanding on one port.
 * All list reads of a port share one ID, so they return in the order of issue.
 
 A list read with an error response ends the range with a list error.
-After a list error the slice issues no further list read or row read for that range.
+After a list error the slice issues at most one more list read for that range, and row reads only for the items
+that it emitted before the error.
 It still accepts the beats of the list reads already issued, and drops them.
 
 Result writes
@@ -217,7 +220,7 @@ A result write stores one bag's 128 FP32 sums as one burst of 16 beats.
 * ``awlen = 15``, ``awsize = 5``, ``awburst = 1``, ``wstrb`` all ones.
 * Beat k carries elements 8k to 8k+7 of the result.
 * Exactly one burst is written for each bag that the Bag outcomes section of the plan lists as written.
-* ``bready`` is 0 in reset. Otherwise it falls only while the write port's response register is full.
+* ``bready`` is 0 while ``rst_n`` is low, rises at the third ``clk`` edge after ``rst_n`` rises and then stays 1.
 
 A write response other than OKAY fails the descriptor (cause 3).
 The block does not write the bag again.
@@ -343,14 +346,14 @@ IRQ_STATUS bits:
 
 ERR_INFO causes:
 
-=====  ==============================================================================
+=====  ==========================================================================================
 Cause  Meaning
-=====  ==============================================================================
+=====  ==========================================================================================
 1      List error: an error response on a list read, decreasing offsets or a bad varint
 2      Row read error: an error response on a row read
 3      Write error: an error response on a result write
-4      Rail lost: ``rail_good`` fell while the descriptor was in flight
-=====  ==============================================================================
+4      Rail lost: the descriptor had not completed by the first cycle of ISOLATE after a rail loss
+=====  ==========================================================================================
 
 A descriptor with several errors reports one cause, the first that applies in the order 4, 3, 1, 2.
 
@@ -367,8 +370,8 @@ APB timing
 
 Every access crosses to ``clk`` through a four-phase request and acknowledge, and is performed there in one ``clk``
 cycle.
-With ``clk`` running and out of reset, an access on its own has 3 or 4 wait states, depending on the phase of the two
-clocks.
+With ``clk`` running and out of reset, an access that starts one idle ``pclk`` cycle or more after the previous one
+has 3 or 4 wait states, depending on the phase of the two clocks.
 An access that follows another at once waits up to 2 cycles more, for the previous acknowledge to fall.
 The testbench must accept any number of wait states.
 ``irq`` follows a change of ``IRQ_STATUS & IRQ_ENABLE`` within 5 ``pclk`` cycles (50 ns).
@@ -391,7 +394,7 @@ R beats of different IDs on one port                 The memory may interleave t
 R beats of one ID                                    In order, as AXI4 requires.
 A bank read and a bank write in one cycle            Inside the reassembly buffer the read wins and the beat waits in its
                                                      bank's write buffer (2 to 4 beats). ``rready`` falls only while a
-                                                     write buffer could overflow.
+                                                     write buffer could overflow, and each fall lasts one cycle.
 Accumulator read and write of one word in one cycle  The read returns the old word. The 7-cycle read to write-back bound
                                                      keeps this from happening for the chunk of a bag in progress.
 Two slices' results at the output stage              The output stage takes one bag at a time from the west and east
