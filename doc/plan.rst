@@ -111,6 +111,7 @@ Clock      Port      Period                            Domain
 =========  ========  ================================  ==========================================================
 
 ``pclk`` is asynchronous to ``clk``.
+Both clocks run continuously, and stopping either is not supported.
 Uncertainty is 27 ps for setup and 8 ps for hold in every mode.
 Timing derates are 5% on cells and nets, early and late, and 10% on the SRAMs, whose views are typical only.
 Figures that rest on those SRAM views are estimates.
@@ -335,7 +336,7 @@ Each slice range sends one token after its bags, whose ``bag`` field counts the 
 A descriptor completes when the output stage has every token of its ranges (one per nonempty range, so
 ``min(num_bags, 4)``) and a write response for every burst it issued.
 Completion adds 1 to DONE_COUNT and sets ``done``.
-A descriptor with ``num_bags`` 0 completes when it is dispatched, without any AXI4 traffic.
+A descriptor with ``num_bags`` 0 completes when it is dispatched, without any AXI4 traffic and without a track.
 
 An empty bag goes through the slice as one item (``ITEM_EMPTY``).
 It takes one table entry and no read, and leaves the adder as 16 beats of zeros in its turn.
@@ -359,8 +360,9 @@ the range that the fault touches.
 For a read error that is the first bag whose offset words or index bytes lie in the failed beat.
 The range then behaves as follows.
 
-* The walker issues no further list read and no further item, accepts the beats of its outstanding list reads and
-  drops them.
+* The walker emits no further item but the ``ITEM_END`` below and issues at most one more list read.
+  It accepts the beats of its outstanding list reads and drops them.
+  The items that it emitted before the error still get their row reads.
 * It ends the range with ``ITEM_END`` and ``err`` 1.
   If a bag was partly pooled, ``ITEM_END`` frees its accumulator slot without output.
 * The range writes a prefix of the bags before the failing bag, each one complete and correct.
@@ -605,8 +607,15 @@ Accumulator read to write-back                 7 cycles at most  7 cycles at mos
 
 The workload run of the top testbench measures the block's rate as ``FIGURE cycles_per_row`` and prints
 ``FIGURE lanes``.
+It counts the row bursts that the four memory models complete (``rlast``), and divides the cycles from the one in
+which that count passes 10% of the workload's 3,840 rows to the one in which it passes 90% by the rows completed in
+between.
 The goal is ``cycles_per_row * lanes / 32`` at most 1.02.
 The top's sign-off run (2026-12-24_sge_top_signoff) measured 3.94 cycles per row at LANES 8, which is 0.985.
+The returned rows run ahead of pooling while the request tables fill, so that figure can fall below the rate at
+which the adders pool.
+Pooling itself is bounded at 4.00 cycles a row at LANES 8, four slices that each pool one row every 16 cycles, and no
+figure below that bound stands as the block's throughput.
 
 At LANES 16 rows alone fill each read port, so list beats take their share of it.
 The 2% allowance covers list traffic of at most 2% of the port's beats.
@@ -621,6 +630,8 @@ The write port takes one beat a cycle and a bag needs 16.
 At LANES 16 the block finishes a bag of R rows every 2R cycles, so cut-through keeps full rate for bags of 8 rows or
 more.
 The workload uses bags of 16 rows on average and covers bags of 0, 1 and 64 rows.
+It comes in three descriptors of 80 bags, so each slice takes three ranges of 20 bags and range boundaries fall
+inside the measurement.
 
 Latency
 -------
@@ -629,6 +640,7 @@ An entry of the request table is held from its allocation until its row leaves t
 The memory's round trip is the time from the AR handshake at the port to the first R beat of that burst.
 The slice's own stages add at most 72 cycles to it: the AR queue and register slices, the 8 beats of the burst, the
 write buffer, the in-order wait behind the row ahead, and the 8 read-out cycles.
+The figures assume that the memory returns each row burst's 8 beats back to back.
 At full rate a slice starts a row every ``128 / LANES`` cycles, so 64 entries cover 512 cycles at LANES 16.
 That hides a mean round trip of up to 440 cycles (400 ns).
 A longer mean round trip ``T`` lowers a slice's rate to ``64 / (T + 72)`` rows a cycle.

@@ -47,7 +47,7 @@ sign-off runs (`signoff run --record`).
 | Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +12.5 ps (SS), hold +4.2 ps (FF), 72 of 72 items | run 2026-12-26_sge_top_bench_signoff (layouts of commit 9ce036e) |
 | Die area, sge_slice | at most 34,865 um2 | 32,897 um2 (124.200 x 264.870 um) | run 2026-12-26_sge_slice_bench_signoff (goals) |
 | Die area, sge_top | at most 163,003 um2 | 155,160 um2 (557.064 x 278.532 um) | run 2026-12-26_sge_top_bench_signoff (goals) |
-| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) | `+test=workload` of sge_top_tb, bench check of CI |
+| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill. Pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, bench check of CI |
 | Slice throughput | 16 cycles per row at LANES 8 | 16.01 | run 2026-12-26_sge_slice_bench_signoff (bench_cycles_per_row) |
 | Cells per slice | about 70,000 | 69,943 synthesised, 83,510 standard cells routed | run 2026-12-25_sge_slice_final_signoff (synth_cells), `make measure` |
 | Cells at the top | about 30,000 | 26,209 synthesised, 35,816 standard cells routed (2,487 of them hold cells) | run 2026-12-26_sge_top_final_signoff (synth_cells), `make measure` and `make clock-report` on the layouts of commit 9ce036e |
