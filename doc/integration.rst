@@ -171,6 +171,26 @@ Each port is taken as driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 Inside the block each side of a slice's partition edge has 450 ps.
 The Interface section's Port timing table and the plan's Port budgets section give the derivation.
 
+The budgets count from the block's own clock tree, so the chip's tree must clock each partner's register later
+than the block's pin by the latency below.
+At each corner the hand-off SDC names the register nearest the mean arrival (``-reference_pin``), and the table gives
+its latency from the block's ``clk`` or ``pclk`` pin, which is the same in every mode.
+A partner clocked early loses the difference from the hold margin of the block's inputs and the setup margin of its
+outputs, and one clocked late loses it from the setup margin of the inputs and the hold margin of the outputs.
+
+=========  ==============================  ========  ========  ========
+Clock      Partners                        SS        TT        FF
+=========  ==============================  ========  ========  ========
+``clk``    AXI4 (``axr*``, ``axw*``)       535.0 ps  397.6 ps  317.0 ps
+``pclk``   APB (``apb_*``) and ``irq``     160.2 ps  115.7 ps  90.1 ps
+=========  ==============================  ========  ========  ========
+
+The latencies lie midway between the early and late arrival, on the router's extraction.
+They come from ``make handoff`` at commit da50a07 on the Release 1.1 layouts (commit c5a40b5 for the slice and
+9ce036e for the top), and the hand-off manifest lists them with the registers.
+Sign-off extracts the wires again and picks other registers, which lie within 2 ps of these on the router's
+extraction.
+
 The top's sign-off run (2026-12-24_sge_top_signoff) met every budget in every mode and corner, worst setup +14.2 ps
 (``axr3_arready`` to ``u_axr3.none_outstanding``, func SS) and worst hold +4.2 ps (FF), on the earlier outline.
 
