@@ -62,14 +62,9 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(STAMPS)/handoff-spef-$(1).sha256
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	SPEF_LEVEL=$(1) SPEF_CORNER=$$* SPEF_FILE=$$@ $$(call place_and_route,flow/lib/spef.tcl,$(HANDOFF_LOGS)/$(1)_spef_$$*.log)
 
-# Reference registers of the port budgets on the routed tree, one session a mode and corner
+# Stamp of the reference registers' sessions, whose rules follow the level's
 $(STAMPS)/handoff-arrival-$(1).sha256: $(PNR)/$(1)/final.odb $(HANDOFF_BLOCKS_$(1)) FORCE
 	$$(call stamp,$(PNR)/$(1)/final.odb $(HANDOFF_BLOCKS_$(1)) $$(VIEWS) $(LEVEL_SDC_$(1)) flow/$(1)/setup.tcl flow/lib/handoff_arrival.tcl $$(STAGE_LIBRARY),$$(PNR_SETTINGS))
-
-$(HANDOFF_LOGS)/$(1)_%_arrival.txt: $(STAMPS)/handoff-arrival-$(1).sha256
-	@mkdir -p $(HANDOFF_LOGS)
-	stem=$$*; ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$$$${stem%_*} ARRIVAL_CORNER=$$$${stem##*_} ARRIVAL_FILE=$$@ \
-	  $$(call place_and_route,flow/lib/handoff_arrival.tcl,$(HANDOFF_LOGS)/$(1)_$$*_arrival.log)
 
 # Constraints of each mode and corner: the files that it sources from constraints/ inlined, and the reference pins
 # written in, so that nothing outside the hand-off is read
@@ -93,6 +88,17 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $(STAMPS)/handoff-manifest-$(1).sha256
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Reference registers of one level at one corner, each mode in a session of its own, on the hand-off's SPEF:
+# $(call handoff_arrival,LEVEL,CORNER)
+define handoff_arrival
+$(HANDOFF_LOGS)/$(1)_%_$(2)_arrival.txt: $(STAMPS)/handoff-arrival-$(1).sha256 $(HANDOFF)/$(1)/$(1)_$(2).spef
+	@mkdir -p $(HANDOFF_LOGS)
+	ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$$* ARRIVAL_CORNER=$(2) ARRIVAL_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef ARRIVAL_FILE=$$@ \
+	  $$(call place_and_route,flow/lib/handoff_arrival.tcl,$(HANDOFF_LOGS)/$(1)_$$*_$(2)_arrival.log)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_arrival,$(level),$(corner)))))
 
 # Manifest of one level: $(call write_manifest,LEVEL)
 # The commit is read again here, so that a checkout that git cannot read stops the rule.

@@ -1,5 +1,6 @@
 # Reference registers of a routed level's port budgets, for one mode (ARRIVAL_MODE) at one corner (ARRIVAL_CORNER)
-# Each line of ARRIVAL_FILE gives a clock, its reference pin, that pin's latency and the registers' mean latency (ps).
+# The wires are those of the hand-off's own SPEF (ARRIVAL_SPEF). Each line of ARRIVAL_FILE gives a clock, its
+# reference pin, that pin's latency and the registers' mean latency (ps).
 
 source flow/lib/stages.tcl
 source flow/$::env(ARRIVAL_LEVEL)/setup.tcl
@@ -24,8 +25,7 @@ set out [open $sdc w]
 copy_sdc constraints/${level}_$mode.sdc $out {}
 close $out
 read_sdc $sdc
-set_layout_rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(ARRIVAL_SPEF)
 
 # Clocks whose budgets count from the mean arrival
 set file [open $sdc]
