@@ -186,7 +186,7 @@ Clock      Partners                        SS        TT        FF
 =========  ==============================  ========  ========  ========
 
 The latencies lie midway between the early and late arrival, on the router's extraction.
-They come from ``make handoff`` at commit da50a07 on the Release 1.1 layouts (commit c5a40b5 for the slice and
+They come from ``make handoff`` at commit 673b3d9 on the Release 1.1 layouts (commit c5a40b5 for the slice and
 9ce036e for the top), and the hand-off manifest lists them with the registers.
 Sign-off extracts the wires again and picks other registers, which lie within 2 ps of these on the router's
 extraction.
