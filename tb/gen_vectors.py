@@ -520,6 +520,23 @@ def top_power():
 def top_latency():
     run = Run("top", "latency", 109)
     run.descriptor([run.random_bag(32) for _ in range(40)], group=0)
+
+    # Group 1: the plan's workload in three descriptors of 256 bags, each range 64 bags and 1,024 rows
+    for _ in range(3):
+        sizes = []
+        for _ in range(4):
+            sizes += range_sizes(run.rng, 64, 16)
+        run.descriptor([wide_bag(run.rng, size) for size in sizes], group=1)
+    return run
+
+
+def top_status():
+    run = Run("top", "status", 112)
+    # Group 0 is queued while OFF, group 1 pushed while ON and idle, and group 2 is pushed again at every power-up
+    # of the sweep, each time with its own output window.
+    for group in (0, 0, 0, 1):
+        run.descriptor([run.random_bag(6) for _ in range(8)], group=group)
+    run.descriptor([run.random_bag(2)], group=2)
     return run
 
 
@@ -549,6 +566,23 @@ def top_symmetry():
     shape = [[128 + run.rng.randrange(TABLE_ROWS - 128) for _ in range(size)] for size in sizes]
     run.descriptor(shape * 4, first_offset=0, idx_skew=0, off_skew=0, list_align=256, garbage=False)
     return run
+
+
+def range_sizes(rng, bags, mean):
+    """Bag sizes of one range: 0, 1 and 64 rows once each, the rest 4 to 27, summing to bags * mean."""
+    sizes = [0, 1, 64] + [rng.randint(4, 27) for _ in range(bags - 3)]
+    while sum(sizes) != bags * mean:
+        slot = 3 + rng.randrange(bags - 3)
+        step = 1 if sum(sizes) < bags * mean else -1
+        if 4 <= sizes[slot] + step <= 27:
+            sizes[slot] += step
+    rng.shuffle(sizes)
+    return sizes
+
+
+def wide_bag(rng, rows):
+    """Indices of two and three bytes in about equal numbers."""
+    return [rng.randrange(128, 1 << 14) if rng.randrange(2) else rng.randrange(1 << 14, 1 << 21) for _ in range(rows)]
 
 
 # Slice bench runs: ranges sent straight to one slice
@@ -619,6 +653,14 @@ def slice_trains():
     return run
 
 
+def slice_ranges():
+    run = Run("slice", "ranges", 207)
+    # Twelve ranges of one bag of 256 rows, so the walker crosses a range boundary every 256 rows
+    for number in range(12):
+        slice_range(run, [wide_bag(run.rng, 256)], trk=number % 4)
+    return run
+
+
 def slice_chain():
     run = Run("slice", "chain", 203)
     # Own ranges on trk 0 and 1; the bench sends outer results on trk 2 and 3
@@ -634,8 +676,8 @@ def slice_chain():
 
 
 RUNS = [top_workload, top_bags, top_outer_only, top_inner_first, top_backpressure, top_errors, top_registers,
-        top_power, top_latency, top_resets, top_symmetry, slice_workload, slice_errors, slice_chain, slice_latency,
-        slice_stalls, slice_trains]
+        top_power, top_latency, top_resets, top_symmetry, top_status, slice_workload, slice_errors, slice_chain,
+        slice_latency, slice_stalls, slice_trains, slice_ranges]
 
 
 def main():
