@@ -55,7 +55,8 @@
       "+test=chain",
       "+test=latency",
       "+test=stalls",
-      "+test=trains"
+      "+test=trains",
+      "+test=ranges"
     ],
     "timescale": "1ns/1ps"
   },

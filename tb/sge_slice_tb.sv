@@ -448,6 +448,29 @@ module sge_slice_tb;
     end
   end
 
+  // Row reads issued at the port between 20% and 80% of a set
+  bit     counting_issue;
+  int     issue_rows;
+  int     issued;
+  longint issue_low_cycle;
+  longint issue_high_cycle;
+  int     issue_low;
+  int     issue_high;
+
+  always @(posedge clk) begin
+    if (counting_issue && axr_arvalid === 1'b1 && axr_arready === 1'b1 && axr_arid[6] === 1'b0) begin
+      issued++;
+      if (issue_low_cycle < 0 && issued >= issue_rows / 5) begin
+        issue_low_cycle = cycle;
+        issue_low = issued;
+      end
+      if (issue_high_cycle < 0 && issued >= issue_rows * 4 / 5) begin
+        issue_high_cycle = cycle;
+        issue_high = issued;
+      end
+    end
+  end
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -672,6 +695,40 @@ module sge_slice_tb;
     end
   endtask
 
+  // Ranges of one bag of 256 rows at a fixed round trip of 400 cycles, with no jitter or interleaving. The walker
+  // crosses a range boundary every 256 rows, and must have the next range's lists before the 64 rows in the table
+  // are pooled.
+  task automatic run_ranges();
+    real rate;
+    real goal;
+    watchdog_us = 80.0;
+    latency = 400;
+    if ($value$plusargs("round_trip=%d", latency)) begin
+      $display("round trip %0d cycles from the command line", latency);
+    end
+    jitter = 0;
+    interleave = 0;
+    issue_rows = int'(cfg[2]);
+    issued = 0;
+    issue_low_cycle = -1;
+    issue_high_cycle = -1;
+    counting_issue = 1'b1;
+    send_group(0);
+    wait_quiet(70.0, "ranges");
+    counting_issue = 1'b0;
+    check_reads("ranges");
+    if (issue_low_cycle < 0 || issue_high_cycle < 0 || issue_high <= issue_low) begin
+      fail("row issue window not reached");
+      return;
+    end
+    rate = real'(issue_high_cycle - issue_low_cycle) / real'(issue_high - issue_low);
+    goal = 1.02 * 128.0 / real'(LANES);
+    $display("ranges, round trip %0d cycles: a row read every %0.2f cycles, goal %0.2f", latency, rate, goal);
+    if (rate > goal) begin
+      fail($sformatf("ranges: a row read every %0.2f cycles, above %0.2f", rate, goal));
+    end
+  endtask
+
   task automatic run_chain();
     watchdog_us = 40.0;
     rs_out_percent = 70;
@@ -722,6 +779,7 @@ module sge_slice_tb;
     injected = 0;
     bags_out = 0;
     measuring = 1'b0;
+    counting_issue = 1'b0;
     for (int trk = 0; trk < 4; trk++) begin
       range_of_trk[trk] = -1;
     end
@@ -778,6 +836,7 @@ module sge_slice_tb;
       "latency": run_latency();
       "stalls": run_stalls();
       "trains": run_trains();
+      "ranges": run_ranges();
       default: fail({"unknown test ", test});
     endcase
 
