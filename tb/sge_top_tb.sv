@@ -662,6 +662,49 @@ module sge_top_tb;
     return real'(high_cycle - low_cycle) / real'(high_rows - low_rows);
   endfunction
 
+  // Row reads issued at the four ports between 20% and 80% of a set
+  bit     counting_issue;
+  int     issue_rows;
+  int     issued;
+  longint issue_low_cycle;
+  longint issue_high_cycle;
+  int     issue_low;
+  int     issue_high;
+
+  always @(posedge clk) begin
+    if (counting_issue) begin
+      issued += int'(axr0_arvalid === 1'b1 && axr0_arready === 1'b1 && axr0_arid[6] === 1'b0) +
+                int'(axr1_arvalid === 1'b1 && axr1_arready === 1'b1 && axr1_arid[6] === 1'b0) +
+                int'(axr2_arvalid === 1'b1 && axr2_arready === 1'b1 && axr2_arid[6] === 1'b0) +
+                int'(axr3_arvalid === 1'b1 && axr3_arready === 1'b1 && axr3_arid[6] === 1'b0);
+      if (issue_low_cycle < 0 && issued >= issue_rows / 5) begin
+        issue_low_cycle = cycle;
+        issue_low = issued;
+      end
+      if (issue_high_cycle < 0 && issued >= issue_rows * 4 / 5) begin
+        issue_high_cycle = cycle;
+        issue_high = issued;
+      end
+    end
+  end
+
+  task automatic issue_start(input int rows);
+    issue_rows = rows;
+    issued = 0;
+    issue_low_cycle = -1;
+    issue_high_cycle = -1;
+    counting_issue = 1'b1;
+  endtask
+
+  function automatic real issue_result();
+    counting_issue = 1'b0;
+    if (issue_low_cycle < 0 || issue_high_cycle < 0 || issue_high <= issue_low) begin
+      fail("row issue window not reached");
+      return 0.0;
+    end
+    return real'(issue_high_cycle - issue_low_cycle) / real'(issue_high - issue_low);
+  endfunction
+
   // Clock waits
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1500,6 +1543,8 @@ module sge_top_tb;
     int  count;
     int  rows;
     int  first;
+    int  rows_before;
+    int  list_before;
     real rate;
     real full;
     real bound;
@@ -1534,6 +1579,32 @@ module sge_top_tb;
       if (rate > expected * 1.06) begin
         fail($sformatf("latency %0d: %0.2f cycles per row, specification %0.2f", latency, rate, expected));
       end
+    end
+
+    // The plan's workload in descriptors of 256 bags at one fixed round trip, so that every slice crosses two range
+    // boundaries inside the window. The 64 entries hide this round trip for rows, and the lists of the next range
+    // must be fetched while the current one issues.
+    latency = 800;
+    if ($value$plusargs("round_trip=%d", latency)) begin
+      $display("round trip %0d cycles from the command line", latency);
+    end
+    jitter = 0;
+    first = handles;
+    rows_before = rows_done();
+    list_before = list_beats_read();
+    apb_write(REG_CTRL, 32'h0);
+    push_group(1, 40'h0, count, rows);
+    issue_start(rows);
+    apb_write(REG_CTRL, 32'h1);
+    wait_done(done_expected, 100.0, "descriptors of 256 bags");
+    rate = issue_result();
+    wait_write_idle(5.0);
+    check_results(first, "descriptors of 256 bags");
+    check_reads(1, rows_before, list_before, "descriptors of 256 bags");
+    $display("descriptors of 256 bags, round trip %0d cycles: a row issued every %0.2f cycles, goal %0.2f", latency,
+             rate, 1.02 * full);
+    if (rate > 1.02 * full) begin
+      fail($sformatf("descriptors of 256 bags: a row every %0.2f cycles, above %0.2f", rate, 1.02 * full));
     end
     expect_counts("latency");
   endtask
@@ -1782,6 +1853,7 @@ module sge_top_tb;
     handles = 0;
     completion_first = -1;
     measuring = 1'b0;
+    counting_issue = 1'b0;
     watch_ar = 1'b0;
     ar_logging = 1'b0;
     first_ar_cycle = -1;
