@@ -84,7 +84,8 @@
       "+test=power",
       "+test=latency",
       "+test=resets",
-      "+test=symmetry"
+      "+test=symmetry",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

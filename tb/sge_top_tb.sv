@@ -33,8 +33,18 @@ module sge_top_tb;
     end
   end
 
+  // The status run takes pclk from clk, 11 clk periods to a pclk period, so that every APB access meets the same
+  // phase of clk and a later rail_good moves the dispatch against the STATUS reads by exactly one cycle. With
+  // 0.909 ns that is 9.999 ns.
   initial begin
     wait (clocks_on);
+    if (test == "status") begin
+      forever begin
+        repeat (11) @(clk);
+        #0.3;
+        pclk = ~pclk;
+      end
+    end
     #0.3;
     forever begin
       #5.0;
@@ -1846,6 +1856,205 @@ module sge_top_tb;
              ar_cycle[0][ar_count[0] - 1] - ar_cycle[0][0]);
   endtask
 
+  // STATUS snapshots. Every read must be one state of the block, whose fields all come from the same cycle. The
+  // descriptors pushed since a read last showed the block drained with an empty queue bound what can be queued or
+  // in flight.
+  int status_unfinished;
+  int status_queued;
+  int status_reads;
+  bit status_inflight_seen;
+
+  task automatic check_status(input logic [31:0] value, input string why);
+    int         queued;
+    bit         inflight;
+    bit         drained;
+    int         state;
+    bit         isolated;
+    logic [3:0] busy;
+
+    queued = int'(value[6:0]);
+    inflight = value[8];
+    drained = value[9];
+    state = int'(value[18:16]);
+    isolated = value[19];
+    busy = value[23:20];
+    status_reads++;
+    status_inflight_seen |= inflight;
+
+    if ((value & 32'hFF00_FC80) != 32'h0) begin
+      fail($sformatf("%s: STATUS %h with reserved bits set", why, value));
+    end
+    if (inflight && drained) begin
+      fail($sformatf("%s: STATUS %h, inflight and drained together", why, value));
+    end
+    if (drained && busy != 4'h0) begin
+      fail($sformatf("%s: STATUS %h, drained with slice_busy %b", why, value, busy));
+    end
+    if (isolated && busy != 4'h0) begin
+      fail($sformatf("%s: STATUS %h, slice_busy %b with the clamps closed", why, value, busy));
+    end
+    if (isolated != (state != PWR_ON && state != PWR_DRAIN)) begin
+      fail($sformatf("%s: STATUS %h, iso_en %0d in power state %0d", why, value, isolated, state));
+    end
+    if (queued > status_unfinished) begin
+      fail($sformatf("%s: STATUS %h, %0d queued of %0d pushed", why, value, queued, status_unfinished));
+    end else if (inflight && queued == status_unfinished) begin
+      fail($sformatf("%s: STATUS %h, inflight with all %0d descriptors pushed still queued", why, value, queued));
+    end
+    if (queued > status_queued) begin
+      fail($sformatf("%s: STATUS %h, queue_count rose from %0d with no push", why, value, status_queued));
+    end
+
+    status_queued = queued;
+    if (drained && queued == 0) begin
+      status_unfinished = 0;
+    end
+  endtask
+
+  task automatic status_pushed();
+    status_unfinished++;
+    status_queued++;
+  endtask
+
+  // STATUS back to back until the block is ON and drained with nothing queued. Returns the number of the first read
+  // that finds fewer than the given number queued, and the read before it.
+  logic [31:0] status_before_taken;
+
+  task automatic status_until_idle(input int queued, input string why, output int first_taken);
+    logic [31:0] value;
+    logic [31:0] previous;
+    first_taken = -1;
+    previous = 32'h0;
+    for (int read = 0; read < 200; read++) begin
+      apb_read(REG_STATUS, value);
+      check_status(value, $sformatf("%s, read %0d", why, read));
+      if (first_taken < 0 && int'(value[6:0]) < queued) begin
+        first_taken = read;
+        status_before_taken = previous;
+      end
+      previous = value;
+      if (value[9] && value[6:0] == 7'd0 && int'(value[18:16]) == PWR_ON) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: not idle after 200 STATUS reads", why));
+  endtask
+
+  // POWER_UP with descriptors queued. rail_good rises the given number of clk cycles after the command completes,
+  // while STATUS is read from the end of the command on.
+  task automatic status_power_up(input int rail_delay, input int queued, input string why, output int first_taken);
+    apb_write(REG_PWR_CMD, 32'd1);
+    fork
+      begin
+        wait_cycles(rail_delay);
+        rail_good = 1'b1;
+      end
+      begin
+        status_until_idle(queued, why, first_taken);
+      end
+    join
+  endtask
+
+  task automatic status_until_state(input int state, input string why);
+    logic [31:0] value;
+    for (int read = 0; read < 50; read++) begin
+      apb_read(REG_STATUS, value);
+      check_status(value, why);
+      if (int'(value[18:16]) == state) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: power state %0d not reached", why, state));
+  endtask
+
+  // The staged descriptor once more, with only its output address staged again
+  task automatic push_again(input int index, input logic [39:0] out_offset, output int handle);
+    logic [63:0] out_word;
+    out_word = desc_word(index, 3);
+    out_word[39:0] = out_word[39:0] + out_offset;
+    apb_write(REG_DESC_STAGE + 12'd24, out_word[31:0]);
+    apb_write(REG_DESC_STAGE + 12'd28, out_word[63:32]);
+    handle = u_wr.register_descriptor(out_word[39:0], desc_bags(index), int'(desc_word(index, 4)));
+    handle_desc[handle] = index;
+    handle_slot[handle] = push_count % 64;
+    handles = handle + 1;
+    apb_write(REG_PUSH, 32'h1);
+    push_count++;
+  endtask
+
+  // Dispatches from idle, each with STATUS read back to back. A read lands on the cycle of a dispatch only at one
+  // phase of the two clocks, so the power-up is repeated with rail_good one cycle later each time, until the first
+  // read to find the descriptor gone moves on by one: that power-up's dispatch fell on the cycle of a read.
+  task automatic run_status();
+    int count;
+    int rows;
+    int handle;
+    int taken;
+    int previous;
+    int sweep;
+    int crossing;
+
+    watchdog_us = 150.0;
+    status_unfinished = 0;
+    status_queued = 0;
+    status_reads = 0;
+    status_inflight_seen = 1'b0;
+
+    // Three descriptors queued in OFF, then POWER_UP with the rail two cycles behind
+    rail_good = 1'b0;
+    apb_write(REG_CTRL, 32'h1);
+    push_group(0, 40'h0, count, rows);
+    repeat (count) status_pushed();
+    status_power_up(2, count, "power-up with three queued", taken);
+    if (!status_inflight_seen) begin
+      fail("power-up with three queued: no STATUS read found a descriptor in flight");
+    end
+
+    // One descriptor pushed while ON and idle
+    status_inflight_seen = 1'b0;
+    push_group(1, 40'h0, count, rows);
+    status_pushed();
+    status_until_idle(1, "push while ON and idle", taken);
+    if (!status_inflight_seen) begin
+      fail("push while ON and idle: no STATUS read found the descriptor in flight");
+    end
+
+    // Power-ups with one descriptor queued and the rail one cycle later each time
+    previous = -1;
+    crossing = -1;
+    for (sweep = 0; sweep < 120 && crossing < 0; sweep++) begin
+      apb_write(REG_PWR_CMD, 32'd2);
+      status_until_state(PWR_ISOLATE, $sformatf("power-down %0d", sweep));
+      rail_good = 1'b0;
+      if (sweep == 0) begin
+        push_descriptor(desc_count() - 1, 40'h1 << 24, handle);
+      end else begin
+        push_again(desc_count() - 1, 40'(sweep + 1) << 24, handle);
+      end
+      status_pushed();
+      done_expected++;
+      status_power_up(sweep, 1, $sformatf("power-up %0d", sweep), taken);
+      if (taken < 0) begin
+        fail($sformatf("power-up %0d: no STATUS read found the queue empty", sweep));
+        break;
+      end
+      if (previous >= 0 && taken != previous) begin
+        crossing = sweep;
+      end
+      previous = taken;
+    end
+    if (crossing < 0) begin
+      fail("the dispatch never crossed a STATUS read");
+    end else begin
+      $display("status: the dispatch met STATUS read %0d at a rail delay of %0d cycles, which gave %h; %0d reads in all",
+               previous - 1, crossing, status_before_taken, status_reads);
+    end
+
+    wait_write_idle(5.0);
+    check_results(0, "status");
+    expect_counts("status");
+  endtask
+
   initial begin
     string path;
 
@@ -1901,6 +2110,7 @@ module sge_top_tb;
       "latency": run_latency();
       "resets": run_resets();
       "symmetry": run_symmetry();
+      "status": run_status();
       default: fail({"unknown test ", test});
     endcase
 
