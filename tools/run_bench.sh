@@ -30,8 +30,8 @@ module DFFASRHQNx1_ASAP7_75t_R (output QN, input CLK, input D, input RESETN, inp
 endmodule
 CELLS
 
-top_runs=(workload bags outer_only inner_first backpressure errors registers power latency resets symmetry)
-slice_runs=(workload errors chain latency stalls trains)
+top_runs=(workload bags outer_only inner_first backpressure errors registers power latency resets symmetry status)
+slice_runs=(workload errors chain latency stalls trains ranges)
 
 rtl_files() {
   local source=${STUB_DIR:-}
