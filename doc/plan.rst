@@ -634,6 +634,15 @@ That hides a mean round trip of up to 440 cycles (400 ns).
 A longer mean round trip ``T`` lowers a slice's rate to ``64 / (T + 72)`` rows a cycle.
 The testbench covers round trips of 50 to 400 cycles and one of 600 cycles, where a slice needs 10.5 cycles a row.
 
+The rates must also hold across range boundaries.
+A new range needs three round trips in series before its first row can leave (its offsets, its index bytes, then the
+row), while the 64 rows in a slice's table last 1,024 cycles at LANES 8.
+A slice must therefore fetch the next range's lists while the current range still issues rows.
+The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
+cycles, and the block must issue a row every 4.08 cycles at most between 20% and 80% of the rows.
+The slice testbench's ranges run sends twelve ranges of one bag of 256 rows at a round trip of 400 cycles, and the
+slice must issue a row every 16.32 cycles at most over the same window.
+
 The accumulator path from read to write-back is at most 7 cycles, checked by an assertion in ``sge_pool_adder``.
 At LANES 16 a bag's row takes 8 cycles and the next row reads the same accumulator word 8 cycles later.
 A read in the cycle of the write would return the old word, so the write must land by the seventh cycle.
@@ -989,7 +998,7 @@ Slice testbench
 
 The slice testbench (``sge_slice_tb``) drives one slice through its read port and its work and result chains.
 Every result beat is checked against the reference model, and every range must end with its token.
-It has six runs.
+It has seven runs.
 
 ============  ==========================================================================================================
 Run           Stimulus
@@ -1005,6 +1014,8 @@ Run           Stimulus
 ``stalls``    ``rvalid`` and ``arready`` at 50% and 40% with interleaving, the result output held for 1,500 cycles,
               then held over a range of 4-row bags while at least 100 rows must be read.
 ``trains``    Row bursts in trains, returned beat by beat across the train, as described below.
+``ranges``    Twelve ranges of one bag of 256 rows of 2- and 3-byte indices at a fixed round trip of 400 cycles, whole
+              bursts in AR order. The row reads must leave at most 16.32 cycles apart.
 ============  ==========================================================================================================
 
 The trains run takes the R flow control to its limit, where ``rready`` must fall before a write buffer overflows
@@ -1059,6 +1070,28 @@ that are ready together.
 The first 24 bags of each range have 16 rows for that case.
 Early in the range the next index read and the second offset read then both wait for the whole 8-beat list FIFO,
 and port 2 issues an index read where the other ports issue an offset read.
+
+Status run
+==========
+
+The top testbench's status run (``+test=status``) checks that every STATUS read is one state of the block.
+No read may show ``inflight`` and ``drained`` together, or ``slice_busy`` other than 0 while ``drained`` or
+``iso_en`` is 1.
+``iso_en`` must agree with ``pwr_state``, ``queue_count`` may rise only with a push, and a read with ``inflight`` 1
+must find at least one descriptor gone from the queue since the block was last seen drained with nothing queued.
+
+STATUS is read back to back while descriptors are dispatched from idle and complete.
+The run queues three descriptors in OFF and raises ``rail_good`` two cycles after POWER_UP completes, then pushes one
+while ON and idle.
+A read samples STATUS in one ``clk`` cycle, some 66 cycles apart, so it meets the cycle of a dispatch only at one
+phase of the rail against the reads.
+The run therefore powers down and up again with one descriptor queued and ``rail_good`` one cycle later each time,
+until the first read that finds the queue empty is one read later than before.
+The dispatch of that power-up fell on the cycle of the read before it.
+In this run ``pclk`` is taken from ``clk``, 11 periods to one (9.999 ns), so each step moves the dispatch by exactly
+one cycle against the reads.
+A push while ON and idle is dispatched within a few cycles of being performed, before the next access can sample
+STATUS, so only a power-up can place a dispatch under a read.
 
 Equivalent mutants
 ==================
