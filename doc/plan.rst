@@ -1088,7 +1088,7 @@ phase of the rail against the reads.
 The run therefore powers down and up again with one descriptor queued and ``rail_good`` one cycle later each time,
 until the first read that finds the queue empty is one read later than before.
 The dispatch of that power-up fell on the cycle of the read before it.
-In this run ``pclk`` is taken from ``clk``, 11 periods to one (9.999 ns), so each step moves the dispatch by exactly
+In this run ``pclk`` is taken from ``clk``, 11 periods to one (about 10 ns), so each step moves the dispatch by exactly
 one cycle against the reads.
 A push while ON and idle is dispatched within a few cycles of being performed, before the next access can sample
 STATUS, so only a power-up can place a dispatch under a read.

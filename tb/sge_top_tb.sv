@@ -34,8 +34,7 @@ module sge_top_tb;
   end
 
   // The status run takes pclk from clk, 11 clk periods to a pclk period, so that every APB access meets the same
-  // phase of clk and a later rail_good moves the dispatch against the STATUS reads by exactly one cycle. With
-  // 0.909 ns that is 9.999 ns.
+  // phase of clk and a later rail_good moves the dispatch against the STATUS reads by exactly one cycle.
   initial begin
     wait (clocks_on);
     if (test == "status") begin
