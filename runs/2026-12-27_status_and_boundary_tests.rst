@@ -33,14 +33,14 @@ Status run on the current RTL::
 
     BENCH FAIL status, cycle 2129, 1938.2 ns: power-up with three queued, read 0: STATUS 00030303, inflight and drained together
     BENCH FAIL status, cycle 2129, 1938.2 ns: power-up with three queued, read 0: STATUS 00030303, inflight with all 3 descriptors pushed still queued
-    BENCH FAIL status, cycle 6749, 6142.4 ns: power-up 2, read 0: STATUS 00030301, inflight and drained together
-    BENCH FAIL status, cycle 6749, 6142.4 ns: power-up 2, read 0: STATUS 00030301, inflight with all 1 descriptors pushed still queued
-    status: the dispatch met STATUS read 0 at a rail delay of 2 cycles, which gave 00030301; 46 reads in all
+    BENCH FAIL status, cycle 6683, 6082.4 ns: power-up 2, read 0: STATUS 00030301, inflight and drained together
+    BENCH FAIL status, cycle 6683, 6082.4 ns: power-up 2, read 0: STATUS 00030301, inflight with all 1 descriptors pushed still queued
+    status: the dispatch met STATUS read 0 at a rail delay of 2 cycles, which gave 00030301; 45 reads in all
     BENCH FAIL 4 failures
 
 With the STATUS fix in the copy::
 
-    status: the dispatch met STATUS read 0 at a rail delay of 2 cycles, which gave 00030201; 47 reads in all
+    status: the dispatch met STATUS read 0 at a rail delay of 2 cycles, which gave 00030201; 45 reads in all
     BENCH PASS
 
 Rates on the current RTL::

@@ -1998,6 +1998,8 @@ module sge_top_tb;
     status_queued = 0;
     status_reads = 0;
     status_inflight_seen = 1'b0;
+    jitter = 0;
+    interleave = 0;
 
     // Three descriptors queued in OFF, then POWER_UP with the rail two cycles behind
     rail_good = 1'b0;
