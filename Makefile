@@ -141,7 +141,7 @@ TEST_SCHEDULE += SIGNOFF_JOBS=6 model-test bench $(if $(MUTANT_LEVELS),mutants) 
 TEST_SCHEDULE += early-slice early-top idle-power-block-bad | early-placed
 TEST_SCHEDULE += | check-floorplan check-floorplan-bad routed-check routed-check-bad equiv-slice equiv-top-placed equiv-top
 TEST_SCHEDULE +=   measure measure-bad power-sources-bad stacked-ir-bad clamps-netlist clamps-netlist-bad iso-netlist stages-bad
-TEST_SCHEDULE += | scan-flush scan-flush-bad reset-test reset-test-bad scoap-bad flat-timing-bad
+TEST_SCHEDULE += | scan-flush scan-flush-bad reset-test reset-test-bad scoap-bad flat-timing-bad sram-derates sram-derates-bad
 
 RUN_STAGES := python3 scripts/run_stages.py
 
@@ -474,6 +474,11 @@ include mk/flat.mk
 
 # The failing cases of flat timing and of the whole block's idle power; the runs themselves belong to make signoff
 TEST_STAGES += flat-timing-bad idle-power-block-bad
+
+# SRAM derates against the kit's spread
+include mk/sram.mk
+
+TEST_STAGES += sram-derates sram-derates-bad
 
 # Router markers, wiring faults and negative slack of the routed levels against the pending list
 include mk/routed.mk
