@@ -475,7 +475,7 @@ include mk/flat.mk
 # The failing cases of flat timing and of the whole block's idle power; the runs themselves belong to make signoff
 TEST_STAGES += flat-timing-bad idle-power-block-bad
 
-# SRAM derates against the kit's spread
+# SRAM derates against the kit's spread, and the slack of the SRAMs' paths on the routed levels
 include mk/sram.mk
 
 TEST_STAGES += sram-derates sram-derates-bad
