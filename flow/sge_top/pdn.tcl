@@ -143,10 +143,16 @@ set slice_spans {}
 foreach x0 $slice_x0 x1 $slice_x1 {
   lappend slice_spans $x0 $x1
 }
+# The gaps between neighbouring slices: the west channel, the spine and the east channel
+set gap_spans {}
+foreach x0 [lrange $slice_x1 0 end-1] x1 [lrange $slice_x0 1 end] {
+  lappend gap_spans $x0 $x1
+}
 
 # M8, east to west
-# Below the north strip a supply strap is VDD_SW over the slices and the channels and VDD_AO over the spine,
-# except that every second one stays VDD_SW across the spine to join the slices' grids.
+# Below the north strip every second supply strap is VDD_SW from the west slice to the east one, which joins the
+# four slices' grids. The others are VDD_SW over each slice and VDD_AO over the channels and the spine, 1 um clear
+# of the slice edges, where they take the channel columns' VDD_AO bumps down to the top's M7 straps.
 set first [expr {$slice_middle - $strap_step / 2 - 2 * $strap_step * ceil(($slice_middle - $core_y0) / (2 * $strap_step))}]
 set half [expr {$strap_width / 2}]
 set supply_index 0
@@ -163,18 +169,21 @@ for {set y $first} {$y + $half <= $core_y1} {set y [expr {$y + $strap_step}]} {
     if {$supply_index % 2 == 0} {
       draw_strap VDD_SW M8 [lindex $slice_x0 0] [expr {$y - $half}] [lindex $slice_x1 end] [expr {$y + $half}]
     } else {
-      draw_strap VDD_SW M8 [lindex $slice_x0 0] [expr {$y - $half}] $spine_x0 [expr {$y + $half}]
-      draw_strap VDD_AO M8 [expr {$spine_x0 + $strap_spacing}] [expr {$y - $half}] [expr {$spine_x1 - $strap_spacing}] [expr {$y + $half}]
-      draw_strap VDD_SW M8 $spine_x1 [expr {$y - $half}] [lindex $slice_x1 end] [expr {$y + $half}]
+      foreach {x0 x1} $slice_spans {
+        draw_strap VDD_SW M8 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
+      }
+      foreach {x0 x1} $gap_spans {
+        draw_strap VDD_AO M8 [expr {$x0 + $strap_spacing}] [expr {$y - $half}] [expr {$x1 - $strap_spacing}] [expr {$y + $half}]
+      }
     }
     incr supply_index
   }
 }
 
 # M9, south to north
-# A supply strap over a slice is VDD_SW up to the north strip and VDD_AO over it; over the spine it is VDD_AO.
-# Over the channels and across an edge only the part over the north strip is drawn, so that VDD_SW has no via
-# outside the slices.
+# A supply strap over a slice is VDD_SW up to the north strip and VDD_AO over it. Over the spine and the channels
+# it is VDD_AO from end to end. A supply strap across a slice edge is drawn over the north strip only: further
+# south it could cross the end of a channel's VDD_AO piece on M8 and take a via array cut short by that end.
 set first [expr {$bump_x - $strap_step / 2 - 2 * $strap_step * ceil(($bump_x - $core_x0) / (2 * $strap_step))}]
 for {set x $first} {$x + $half <= $core_x1} {set x [expr {$x + $strap_step}]} {
   if {$x - $half < $core_x0} {
@@ -188,7 +197,7 @@ for {set x $first} {$x + $half <= $core_x1} {set x [expr {$x + $strap_step}]} {
   } elseif {[within $x0 $x1 $slice_spans]} {
     draw_strap VDD_SW M9 $x0 $core_y0 $x1 [expr {$slice_top - $strap_spacing / 2}]
     draw_strap VDD_AO M9 $x0 [expr {$slice_top + $strap_spacing / 2}] $x1 $core_y1
-  } elseif {[within $x0 $x1 [list $spine_x0 $spine_x1]]} {
+  } elseif {[within $x0 $x1 $gap_spans]} {
     draw_strap VDD_AO M9 $x0 $core_y0 $x1 $core_y1
   } else {
     draw_strap VDD_AO M9 $x0 [expr {$slice_top + $strap_spacing / 2}] $x1 $core_y1
@@ -208,8 +217,8 @@ pdngen
 # Bumps
 # The 50 um grid has one row on the north strip and one column on the spine. Counting columns from the west and
 # rows from the north, a site carries a supply where column + row is even and VSS where it is odd: VDD_AO on the
-# north row and the spine, VDD_SW elsewhere. Each bump is fed on the M9 straps of its net that lie wholly
-# under its pad, and those pieces become the net's pins.
+# north row, the spine and the channels, VDD_SW over the slices. Each bump is fed on the M9 straps of its net that
+# lie wholly under its pad, and those pieces become the net's pins.
 set bump_pad 25.0
 set m9 [[ord::get_db_tech] findLayer M9]
 
@@ -245,7 +254,7 @@ for {set x $first_column} {$x <= $core_x1} {set x [expr {$x + $bump_pitch}]} {
   for {set y $bump_y} {$y >= $core_y0} {set y [expr {$y - $bump_pitch}]} {
     if {($column + $row) % 2 == 1} {
       set net_name VSS
-    } elseif {$row == 0 || ($x > $spine_x0 && $x < $spine_x1)} {
+    } elseif {$row == 0 || [within $x $x $gap_spans]} {
       set net_name VDD_AO
     } else {
       set net_name VDD_SW
