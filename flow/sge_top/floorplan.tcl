@@ -80,9 +80,18 @@ suppress_message PPL 70
 
 # North edge, west to east in the network's order. A slice's read port and scan ports lie above it, and the
 # write port, clk, rst_n and the top's scan ports above the spine, on M5 and M7 in turn for room.
-foreach name $slices x $slice_x index {0 1 2 3} {
+# Above a mirrored slice the line runs east to west, so that each port stays above its slice pin. In the order of
+# the unmirrored slices every read-data bit of u_slice2 crossed the others over the north strip, up to 85 um,
+# and global routing overflowed there.
+foreach name $slices x $slice_x index {0 1 2 3} orientation {R0 R0 MY MY} {
   set pins [concat [bus_bits axr${index}_*] [bus_bits scan_in_s$index*] [bus_bits scan_out_s$index*]]
-  place_pin_line $pins north {M5 M7} [expr {$x + 2.0}] [expr {$x + $slice_width - 2.0}]
+  set west_end [expr {$x + 2.0}]
+  set east_end [expr {$x + $slice_width - 2.0}]
+  if {$orientation eq "MY"} {
+    place_pin_line $pins north {M5 M7} $east_end $west_end
+  } else {
+    place_pin_line $pins north {M5 M7} $west_end $east_end
+  }
 }
 set spine_pins [concat clk rst_n [bus_bits axw_*] [bus_bits scan_in_t*] [bus_bits scan_out_t*]]
 place_pin_line $spine_pins north {M5 M7} [expr {$spine_x0 + 0.5}] [expr {$spine_x0 + $spine - 0.5}]
