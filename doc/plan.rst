@@ -113,7 +113,11 @@ Clock      Port      Period                            Domain
 ``pclk`` is asynchronous to ``clk``.
 Both clocks run continuously, and stopping either is not supported.
 Uncertainty is 27 ps for setup and 8 ps for hold in every mode.
-Timing derates are 5% on cells and nets, early and late, and 10% on the SRAMs, whose views are typical only.
+Timing derates are 5% on cells and nets, early and late.
+The SRAMs have typical views only, so every corner scales their delays by 1.73 late and 0.54 early and their setup
+and hold times by 1.73.
+Those factors are the kit's own standard cells' widest spread from TT (1.643 times as slow at SS, 0.569 times as fast
+at FF, over the delay table points of the cells in the layouts, ``make sram-derates``) with the 5% on top.
 Figures that rest on those SRAM views are estimates.
 
 =========  ======================================================================================================
@@ -646,14 +650,21 @@ That hides a mean round trip of up to 440 cycles (400 ns).
 A longer mean round trip ``T`` lowers a slice's rate to ``64 / (T + 72)`` rows a cycle.
 The testbench covers round trips of 50 to 400 cycles and one of 600 cycles, where a slice needs 10.5 cycles a row.
 
-The rates must also hold across range boundaries.
+The rates also hold across range boundaries.
 A new range needs three round trips in series before its first row can leave (its offsets, its index bytes, then the
 row), while the 64 rows in a slice's table last 1,024 cycles at LANES 8.
-A slice must therefore fetch the next range's lists while the current range still issues rows.
+So once a range's lists are complete, the walker takes the next range and fetches its lists while the decoder still
+issues the current range's items.
+At the boundary only the row's round trip is then left, which the table hides as it does inside a range.
 The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
 cycles, and the block must issue a row every 4.08 cycles at most between 20% and 80% of the rows.
 The slice testbench's ranges run sends twelve ranges of one bag of 256 rows at a round trip of 400 cycles, and the
 slice must issue a row every 16.32 cycles at most over the same window.
+
+Only one range is fetched ahead, so a range whose items issue in less than about two list round trips still waits at
+its end.
+At LANES 8 and a round trip of 400 cycles that is a range of fewer than some 50 rows: 48 ranges of one 16-row bag
+give a row every 53.7 cycles.
 
 The accumulator path from read to write-back is at most 7 cycles, checked by an assertion in ``sge_pool_adder``.
 At LANES 16 a bag's row takes 8 cycles and the next row reads the same accumulator word 8 cycles later.
