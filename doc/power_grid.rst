@@ -23,13 +23,13 @@ The figures below use the per-instance power of the previous routed layout, 106.
    * - VDD_SW
      - four slices
      - 607
-     - 24
-     - 25.3
+     - 20
+     - 30.4
    * - VDD_AO
      - the top's cells and memories (38 mW)
      - 54
-     - 9
-     - 6.0
+     - 13
+     - 4.2
    * - VSS
      - both
      - 661
@@ -87,8 +87,26 @@ M9.S.8 apply to every edge of 1 um or more).
 Narrow straps at the technology LEF's 0.04 um spacing would carry about 40% more metal for each net, but they
 break that rule, so the straps stay 2 um wide.
 Each net therefore has a third of M8 and of M9.
-Over the slices the two nets are VSS and VDD_SW, each half of the straps, and over the spine and the north strip
-they are VSS and VDD_AO.
+Over the slices the two nets are VSS and VDD_SW, each half of the straps, and over the channels, the spine and the
+north strip they are VSS and VDD_AO.
+
+Below the north strip the M8 supply straps come in two kinds, which alternate.
+The first kind is VDD_SW from the west edge of ``u_slice0`` to the east edge of ``u_slice3``, and it is what joins
+the four slices' VDD_SW into one net.
+The second kind is VDD_SW over each slice and VDD_AO over each channel and over the spine, with 1 um between the
+pieces at every slice edge.
+On M9 a supply strap over a slice is VDD_SW up to the strip, and a supply strap that lies wholly over a channel or
+the spine is VDD_AO over its whole length.
+Where a supply strap lies across a slice edge it is drawn over the strip only, because further south it would
+cross the end of a VDD_AO piece on M8.
+
+Over a channel the VDD_AO M9 straps therefore take vias only to the VDD_AO pieces on M8, and those take vias to the
+top's own VDD_AO M7 strap in the channel, which runs on through the M5 and M6 mesh there to the strip.
+VDD_SW crosses a channel on M8 without a via.
+The west channel (x = 126.360 to 138.336 um) has two VDD_AO M9 straps, at x = 130.032 and 136.032 um, and its M7
+VDD_AO strap at x = 131.304 um.
+The east channel (x = 418.728 to 430.704 um) has one, at x = 424.032 um, because the pattern puts its other two
+supply straps across the slice edges, and its M7 VDD_AO strap is at x = 421.304 um.
 
 The M8 pattern is phased so that the gap between a VSS and a VDD_SW strap lies on the slices' middle row.
 Both nets then reach M8 within 0.5 um of the point where the slice current enters.
@@ -116,16 +134,42 @@ crossings.
 Bumps and pads
 --------------
 
-The bump grid has one row on the north strip (y = 271.8 um) and one column on the spine (x = 278.7 um).
+The bump grid has one row on the north strip (y = 271.701 um) and one column on the spine (x = 278.532 um).
 Counting columns from the west and rows from the north, a site is VSS where column + row is odd and a supply
 where it is even.
-The supply is VDD_AO on the north row and on the spine column, and VDD_SW elsewhere.
-For example, the site in column 1, row 3 (x = 78.7 um, y = 121.8 um) is a VDD_SW bump over ``u_slice0``.
+The supply is VDD_AO on the north row, on the spine column (5) and on the two channel columns (2 and 8), and VDD_SW
+over the slices.
+For example, the site in column 1, row 3 (x = 78.532 um, y = 121.701 um) is a VDD_SW bump over ``u_slice0``, and
+the site in column 2, row 2 (x = 128.532 um, y = 171.701 um) is a VDD_AO bump over the west channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sites
+     - Bumps
+   * - VDD_SW
+     - supply sites over a slice, rows 1 to 5 (columns 0, 1, 3, 4, 6, 7, 9 and 10)
+     - 20
+   * - VDD_AO
+     - supply sites of row 0, and of columns 2, 5 and 8 in rows 1 to 5
+     - 13
+   * - VSS
+     - every site where column + row is odd
+     - 33
+
+Each slice has five VDD_SW bumps of its own, and no pad carries both supplies.
 
 The grid assumes a 25 um pad at the 50 um pitch, which is the usual size for that pitch.
 A bump is fed on the M9 straps of its net that lie wholly under its pad.
-A pad of the row at y = 121.8 um then reaches y = 134.3 um, just under the slices' middle row, for VSS and VDD_SW
-in alternate columns.
+A pad of the row at y = 121.701 um then reaches y = 134.201 um, just under the slices' middle row, for VSS and
+VDD_SW in alternate columns.
+A channel column's VDD_AO pad (x = 116.032 to 141.032 um in column 2) also covers VDD_SW M9 straps over the slice
+beside it, and takes no via to them.
+The floorplan writes each site's net and centre to ``bumps.txt`` beside its database, and ``make power-sources``
+turns that list and the routed top's M9 straps into the sign-off bump feeds (``signoff/sge_top.power.toml``), a
+point every 2 um along each strap of the net under the pad.
+The script fails if a site repeats or if a pad has no strap of its own net under it.
 
 Drop budget
 -----------
@@ -228,8 +272,8 @@ The model has these limits:
 
 VSS and VDD_SW are at the slices' pins, and VDD_AO is the worst of the top's cells.
 The grid in the flow is the one with 25 um pads.
-Giving each pad every M9 strap under it helped VSS by 0.7 mV but not VDD_SW, whose channel pads cannot take
-it, so it was left out.
+Giving each pad every M9 strap under it helped VSS by 0.7 mV but not VDD_SW, so it was left out.
+These attempts had VDD_SW bumps on the channel columns, which the grid no longer has.
 Neither VSS nor VDD_SW meets the 12.6 mV limit yet, and the 10 mV aim is still open.
 
 Rules of the plan
@@ -239,7 +283,8 @@ The grid keeps to these rules of the plan:
 
 * Every site of the 50 um grid is a bump, with the northern row on the strip and one column on the spine.
 * Over the slices VDD_SW alternates with VSS, and elsewhere VDD_AO alternates with VSS.
-* VDD_SW is one net, joined on M8 across both channels and, with every second supply strap, across the spine.
+* VDD_SW is one net, joined on M8 across both channels and the spine by every second supply strap.
+* VDD_AO and VDD_SW never share a pad.
 * VDD_SW has no via outside a slice, and M9 carries VDD_SW over the slices only.
 * M8 and M9 carry supplies only, and the top's signals use M2 to M7.
 * ``check_power_grid`` passes on VSS, VDD_AO and VDD_SW.
@@ -247,9 +292,11 @@ The grid keeps to these rules of the plan:
 Design rules
 ------------
 
-The floorplan stage was streamed to GDS as the flow does, and the kit's KLayout deck ran on windows of M6 to M9
-at a slice corner with the channel and the strip, a channel, the spine at the middle row, the spine at the strip,
-the south-west corner of ``u_slice0`` and the middle of ``u_slice0`` under a pad.
+Sign-off's DRC check runs the kit's KLayout deck on a sample of the top's windows, 314 of 1,568 on the layout of
+this grid, and found no violation outside the rules that stock blocks break too.
+Its sample held no window over a channel, so the same deck also ran on eight 40 um wide windows of the routed top's
+GDS over the two channels (at bump rows 2 and 4, at the north strip and at the south edge) and on one over the
+spine at the middle row.
 
 .. list-table::
    :header-rows: 1
@@ -260,53 +307,63 @@ the south-west corner of ``u_slice0`` and the middle of ``u_slice0`` under a pad
    * - V7.M8.AUX.2, V6.M7.AUX.2
      - every cut under a wide strap
      - the rule wants a cut as wide as its wire, which no via array under a wide strap can be
-   * - V7.W.1, V8.W.1, M6.W.1, M6.W.5
-     - at the window edges only
-     - cuts and wires clipped by the window
+   * - GATE.S.1, LIG.S.4-5, LIG.LISD.S.7, LIG.SDT.S.8, V0.S.1, V1.S.4, M4.S.3, M4.S.4, M4.S.5, M5.S.5
+     - in the cells and signal wires of the strip and the slices
+     - rules that the kit's own cells and routing break
+   * - V7.W.1, V8.W.1 and others
+     - within 2.5 um of a window edge only
+     - cuts, wires and cells clipped by the window
 
-The first pair are supply-grid rules that the kit's own grids break too, and sign-off counts them as stock
-markers.
-No other M7, V7, M8, V8 or M9 rule fires.
+Sign-off counts the first two rows as stock markers.
+No other M7, V7, M8, V8 or M9 rule fires away from the window edges, over the channels as over the spine.
 
-Sign-off figures on the routed layouts
---------------------------------------
+Drop on the routed layouts
+--------------------------
 
-The whole sign-off runs of the current layouts (runs 2026-12-25_sge_slice_scan_signoff and
-2026-12-25_sge_top_scan_signoff, with every reset flop on a scan chain) give the figures below, at 460.4 mW of
-full-gather power for the top.
+The table compares the grid with the channel columns on VDD_AO against the previous grid, whose channel columns
+were VDD_SW.
+The previous grid's figures are those of its whole sign-off runs (2026-12-26_sge_slice_bench_signoff and
+2026-12-26_sge_top_bench_signoff).
+For the new grid, VDD_AO and the slice's own drop come from sign-off's IR check run alone on each level.
+Run alone, that check takes each slice at the top as drawing no power, since a slice's power comes from a whole run
+of its own, so the top's VDD_SW and VSS at the slice pins come from OpenROAD's solver instead.
+We gave the solver each slice's 105.8 mW on its pins, the sign-off layer resistances and the bump pins as
+sources, and on the previous grid's floorplan it read 1.14% on VDD_SW against sign-off's 1.09%.
+Its VSS figures are those of the floorplan's grid, which holds no top cells, because the routed top gave the
+solver an island of filler rails in the east column that sign-off's own check finds connected.
 ``make stacked-ir`` adds the two levels at each slice's pins.
-The release run (commit 09d5703) gave VDD_AO 0.80%, VDD_SW 1.09%, VSS 0.90% at the top and stacked figures of at
-most 1.54%.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Top, limit 2.4%
-     - Top at the slice pins, share 1.8%
-     - Slice, limit 0.6%
-     - Stacked, limit 2.4%
+     - Previous grid, top
+     - New grid, top (limit 2.4%)
+     - Slice (limit 0.6%)
+     - New grid, stacked (limit 2.4%)
    * - VDD_AO
-     - 0.78% (5.43 mV)
-     - no slice pin
+     - 0.75%
+     - 0.75% (5.24 mV)
      - no slice rail
-     - 0.78%
+     - 0.75%
    * - VDD_SW
-     - 1.09% (7.62 mV)
      - 1.09% at ``u_slice2``
+     - 1.17% (8.17 mV) at ``u_slice1``, solver
      - 0.46% (3.21 mV)
-     - 1.55% at ``u_slice2``
+     - 1.63% at ``u_slice1``
    * - VSS
-     - 0.81% (5.69 mV), at ``u_slice2``
-     - 0.81% at ``u_slice2``
+     - 0.83%
+     - 0.80% (5.58 mV) at ``u_slice2``, solver, floorplan
      - 0.44% (3.06 mV)
-     - 1.25% at ``u_slice2``
+     - 1.23% at ``u_slice2``
 
-Each rail meets its share with room: the denser M7 pins took the top's drop at the slice pins from the 13.7 mV
-and 15.5 mV that the project's own analysis gave with the old pins to 5.7 mV and 7.6 mV.
-The pictures show the worst drop in each square of the die, on a scale from none (blue) to each level's limit
-(red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from the voltage files of those
-two runs.
+VDD_AO does not change, because the channels hold no cells and the top's cells are fed as before.
+VDD_SW loses the four channel bumps, but each slice still has five of its own, and the solver reads its worst drop
+only 0.2 mV higher than on the previous grid.
+VSS keeps every strap, via and bump it had, and the solver gives it the same drop at the slice pins on both grids.
+The pictures show the worst drop in each square of the die on the previous grid, on a scale from none (blue) to
+each level's limit (red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from the
+voltage files of runs 2026-12-25_sge_slice_scan_signoff and 2026-12-25_sge_top_scan_signoff.
 At the top a slice is one point at its centre, where sign-off puts its current, so VDD_SW has no top picture.
 
 .. image:: images/ir_sge_top_VSS.png
