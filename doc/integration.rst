@@ -9,7 +9,7 @@ to the control processor, ``rail_good`` from the VDD_SW regulator, and the scan 
 The plan derives the outline, the clocking and the budgets, and the Interface section gives every port and register.
 This page collects what the chip needs to place, power, time and test the block.
 
-Both levels passed sign-off on their final layouts in the release run of commit 09d5703 (the README's Release 1.0),
+Both levels passed sign-off on their final layouts in the release run of RELEASE-FIGURE (commit RELEASE-FIGURE),
 and the hand-off views come from those layouts.
 
 Pins
@@ -71,13 +71,26 @@ spine's (x = 278.532 um): 11 columns from x = 28.532 um and 6 rows down to y = 2
 Counting columns from the west and rows from the north, a site whose column and row add to an even number carries a
 supply bump, and the others VSS.
 The supply is VDD_SW over a slice, and VDD_AO in the north row, on the spine column and on the two columns over the
-plain channels.
-The floorplan writes each bump's net and feed point to ``build/pnr/sge_top/bumps.txt``, and ``make power-sources``
+plain channels (columns 2 and 8, x = 128.532 and 428.532 um).
+
+======  ===========  ==================  =====================================================================
+Net     Bumps        Columns             Rows
+======  ===========  ==================  =====================================================================
+VDD_SW  20           0, 1, 3, 4, 6, 7,   rows 1, 3 and 5 in columns 1, 3, 7 and 9, rows 2 and 4 in columns 0,
+                     9, 10               4, 6 and 10
+VDD_AO  13           0, 2, 4, 5, 6, 8,   row 0 in columns 0, 2, 4, 6, 8 and 10, rows 1, 3 and 5 in column 5,
+                     10                  rows 2 and 4 in columns 2 and 8
+VSS     33           every column        every site whose column and row add to an odd number
+======  ===========  ==================  =====================================================================
+
+The two supplies never share a pad.
+The package must keep them apart too, because VDD_SW is cut between batches while VDD_AO stays on.
+The floorplan writes each bump's net and centre to ``build/pnr/sge_top/bumps.txt``, and ``make power-sources``
 turns that list into the sign-off's bump feeds (``signoff/sge_top.power.toml``).
 The Power grid document derives the grid under the bumps and says which sites carry a bump.
 
-The block's power on the workload run at TT is 463.0 mW, of which each slice takes 106.2 mW (run
-2026-12-24_sge_top_signoff).
+The block's power on the workload run at TT is RELEASE-FIGURE mW, of which each slice takes RELEASE-FIGURE mW (run
+RELEASE-FIGURE).
 Static IR drop is held to 2.4% per rail at that power, and the plan's section Power grid and bumps gives the share of
 each level.
 
@@ -171,8 +184,8 @@ Each port is taken as driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 Inside the block each side of a slice's partition edge has 450 ps.
 The Interface section's Port timing table and the plan's Port budgets section give the derivation.
 
-The top's sign-off run (2026-12-24_sge_top_signoff) met every budget in every mode and corner, worst setup +14.2 ps
-(``axr3_arready`` to ``u_axr3.none_outstanding``, func SS) and worst hold +4.2 ps (FF), on the earlier outline.
+The top's sign-off run (RELEASE-FIGURE) met every budget in every mode and corner, with a worst setup slack of
+RELEASE-FIGURE ps (func SS) and a worst hold slack of RELEASE-FIGURE ps (FF).
 
 Scan and test modes
 -------------------
@@ -221,8 +234,8 @@ Hand-off views
 * SPEF for each corner;
 * SDC for each mode.
 
-The manifest holds each file's sha256, the commit and the layout run. The views of Release 1.0 came from its
-``make signoff`` run (README, Release 1.0).
+The manifest holds each file's sha256, the commit and the layout run.
+The views of RELEASE-FIGURE came from its ``make signoff`` run (README, RELEASE-FIGURE).
 
 Open items
 ----------
