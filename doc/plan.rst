@@ -843,6 +843,10 @@ VSS where it is odd.
 The supply is VDD_SW over a slice, and VDD_AO in the north row, on the spine and on the channels.
 So each read port's register slices in the strip have VDD_AO bumps above them: fed only along M8 in the strip from
 the spine, the farthest would drop about 90 mV (DR-8).
+That gives 20 VDD_SW bumps (five over each slice), 13 VDD_AO and 33 VSS, and no pad carries both supplies.
+A channel column's VDD_AO bumps sit on M9 straps that run the channel's full height, and every second M8 supply
+strap is VDD_AO over the channel, so those straps reach the top's own grid in the channel.
+The other M8 supply straps stay VDD_SW across both channels and the spine, which keeps VDD_SW one net.
 
 Static IR drop must stay within 3% per rail at 1.25 times full-gather power, which is 2.4% at full-gather power,
 16.8 mV at 0.70 V.
@@ -866,7 +870,10 @@ The slice's share lies just above what its own grid gives: VSS 0.480% and VDD_SW
 2026-12-24_sge_slice_signoff).
 On the earlier grid the top dropped 7.51% on VSS at ``u_slice3`` and 1.87% on VDD_AO, and did not analyse VDD_SW, whose
 slice grids were islands (run 2026-12-24_sge_top_signoff).
-The grid has been redesigned for this (DR-24), and its IR run is pending.
+The grid has been redesigned for this (DR-24).
+A run of the new grid, with the channel columns on VDD_AO, gave 0.75% on VDD_AO at the top in sign-off's IR check,
+and 1.17% on VDD_SW and 0.80% on VSS at the slice pins in OpenROAD's solver, which makes at most 1.63% stacked with
+the slice's own drop (the Power grid document gives the method).
 
 Full-gather power counts each SRAM at the specification's estimate: 6 mW per ``fakeram_256x128``, 4 mW per
 ``fakeram_256x64`` and 3 mW for the smaller shapes.
