@@ -113,22 +113,31 @@ Nothing in the flow was changed: the repair reads the same SDC, so the hold repa
 wires padded the SRAM inputs to the larger check by itself.
 Every SRAM path then meets at both corners (last column above).
 
-=================================================  ===============================  =========================
-Figure                                             Commit 081a7c8                   Commit 4043ecd
-=================================================  ===============================  =========================
+For a like-for-like reference we also laid out the old margins (those of commit 081a7c8) in the same way, with the
+same thread count, and put the new layout back afterwards.
+That run gave the top's GDS of main's build byte for byte, and for the slice the README's sign-off figures
+(+25.4 and +11.3 ps), although its GDS differs from the slice of main's build (whose router reads +71.1 ps of setup
+against +21.2 ps here).
+Its SRAM paths under the old margins give the top's figures of the table above, and in the slice a worst path of
++17.9 ps against +15.0 ps on main's build.
+
+=================================================  ===============================  ===============================
+Figure, same flow and threads                      Old SRAM derates                 New SRAM derates (4043ecd)
+=================================================  ===============================  ===============================
 Slice, sign-off slack check                        setup +25.4, hold +11.3 ps       setup +71.0, hold +11.6 ps
 Top, sign-off slack check                          setup +12.5, hold +4.2 ps        setup +5.4, hold +0.5 ps
-Slice, hold cells in ``final.v``                   6,324                            9,194
+Slice, hold cells in ``final.v``                   5,856                            9,194
 Top, hold cells in ``final.v``                     2,487                            2,041
-Slice, routed cell area (router's report)          13,432.1 um2                     13,607.7 um2
+Slice, routed cell area (router's report)          13,321.7 um2                     13,607.7 um2
 Top, routed cell area (router's report)            5,539.8 um2                      5,485.9 um2
-=================================================  ===============================  =========================
+Slice, worst SRAM path (``make sram-paths``)       +17.9 ps, captured hold at FF    +16.4 ps, captured hold at FF
+Top, worst SRAM path (``make sram-paths``)         +10.3 ps, captured hold at FF    +10.0 ps, captured hold at FF
+=================================================  ===============================  ===============================
 
-The sign-off figures of commit 4043ecd come from
-``signoff run signoff/sge_slice.toml --only slack -j 4 --out build/checks/slice_slack`` (48 of 48 items, 496 s) and
-the top's run of the same form (72 of 72 items, 230 s), both PASS.
-Those of commit 081a7c8 are the README's, from the whole sign-off runs of the same layouts; its hold cells and
-cell areas were read off the build of that commit.
+The sign-off figures come from ``signoff run signoff/sge_slice.toml --only slack -j 4 --out build/checks/NAME``
+and the top's run of the same form: 48 of 48 items (496 s) and 72 of 72 items (230 s) with the new derates, and
+48 of 48 for the slice with the old ones.
+The top's figures with the old derates are those of the README, since its GDS is the same.
 Sign-off prints for both levels that paths which touch the SRAMs are estimates on typical-only views.
 
 ::
@@ -137,18 +146,20 @@ Sign-off prints for both levels that paths which touch the SRAMs are estimates o
             note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
     figures: period_ns=0.909 setup_slack_ns=0.005427 hold_slack_ns=0.000502
 
-The slice's extra 2,870 hold cells (176 um2, about 1.3% of its cell area) went in front of the SRAMs.
+The slice's extra 3,338 hold cells (286 um2, about 2.1% of its cell area) went mostly in front of the SRAMs.
 Traced forward in ``final.v`` through hold cells and at most two other gates, 5,289 of the 9,194 hold cells reach an
-SRAM input, against 2,429 of 6,324 on main, while those that reach only flops stay at about 3,900.
+SRAM input, against 2,505 of 5,856 with the old derates, and 3,903 reach only flops, against 3,349.
 At the top the same trace gives 312 cells in front of its three SRAMs against 52, and 1,620 in front of flops
 against 2,430, most of which are the read-data inputs' cells.
 The trace was a throwaway script and is not in the project.
+
 The top's worst paths at sign-off touch no SRAM.
 Its setup end is ``u_apb.bus_addr[3]`` into ``u_regs.bus_rdata[28]`` (+5.4 ps at SS) and its hold end is the
-read-data input ``axr1_rdata[209]`` into ``u_axr1.u_r_slice`` (+0.5 ps at FF), narrower than the README's +12.5 and
-+4.2 ps.
-The new layout also differs from main in its thread count (4 against the default 8) and in a new slice, and no run separates
-those from the derates, so the narrower top margin is not explained here.
+read-data input ``axr1_rdata[209]`` into ``u_axr1.u_r_slice`` (+0.5 ps at FF).
+Both still meet, but with 7.1 and 3.7 ps less than before.
+Since the old derates reproduce the old top exactly, the change comes from the new derates, through a different
+synthesis of both levels, a new slice view and a new repair, and not from any SRAM path.
+We did not try to win that margin back, because no flow setting was needed to close the SRAM paths.
 
 What was not run
 ----------------

@@ -65,3 +65,5 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26_sge_top_bench_signoff,01f3b2e,sge_top,signoff,12.5,0.0,4.2,0,0,5352.7,SIGNOFF PASS 29 checks on the layouts of 9ce036e; symmetry run added; mutants 30 of 30 and 19 of 20
 2026-12-27_sram_derates,4043ecd,sge_slice,gds,68.7,0.0,11.7,0,0,13607.7,SRAM derates 1.73 and 0.54 with checks at 1.73; PNR_THREADS=4; sign-off slack +71.0 and +11.6 ps; 9194 hold cells
 2026-12-27_sram_derates,4043ecd,sge_top,gds,1.8,0.0,8.9,0,0,5485.9,SRAM derates 1.73 and 0.54 with checks at 1.73; PNR_THREADS=4; sign-off slack +5.4 and +0.5 ps; 2041 hold cells
+2026-12-27_sram_derates_old_margins,081a7c8,sge_slice,gds,21.2,0.0,11.8,0,0,13321.7,reference run with the old SRAM derates; PNR_THREADS=4; sign-off slack +25.4 and +11.3 ps; 5856 hold cells; not kept
+2026-12-27_sram_derates_old_margins,081a7c8,sge_top,gds,5.5,0.0,8.6,0,0,5539.8,reference run with the old SRAM derates; PNR_THREADS=4; GDS equal to that of main's build; not kept
