@@ -32,7 +32,7 @@ On the layouts of the current main and on the new ones alike:
 Keeping only the points at input slews up to 40 ps gives the same two extremes.
 The flops' own setup and hold tables scale by a median of 1.36 to 1.44 at SS and 0.79 to 0.81 at FF, so a check
 grows and shrinks with the delays.
-Their extremes (0.13 to 3.3) sit at checks of 5 to 8 ps, where a ratio is noise, and were not used.
+Their extremes (-0.45 to 3.8) sit at checks of 5 to 8 ps, where a ratio is noise, and were not used.
 
 The margins now give the SRAMs:
 
@@ -49,7 +49,8 @@ OpenSTA scales a hold check by the early ``-cell_check`` derate, so only a value
 We checked that in sta before writing it: on one ``addr_in`` pin an early check derate of 2.0 took the library hold
 time from 50.0 to 100.0 ps, and a late one of 3.0 the setup time from 50.0 to 150.0 ps.
 Sign-off and the flow read one SDC for every corner, so each corner gets both ends at once.
-That is conservative at each: at SS the read arc can be as fast as 0.54 of typical, and at FF as slow as 1.73.
+That is conservative at each: the hold checks at SS take the read arc at 0.54 of typical, the setup checks at FF
+take it at 1.73, and the hold time is 86.5 ps at FF as well.
 ``make sram-derates`` fails if the margins fall below the basis, and ``make sram-derates-bad`` sees the old
 delay-only derates fail on all four lines.
 
