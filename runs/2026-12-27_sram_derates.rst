@@ -104,6 +104,8 @@ On the old layouts only hold into the SRAMs at FF fails under the new derates, b
 The worst end in the slice is ``wd_in[112]`` of ``u_table.u_reasm.u_reasm_ram3``, and at the top ``wd_in[47]`` of
 ``u_desc.u_desc_ram``.
 Setup meets everywhere, the tightest being the top's stage memory read into ``u_out.fifo_data`` at SS (+22.7 ps).
+There ``make sram-paths`` fails after writing its table, with ``1111 failing SRAM path ends``, and on the new layout
+it passes.
 
 The new layout
 --------------

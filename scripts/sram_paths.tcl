@@ -136,9 +136,9 @@ foreach {kind from_to pins} [list launched -from $clock_pins captured -to $data_
     set start [get_full_name [get_property $worst startpoint]]
     set end [get_full_name [get_property $worst endpoint]]
 
-    # The worst path with its clocks expanded, to show the derates as applied
-    set delay [dict get {setup max hold min} $check]
+    # Worst path in full
     # The report runs in a scope of its own, so it takes its arguments as a list.
+    set delay [dict get {setup max hold min} $check]
     sta::with_output_to_variable text [list report_checks -from [get_property $worst startpoint] \
       -to [get_property $worst endpoint] -path_delay $delay -format full_clock_expanded \
       -fields {slew capacitance} -digits 1]
