@@ -164,12 +164,29 @@ Since the old derates reproduce the old top exactly, the change comes from the n
 synthesis of both levels, a new slice view and a new repair, and not from any SRAM path.
 We did not try to win that margin back, because no flow setting was needed to close the SRAM paths.
 
+Flat timing and the SDC check
+-----------------------------
+
+``make flat-timing`` on the new layouts (the top with its four slices, one session a mode and corner) passes with
+no failing end, though with less margin than the README's figures of main:
+
+=====  ===============================  ===============================
+Mode   README (main)                    Commit 4043ecd
+=====  ===============================  ===============================
+func   SS setup +10.3, FF hold +10.3    SS setup +4.0, FF hold +3.2
+iso    SS setup +10.3, FF hold +10.3    SS setup +9.4, FF hold +3.2
+shift  SS hold +31.7, FF hold +10.3     SS hold +27.3, FF hold +8.9
+=====  ===============================  ===============================
+
+The worst setup path runs from ``u_pwr.axr_hold`` into ``u_slice0/u_ar_slice.out_data[41]`` and the worst hold end is
+the read-data input ``axr3_rdata[83]``, neither through an SRAM.
+``signoff run signoff/sge_slice.toml --only sdc -j 4 --out build/checks/slice_sdc`` passes 20 of 20 items with the
+new derates (1,514 s).
+
 What was not run
 ----------------
 
-Only the slack check of sign-off was run on the new layout.
-The whole sign-off, the hand-off views, flat timing with the four slices, the idle power, the IR drop and the
-project's other layout checks were not run on it.
-The slice's timing views that the top reads now carry the new SRAM derates, but the flat timing figure of the
-README still rests on the old ones.
+Of sign-off only the slack check (both levels) and the SDC check (the slice) were run on the new layout.
+The whole sign-off, the top's SDC check, the hand-off views, the idle power, the IR drop and the project's other
+layout checks were not run on it.
 The SRAMs' power comes from the specification's figures and was not changed.
