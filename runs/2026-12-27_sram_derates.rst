@@ -32,7 +32,7 @@ On the layouts of the current main and on the new ones alike:
 Keeping only the points at input slews up to 40 ps gives the same two extremes.
 The flops' own setup and hold tables scale by a median of 1.36 to 1.44 at SS and 0.79 to 0.81 at FF, so a check
 grows and shrinks with the delays.
-Their extremes (0.13 to 3.3) sit at checks of 5 to 8 ps, where a ratio is noise, and were not used.
+Their extremes (-0.45 to 3.8) sit at checks of 5 to 8 ps, where a ratio is noise, and were not used.
 
 The margins now give the SRAMs:
 
@@ -49,7 +49,8 @@ OpenSTA scales a hold check by the early ``-cell_check`` derate, so only a value
 We checked that in sta before writing it: on one ``addr_in`` pin an early check derate of 2.0 took the library hold
 time from 50.0 to 100.0 ps, and a late one of 3.0 the setup time from 50.0 to 150.0 ps.
 Sign-off and the flow read one SDC for every corner, so each corner gets both ends at once.
-That is conservative at each: at SS the read arc can be as fast as 0.54 of typical, and at FF as slow as 1.73.
+That is conservative at each: the hold checks at SS take the read arc at 0.54 of typical, the setup checks at FF
+take it at 1.73, and the hold time is 86.5 ps at FF as well.
 ``make sram-derates`` fails if the margins fall below the basis, and ``make sram-derates-bad`` sees the old
 delay-only derates fail on all four lines.
 
@@ -103,6 +104,8 @@ On the old layouts only hold into the SRAMs at FF fails under the new derates, b
 The worst end in the slice is ``wd_in[112]`` of ``u_table.u_reasm.u_reasm_ram3``, and at the top ``wd_in[47]`` of
 ``u_desc.u_desc_ram``.
 Setup meets everywhere, the tightest being the top's stage memory read into ``u_out.fifo_data`` at SS (+22.7 ps).
+There ``make sram-paths`` fails after writing its table, with ``1111 failing SRAM path ends``, and on the new layout
+it passes.
 
 The new layout
 --------------
@@ -113,22 +116,31 @@ Nothing in the flow was changed: the repair reads the same SDC, so the hold repa
 wires padded the SRAM inputs to the larger check by itself.
 Every SRAM path then meets at both corners (last column above).
 
-=================================================  ===============================  =========================
-Figure                                             Commit 081a7c8                   Commit 4043ecd
-=================================================  ===============================  =========================
+For a like-for-like reference we also laid out the old margins (those of commit 081a7c8) in the same way, with the
+same thread count, and put the new layout back afterwards.
+That run gave the top's GDS of main's build byte for byte, and for the slice the README's sign-off figures
+(+25.4 and +11.3 ps), although its GDS differs from the slice of main's build (whose router reads +71.1 ps of setup
+against +21.2 ps here).
+Its SRAM paths under the old margins give the top's figures of the table above, and in the slice a worst path of
++17.9 ps against +15.0 ps on main's build.
+
+=================================================  ===============================  ===============================
+Figure, same flow and threads                      Old SRAM derates                 New SRAM derates (4043ecd)
+=================================================  ===============================  ===============================
 Slice, sign-off slack check                        setup +25.4, hold +11.3 ps       setup +71.0, hold +11.6 ps
 Top, sign-off slack check                          setup +12.5, hold +4.2 ps        setup +5.4, hold +0.5 ps
-Slice, hold cells in ``final.v``                   6,324                            9,194
+Slice, hold cells in ``final.v``                   5,856                            9,194
 Top, hold cells in ``final.v``                     2,487                            2,041
-Slice, routed cell area (router's report)          13,432.1 um2                     13,607.7 um2
+Slice, routed cell area (router's report)          13,321.7 um2                     13,607.7 um2
 Top, routed cell area (router's report)            5,539.8 um2                      5,485.9 um2
-=================================================  ===============================  =========================
+Slice, worst SRAM path (``make sram-paths``)       +17.9 ps, captured hold at FF    +16.4 ps, captured hold at FF
+Top, worst SRAM path (``make sram-paths``)         +10.3 ps, captured hold at FF    +10.0 ps, captured hold at FF
+=================================================  ===============================  ===============================
 
-The sign-off figures of commit 4043ecd come from
-``signoff run signoff/sge_slice.toml --only slack -j 4 --out build/checks/slice_slack`` (48 of 48 items, 496 s) and
-the top's run of the same form (72 of 72 items, 230 s), both PASS.
-Those of commit 081a7c8 are the README's, from the whole sign-off runs of the same layouts; its hold cells and
-cell areas were read off the build of that commit.
+The sign-off figures come from ``signoff run signoff/sge_slice.toml --only slack -j 4 --out build/checks/NAME``
+and the top's run of the same form: 48 of 48 items (496 s) and 72 of 72 items (230 s) with the new derates, and
+48 of 48 for the slice with the old ones.
+The top's figures with the old derates are those of the README, since its GDS is the same.
 Sign-off prints for both levels that paths which touch the SRAMs are estimates on typical-only views.
 
 ::
@@ -137,25 +149,44 @@ Sign-off prints for both levels that paths which touch the SRAMs are estimates o
             note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
     figures: period_ns=0.909 setup_slack_ns=0.005427 hold_slack_ns=0.000502
 
-The slice's extra 2,870 hold cells (176 um2, about 1.3% of its cell area) went in front of the SRAMs.
+The slice's extra 3,338 hold cells (286 um2, about 2.1% of its cell area) went mostly in front of the SRAMs.
 Traced forward in ``final.v`` through hold cells and at most two other gates, 5,289 of the 9,194 hold cells reach an
-SRAM input, against 2,429 of 6,324 on main, while those that reach only flops stay at about 3,900.
+SRAM input, against 2,505 of 5,856 with the old derates, and 3,903 reach only flops, against 3,349.
 At the top the same trace gives 312 cells in front of its three SRAMs against 52, and 1,620 in front of flops
 against 2,430, most of which are the read-data inputs' cells.
 The trace was a throwaway script and is not in the project.
+
 The top's worst paths at sign-off touch no SRAM.
 Its setup end is ``u_apb.bus_addr[3]`` into ``u_regs.bus_rdata[28]`` (+5.4 ps at SS) and its hold end is the
-read-data input ``axr1_rdata[209]`` into ``u_axr1.u_r_slice`` (+0.5 ps at FF), narrower than the README's +12.5 and
-+4.2 ps.
-The new layout also differs from main in its thread count (4 against the default 8) and in a new slice, and no run separates
-those from the derates, so the narrower top margin is not explained here.
+read-data input ``axr1_rdata[209]`` into ``u_axr1.u_r_slice`` (+0.5 ps at FF).
+Both still meet, but with 7.1 and 3.7 ps less than before.
+Since the old derates reproduce the old top exactly, the change comes from the new derates, through a different
+synthesis of both levels, a new slice view and a new repair, and not from any SRAM path.
+We did not try to win that margin back, because no flow setting was needed to close the SRAM paths.
+
+Flat timing and the SDC check
+-----------------------------
+
+``make flat-timing`` on the new layouts (the top with its four slices, one session a mode and corner) passes with
+no failing end, though with less margin than the README's figures of main:
+
+=====  ===============================  ===============================
+Mode   README (main)                    Commit 4043ecd
+=====  ===============================  ===============================
+func   SS setup +10.3, FF hold +10.3    SS setup +4.0, FF hold +3.2
+iso    SS setup +10.3, FF hold +10.3    SS setup +9.4, FF hold +3.2
+shift  SS hold +31.7, FF hold +10.3     SS hold +27.3, FF hold +8.9
+=====  ===============================  ===============================
+
+The worst setup path runs from ``u_pwr.axr_hold`` into ``u_slice0/u_ar_slice.out_data[41]`` and the worst hold end is
+the read-data input ``axr3_rdata[83]``, neither through an SRAM.
+``signoff run signoff/sge_slice.toml --only sdc -j 4 --out build/checks/slice_sdc`` passes 20 of 20 items with the
+new derates (1,514 s).
 
 What was not run
 ----------------
 
-Only the slack check of sign-off was run on the new layout.
-The whole sign-off, the hand-off views, flat timing with the four slices, the idle power, the IR drop and the
-project's other layout checks were not run on it.
-The slice's timing views that the top reads now carry the new SRAM derates, but the flat timing figure of the
-README still rests on the old ones.
+Of sign-off only the slack check (both levels) and the SDC check (the slice) were run on the new layout.
+The whole sign-off, the top's SDC check, the hand-off views, the idle power, the IR drop and the project's other
+layout checks were not run on it.
 The SRAMs' power comes from the specification's figures and was not changed.
