@@ -174,8 +174,9 @@ shift       ``scan_en`` 1, ``scan_mode`` 1         ``sge_top_shift.sdc``        
 ==========  =====================================  ===============================  ====================================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V).
-Every mode takes 27 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets (10% on the SRAMs, whose
-views are typical only).
+Every mode takes 27 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets.
+The SRAMs' views are typical only, so at every corner their delays take 1.73 late and 0.54 early and their setup and
+hold times 1.73, the kit's own standard cells' spread from TT with the 5% on top.
 
 At the block's pins the budgets count from the mean clock arrival at the registers: 410 ps input and output delay
 on ``axr*`` and ``axw*``, 5 ns on ``apb_*`` and ``irq``, and 5 ns on every port in shift.
