@@ -158,8 +158,10 @@ def chain_members(instances):
 def trace_chains(instances, members, rows, functions):
     """Follow each listed chain from its scan input port to its scan output port.
 
-    A bit passes a cell where, with the shift's constants and every other input unknown, the cell's output follows
-    it. Each member's entry is the first pin on its path that is not a buffer's or an inverter's, where a cut goes.
+    A bit reaches a member where, with the shift's constants and every other input unknown, setting the bit to 0
+    and to 1 and simulating forward gives the member's scan input the two values. Simulating the whole cone, not
+    one cell at a time, follows a scan mux that repair rebuilt with the bit reaching it on two paths. Each member's
+    entry is the first pin on its path that is not a buffer's or an inverter's, where a cut goes.
     """
     constants = shift_constants(instances, functions)
     loads = {}
@@ -168,35 +170,58 @@ def trace_chains(instances, members, rows, functions):
             loads.setdefault(net, []).append((inst, pin))
     member_of = {id(flop): flop for flop, _, _ in members}
 
-    def next_stage(net, out_port):
-        """Members and the output port that a net reaches in shift, with the inversions and the entry pin."""
-        found = {}
-        seen = set()
-        pending = [(net, 0, None)]
+    def is_scan_pin(inst, pin):
+        return id(inst) in member_of and pin == ("SI" if inst.cell.startswith("SDFH") else "D")
+
+    def simulate(net, bit):
+        """Values in the cone of a net set to one bit, with the load that set each net first."""
+        values = {net: bit}
+        parent = {net: None}
+        pending = [net]
         while pending:
-            net, inversions, entry = pending.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            if net == out_port:
-                found[None] = (None, inversions, entry)
-            for inst, pin in loads.get(net, []):
-                if id(inst) in member_of and pin == ("SI" if inst.cell.startswith("SDFH") else "D"):
-                    found[inst.name] = (inst, inversions, entry or (inst, pin))
+            current = pending.pop()
+            for inst, pin in loads.get(current, []):
+                if is_scan_pin(inst, pin) or id(inst) in member_of:
                     continue
                 function = functions.get(base_cell(inst.cell))
                 if function is None:
                     continue
-                inputs = {other: constants.get(value) for other, value in inst.pins.items()}
-                shared = [other for other, value in inst.pins.items() if value == net]
-                low = evaluate(function, {**inputs, **dict.fromkeys(shared, 0)})
-                high = evaluate(function, {**inputs, **dict.fromkeys(shared, 1)})
-                for output, value in low.items():
-                    if value is not None and high[output] is not None and value != high[output]:
-                        passing = entry
-                        if passing is None and not (BUFFER.match(inst.cell) or INVERTER.match(inst.cell)):
-                            passing = (inst, pin)
-                        pending.append((inst.pins.get(output), inversions + value, passing))
+                inputs = {other: values.get(value, constants.get(value)) for other, value in inst.pins.items()}
+                for output, value in evaluate(function, inputs).items():
+                    target = inst.pins.get(output)
+                    if value is None or target is None or target in constants:
+                        continue
+                    if values.get(target) != value:
+                        values[target] = value
+                        parent.setdefault(target, (inst, pin, current))
+                        pending.append(target)
+        return values, parent
+
+    def entry_of(parent, net, last):
+        """First pin on the path to a net that is not a buffer's or an inverter's, else the member's own."""
+        path = [last]
+        while parent.get(net) is not None:
+            inst, pin, net = parent[net]
+            path.append((inst, pin))
+        for inst, pin in reversed(path):
+            if not (BUFFER.match(inst.cell) or INVERTER.match(inst.cell)):
+                return (inst, pin)
+        return last
+
+    def next_stage(net, out_port):
+        """Members and the output port that a net reaches in shift, with the inversions and the entry pin."""
+        low, _ = simulate(net, 0)
+        high, parent = simulate(net, 1)
+        found = {}
+        for target in set(low) | set(high) | {net}:
+            before, after = low.get(target), high.get(target)
+            if before is None or after is None or before == after:
+                continue
+            if target == out_port:
+                found[None] = (None, before, None)
+            for inst, pin in loads.get(target, []):
+                if is_scan_pin(inst, pin):
+                    found[inst.name] = (inst, before, entry_of(parent, target, (inst, pin)))
         return list(found.values())
 
     chains = []
