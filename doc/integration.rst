@@ -19,6 +19,8 @@ Every signal pin of the top lies on the north or the west edge.
 The south and east edges carry none.
 Within each group below the pins follow in name order, bus bits in index order, spread evenly and each on its own
 track, taking the two layers in turn (``flow/sge_top/floorplan.tcl``).
+Above the mirrored slices (read ports 2 and 3) that order runs east to west, so that each port lies above its slice
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -26,33 +28,33 @@ track, taking the two layers in turn (``flow/sge_top/floorplan.tcl``).
 
    * - Edge
      - Layers
-     - Pins, west to east or north to south
+     - Pins, west to east or north to south unless noted
      - Span (um)
    * - North
      - M5, M7
      - ``axr0_*``, ``scan_in_s0[15:0]``, ``scan_out_s0[15:0]`` (369 pins)
-     - x = 4.160 to 124.360
+     - x = 4.332 to 124.620
    * - North
      - M5, M7
      - ``axr1_*``, ``scan_in_s1``, ``scan_out_s1`` (369)
-     - x = 140.336 to 260.536
+     - x = 140.940 to 261.228
    * - North
      - M5, M7
      - ``clk``, ``rst_n``, ``axw_*``, ``scan_in_t[7:0]``, ``scan_out_t[7:0]`` (379)
-     - x = 263.036 to 294.460
+     - x = 263.964 to 294.396
    * - North
      - M5, M7
-     - ``axr2_*``, ``scan_in_s2``, ``scan_out_s2`` (369)
-     - x = 296.960 to 417.160
+     - ``axr2_*``, ``scan_in_s2``, ``scan_out_s2`` (369), east to west
+     - x = 297.132 to 417.420
    * - North
      - M5, M7
-     - ``axr3_*``, ``scan_in_s3``, ``scan_out_s3`` (369)
-     - x = 433.136 to 553.336
+     - ``axr3_*``, ``scan_in_s3``, ``scan_out_s3`` (369), east to west
+     - x = 433.740 to 554.028
    * - West
      - M4, M6
      - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``rail_good``, ``scan_en``, ``scan_mode``, ``scan_in_p``,
        ``scan_out_p`` (96)
-     - y = 276.588 to 267.530
+     - y = 276.972 to 267.856
 
 The AXI4 ports are in the network's order, west to east: read ports 0 and 1, the write port, read ports 2 and 3.
 Each read port lies above its slice, and the write port above the spine.
