@@ -12,8 +12,9 @@ Ports
 
 Every port is a plain wire of the top.
 The north edge holds the memory ports, west to east in this order: ``axr0_*``, ``scan_in_s0``, ``scan_out_s0``,
-``axr1_*``, ``scan_in_s1``, ``scan_out_s1``, ``clk``, ``rst_n``, ``axw_*``, ``scan_in_t``, ``scan_out_t``, ``axr2_*``,
-``scan_in_s2``, ``scan_out_s2``, ``axr3_*``, ``scan_in_s3``, ``scan_out_s3``.
+``axr1_*``, ``scan_in_s1``, ``scan_out_s1``, ``clk``, ``rst_n``, ``axw_*``, ``scan_in_t``, ``scan_out_t``,
+``scan_out_s2``, ``scan_in_s2``, ``axr2_*``, ``scan_out_s3``, ``scan_in_s3``, ``axr3_*``.
+Above the mirrored slices 2 and 3 the order within each group runs east to west, so it follows their pins.
 The west edge holds, from its north end: ``pclk``, ``presetn``, the ``apb_*`` ports, ``irq``, ``rail_good``,
 ``scan_en``, ``scan_mode``, ``scan_in_p``, ``scan_out_p``.
 
