@@ -45,7 +45,7 @@ First review
      - Every row is written back. A drain engine reads finished slots in free read cycles into a 16-beat result
        buffer (DR-20).
      - ``+test=workload`` with both slices of each chain loaded, goal ``row_rate_vs_plan`` at most 1.02
-     - Passes: 0.985 at LANES 8
+     - Passes: 0.985 at LANES 8 in returned rows, which run ahead of pooling (pooling is bounded at 1.00)
    * - DR-4
      - R beats of two IDs interleave, or a list beat leaves a gap, and the write parity drifts against the reader's,
        so a row takes up to 16 cycles.
@@ -95,7 +95,8 @@ First review
      - Lesser
      - The goal allows 2%. The Performance section gives the index size that fits.
      - ``+test=workload`` (``FIGURE cycles_per_row``, ``FIGURE lanes``)
-     - Passes: 0.985 at LANES 8
+     - Passes: 0.985 at LANES 8 in returned rows (pooling is bounded at 1.00); at LANES 16 the latency run's
+       256-bag phase gave 2.02 cycles a row (1.01) on a copy of the RTL (record 2026-12-27_range_lookahead)
    * - DR-11
      - The kit's SRAM models OR each write into the old word, one model is missing and one has the wrong ports.
      - Lesser
