@@ -9,8 +9,8 @@ to the control processor, ``rail_good`` from the VDD_SW regulator, and the scan 
 The plan derives the outline, the clocking and the budgets, and the Interface section gives every port and register.
 This page collects what the chip needs to place, power, time and test the block.
 
-Both levels passed sign-off on their final layouts in the release run of RELEASE-FIGURE (commit RELEASE-FIGURE),
-and the hand-off views come from those layouts.
+Both levels passed sign-off on the layouts of commit 46792df (runs 2026-12-27_sge_slice_signoff and
+2026-12-27_sge_top_signoff), and the hand-off views come from those layouts.
 
 Pins
 ----
@@ -91,8 +91,8 @@ The floorplan writes each bump's net and centre to ``build/pnr/sge_top/bumps.txt
 turns that list into the sign-off's bump feeds (``signoff/sge_top.power.toml``).
 The Power grid document derives the grid under the bumps and says which sites carry a bump.
 
-The block's power on the workload run at TT is RELEASE-FIGURE mW, of which each slice takes RELEASE-FIGURE mW (run
-RELEASE-FIGURE).
+The block's power on the workload run at TT is 464.1 mW, of which each slice takes 106.7 mW (runs
+2026-12-27_sge_top_signoff and 2026-12-27_sge_slice_signoff).
 Static IR drop is held to 2.4% per rail at that power, and the plan's section Power grid and bumps gives the share of
 each level.
 
@@ -197,18 +197,19 @@ outputs, and one clocked late loses it from the setup margin of the inputs and t
 =========  ==============================  ========  ========  ========
 Clock      Partners                        SS        TT        FF
 =========  ==============================  ========  ========  ========
-``clk``    AXI4 (``axr*``, ``axw*``)       535.0 ps  397.6 ps  317.0 ps
-``pclk``   APB (``apb_*``) and ``irq``     160.2 ps  115.7 ps  90.1 ps
+``clk``    AXI4 (``axr*``, ``axw*``)       520.4 ps  369.6 ps  283.4 ps
+``pclk``   APB (``apb_*``) and ``irq``     149.6 ps  102.8 ps  76.3 ps
 =========  ==============================  ========  ========  ========
 
 The latencies lie midway between the early and late arrival, on the router's extraction.
-They come from ``make handoff`` at commit 673b3d9 on the Release 1.1 layouts (commit c5a40b5 for the slice and
-9ce036e for the top), and the hand-off manifest lists them with the registers.
-Sign-off extracts the wires again and picks other registers, which lie within 2 ps of these on the router's
-extraction.
+They come from ``make handoff`` at commit 7bef9e4 on the layouts of commit 46792df (the slice's layout is that of
+commit 4aaa3d3), and the hand-off manifest lists them with the registers.
+Sign-off extracts the wires again and reads the mean arrival of ``clk`` some 8 to 9 ps later (529.4, 377.8 and
+291.2 ps at SS, TT and FF in its port skew check of run 2026-12-27_sge_top_signoff).
 
-The top's sign-off run (RELEASE-FIGURE) met every budget in every mode and corner, with a worst setup slack of
-RELEASE-FIGURE ps (func SS) and a worst hold slack of RELEASE-FIGURE ps (FF).
+The top's sign-off run (2026-12-27_sge_top_signoff) met every budget in every mode and corner, with a worst setup
+slack of +15.4 ps (func SS, inside ``u_out``) and a worst hold slack of +5.4 ps (FF, ``axr1_rid[0]`` into
+``u_axr1.u_r_slice``).
 
 Scan and test modes
 -------------------
@@ -255,10 +256,10 @@ Hand-off views
 * Liberty for each corner (slow, typical, fast);
 * the final netlist;
 * SPEF for each corner;
-* SDC for each mode.
+* SDC for each mode and corner, which names its reference registers and sources nothing outside the hand-off.
 
 The manifest holds each file's sha256, the commit and the layout run.
-The views of RELEASE-FIGURE came from its ``make signoff`` run (README, RELEASE-FIGURE).
+The views described here came from ``make handoff`` at commit 7bef9e4 on the layouts of commit 46792df.
 
 Open items
 ----------

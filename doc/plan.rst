@@ -1131,8 +1131,10 @@ benches against the change.
 A mutant that every run passes needs a better test, unless it is equivalent: no input sequence from reset gives
 a different value at any port in any cycle.
 Sign-off proves many equivalences itself and draws a new mutant in their place.
-The five below were left undecided by its proof within its time limit, four in the slice's draw and one in the
-top's, so they stay survivors, and the argument is given here.
+The mutants below were left undecided by its proof within its time limit, so they stay survivors, and the argument
+is given here.
+In the runs 2026-12-27_sge_slice_signoff and 2026-12-27_sge_top_signoff they are slice survivors 11, 99 and 109 and
+top survivors 97, 98 and 109; the lookahead error of the next entry survived an earlier draw and was not drawn there.
 Each assumes what the interface promises of its partners: every R beat belongs to an outstanding burst, and a
 burst has exactly ``arlen + 1`` beats.
 
@@ -1195,6 +1197,21 @@ An empty job behind it starts with word 0 and needs entry 0 free, so ``empty_ste
 Once an empty job has taken entry 0, every proposal before it has issued, and no new one can start while it is the
 head, because only a bag job proposes.
 After reset no proposal waits.
+
+Walker's list stage complete on a delayed copy
+----------------------------------------------
+
+Mutants: in ``u_walker.u_fetch``, the term ``index_remaining == 29'd0`` of ``complete`` stuck at 1 (top survivor
+97, in ``u_slice3``), or the term ``index_difference == 29'd0`` stuck at 1 (top survivor 109, in ``u_slice1``).
+
+``index_remaining`` is ``index_difference`` one cycle late, and ``index_left`` is 0 exactly when ``index_remaining``
+is, one cycle later again, so the three terms differ only within two cycles of a change of ``index_difference``.
+The walker reads ``complete`` only with ``finished_history`` full, four cycles after the parser's last record, and
+``index_needed`` follows that record by two cycles, so by then only a request can change ``index_difference``.
+``complete`` also asks for ``quiet``, which falls in the cycle after a list read's handshake and rises only once the
+last beat of every read is written into the buffer, four cycles a beat after the beat arrives.
+A request moves ``index_difference`` two cycles after its handshake and ``index_left`` four cycles after it, so
+whenever ``quiet`` is 1 the three terms agree, and either mutant gives the same ``complete``.
 
 Stage-2 index reloaded in a stall
 ---------------------------------
