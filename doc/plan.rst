@@ -903,9 +903,9 @@ The slice's share lies just above what its own grid gives: VSS 0.480% and VDD_SW
 On the earlier grid the top dropped 7.51% on VSS at ``u_slice3`` and 1.87% on VDD_AO, and did not analyse VDD_SW, whose
 slice grids were islands (run 2026-12-24_sge_top_signoff).
 The grid has been redesigned for this (DR-24).
-A run of the new grid, with the channel columns on VDD_AO, gave 0.75% on VDD_AO at the top in sign-off's IR check,
-and 1.17% on VDD_SW and 0.80% on VSS at the slice pins in OpenROAD's solver, which makes at most 1.63% stacked with
-the slice's own drop (the Power grid document gives the method).
+With the channel columns on VDD_AO, sign-off's IR check gave the top 1.11% on VDD_AO, 1.14% on VDD_SW and 0.81% on
+VSS, and at most 1.59% stacked with the slice's own drop (runs 2026-12-27_sge_slice_signoff and
+2026-12-27_sge_top_signoff).
 
 Full-gather power counts each SRAM at the specification's estimate: 6 mW per ``fakeram_256x128``, 4 mW per
 ``fakeram_256x64`` and 3 mW for the smaller shapes.

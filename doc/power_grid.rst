@@ -320,17 +320,9 @@ No other M7, V7, M8, V8 or M9 rule fires away from the window edges, over the ch
 Drop on the routed layouts
 --------------------------
 
-The table compares the grid with the channel columns on VDD_AO against the previous grid, whose channel columns
-were VDD_SW.
-The previous grid's figures are those of its whole sign-off runs (2026-12-26_sge_slice_bench_signoff and
-2026-12-26_sge_top_bench_signoff).
-For the new grid, VDD_AO and the slice's own drop come from sign-off's IR check run alone on each level.
-Run alone, that check takes each slice at the top as drawing no power, since a slice's power comes from a whole run
-of its own, so the top's VDD_SW and VSS at the slice pins come from OpenROAD's solver instead.
-We gave the solver each slice's 105.8 mW on its pins, the sign-off layer resistances and the bump pins as
-sources, and on the previous grid's floorplan it read 1.14% on VDD_SW against sign-off's 1.09%.
-Its VSS figures are those of the floorplan's grid, which holds no top cells, because the routed top gave the
-solver an island of filler rails in the east column that sign-off's own check finds connected.
+The table gives sign-off's IR check in the whole runs of the layouts of commit 46792df (2026-12-27_sge_slice_signoff
+and 2026-12-27_sge_top_signoff), with each slice at its own run's power at the top, against the previous grid,
+whose channel columns were VDD_SW (runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff).
 ``make stacked-ir`` adds the two levels at each slice's pins.
 
 .. list-table::
@@ -343,24 +335,28 @@ solver an island of filler rails in the east column that sign-off's own check fi
      - New grid, stacked (limit 2.4%)
    * - VDD_AO
      - 0.75%
-     - 0.75% (5.24 mV)
+     - 1.11% (7.75 mV) in the north strip above ``u_slice2``
      - no slice rail
-     - 0.75%
+     - 1.11%
    * - VDD_SW
      - 1.09% at ``u_slice2``
-     - 1.17% (8.17 mV) at ``u_slice1``, solver
-     - 0.46% (3.21 mV)
-     - 1.63% at ``u_slice1``
+     - 1.14% (7.99 mV) at ``u_slice1``
+     - 0.45% (3.12 mV)
+     - 1.59% at ``u_slice1``
    * - VSS
      - 0.83%
-     - 0.80% (5.58 mV) at ``u_slice2``, solver, floorplan
-     - 0.44% (3.06 mV)
-     - 1.23% at ``u_slice2``
+     - 0.81% (5.65 mV) at ``u_slice2``
+     - 0.38% (2.69 mV)
+     - 1.19% at ``u_slice2``
 
-VDD_AO does not change, because the channels hold no cells and the top's cells are fed as before.
-VDD_SW loses the four channel bumps, but each slice still has five of its own, and the solver reads its worst drop
-only 0.2 mV higher than on the previous grid.
-VSS keeps every strap, via and bump it had, and the solver gives it the same drop at the slice pins on both grids.
+VDD_SW loses the four channel bumps, but each slice still has five of its own, and its worst drop rises by
+0.05 points.
+VSS keeps every strap, via and bump it had.
+VDD_AO gains the four channel bumps, yet its worst drop rises from 0.75% to 1.11%, at a buffer in the north strip
+above ``u_slice2`` (372.8, 276.8 um).
+The new layout also places the read ports of the mirrored slices east to west, which moves their registers in the
+north strip, and the two changes were not separated.
+
 The pictures show the worst drop in each square of the die on the previous grid, on a scale from none (blue) to
 each level's limit (red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from the
 voltage files of runs 2026-12-25_sge_slice_scan_signoff and 2026-12-25_sge_top_scan_signoff.
