@@ -67,3 +67,9 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27_sram_derates,4043ecd,sge_top,gds,1.8,0.0,8.9,0,0,5485.9,SRAM derates 1.73 and 0.54 with checks at 1.73; PNR_THREADS=4; sign-off slack +5.4 and +0.5 ps; 2041 hold cells
 2026-12-27_sram_derates_old_margins,081a7c8,sge_slice,gds,21.2,0.0,11.8,0,0,13321.7,reference run with the old SRAM derates; PNR_THREADS=4; sign-off slack +25.4 and +11.3 ps; 5856 hold cells; not kept
 2026-12-27_sram_derates_old_margins,081a7c8,sge_top,gds,5.5,0.0,8.6,0,0,5539.8,reference run with the old SRAM derates; PNR_THREADS=4; GDS equal to that of main's build; not kept
+2026-12-27_status_walker_layout,2a677e2,sge_top,global route,-1.8,-1.8,-17.8,23,,5435.2,STATUS registers and the walker's lookahead with the old SRAM derates; slice 124.632 x 264.870 um; 23 gcells two tracks over in the north strip above u_slice2; detailed routing not started
+2026-12-27_integrated_layout,4aaa3d3,sge_slice,gds,36.9,0.0,11.7,0,0,13637.7,walker lookahead and SRAM derates; slice 124.632 x 265.140 um; kept
+2026-12-27_integrated_layout,4aaa3d3,sge_top,global route,23.2,0.0,-2.9,6,,5451.3,channel bumps on VDD_AO; 6 gcells one track over above u_slice2; detailed routing not started
+2026-12-27_mirrored_ports_layout,46792df,sge_top,gds,14.4,0.0,8.7,0,0,5559.6,read ports of the mirrored slices placed east to west; 0 overflow; kept
+2026-12-27_sge_slice_signoff,46792df,sge_slice,signoff,41.6,0.0,11.2,0,0,13507.1,SIGNOFF PASS 28 checks on the slice's layout of 4aaa3d3; ranges run added; mutants 29 of 30 and 18 of 20
+2026-12-27_sge_top_signoff,51aec12,sge_top,signoff,15.4,0.0,5.4,0,0,5371.5,SIGNOFF PASS 29 checks on the layouts of 46792df; status run added; mutants 30 of 30 and 17 of 20
