@@ -13,8 +13,8 @@ and some of it may need a test point.
 To find out where, the project computes the SCOAP measures of Design for Testability, section 10.2.2 (Testability
 Analysis), on the synthesised netlists, ``build/synth/sge_slice/synth.v`` and ``build/synth/sge_top/synth.v``.
 The tables below are taken from the summaries ``runs/scoap/sge_slice.csv`` and ``runs/scoap/sge_top.csv``,
-generated from the netlists whose sha256 begins with 08c7ea1de176 (slice) and 7676e83f1e8d (top), and from the
-placed levels' mux lists whose sha256 begins with b4a64172953e (slice) and f25a3dfb7919 (top).
+generated from the netlists whose sha256 begins with 8ad4646bf964 (slice) and 104b75a5b541 (top), and from the
+placed levels' mux lists whose sha256 begins with 4357299e8c7d (slice) and e81cbeb6b191 (top).
 Test points are the ad-hoc method of the same chapter, section 10.3.1 (Ad-Hoc Testing).
 No test points have been added. This document says which points the figures call for.
 
@@ -98,19 +98,19 @@ muxes, so the mux's own gate and the inverted ``scan_en`` on its A2 pin are not 
      - Left plain for slack
      - Synchroniser stages
    * - Slice
-     - 19,286
-     - 624
+     - 19,352
+     - 662
      - 0
      - 2
    * - Top
      - 6,889 (``clk``) and 43 (``pclk``)
-     - 733
+     - 738
      - 0
      - 12
 
-These are the counts that the floorplan check reads from the placed levels, whose chains hold 1,235 to 1,245
-flops in the slice, 948 on each ``clk`` chain of the top and 81 on its ``pclk`` chain. No synchroniser stage lands
-on a chain at either level, and every other reset flop is behind its mux.
+These are the counts that the floorplan check reads from the placed levels, whose chains hold 1,249 to 1,251
+flops in the slice, 946 to 949 on each of the top's eight ``clk`` chains and 81 on its ``pclk`` chain. No
+synchroniser stage lands on a chain at either level, and every other reset flop is behind its mux.
 
 The macro convention is optimistic, because in capture an SRAM read gives what was written in an earlier cycle.
 Logic fed only by macro outputs will look easier than it is until the memories have a bypass or a test of their
@@ -129,8 +129,8 @@ Before the reset flops joined the chains most nets read under 50, and only 1 to 
 so 100 sat above the logic that is set and read from scan flops through a few gates and below the logic that had
 to wait for flops off the chains. The tables give the nets in each band before (netlists 08c7ea1de176 and
 73709ecef196, reset flops off the chains) and now. The before figures come from the script as it was then, which
-did not observe a chain member's clock pin. On the current top that change moves three nets out of the infinite CO
-band.
+did not observe a chain member's clock pin. On the top netlist 3154290f5d8d that change moved three nets out of
+the infinite CO band.
 
 .. list-table:: Slice nets by their worse controllability and by observability
    :header-rows: 1
@@ -142,24 +142,24 @@ band.
      - CO now
    * - 1 to 9
      - 47336
-     - 59961
+     - 59472
      - 13003
-     - 25653
+     - 25115
    * - 10 to 49
      - 15231
-     - 11570
+     - 12900
      - 27353
-     - 21226
+     - 22263
    * - 50 to 99
      - 1359
      - 564
      - 3573
-     - 3503
+     - 3697
    * - 100 to 999
      - 3508
-     - 84
+     - 75
      - 5142
-     - 401
+     - 429
    * - 1000 to 99999
      - 4571
      - 0
@@ -174,7 +174,7 @@ band.
      - 32
      - 32
      - 31
-     - 31
+     - 38
 
 .. list-table:: Top nets by their worse controllability and by observability
    :header-rows: 1
@@ -186,19 +186,19 @@ band.
      - CO now
    * - 1 to 9
      - 19143
-     - 26603
+     - 26705
      - 4868
-     - 12839
+     - 12235
    * - 10 to 49
      - 4544
-     - 3261
+     - 3218
      - 4114
-     - 5623
+     - 6284
    * - 50 to 99
      - 961
-     - 17
+     - 19
      - 367
-     - 17
+     - 15
    * - 100 to 999
      - 4109
      - 2
@@ -218,20 +218,21 @@ band.
      - 44
      - 42
      - 378
-     - 367
+     - 368
 
-The slice has 72211 nets and the top now 29925 (29980 before). Of them, 547 and 414 read 100 or more in CC0, CC1
-or CO, against 12457 and 13105 before. Nets with CO 0 (outputs, and inputs of chain members and macros) fall in no
-band, which leaves 21389 nets out of the slice's CO column and 11076 out of the top's. Infinite controllability
-means that a value needs ``scan_en`` or ``scan_mode`` at 1, and infinite observability that no path reaches an
-output, a chain member or a macro. At the top all but five of the 414 are infinite.
+The slice now has 73043 nets (72211 before) and the top 29986 (29980 before). Of them, 562 and 415 read 100 or
+more in CC0, CC1 or CO, against 12457 and 13105 before. Nets with CO 0 (outputs, and inputs of chain members and
+macros) fall in no band, which leaves 21493 nets out of the slice's CO column and 11081 out of the top's. Infinite
+controllability means that a value needs ``scan_en`` or ``scan_mode`` at 1, and infinite observability that no path
+reaches an output, a chain member or a macro. At the top all but five of the 415 are infinite.
 
 No figure of 100 or more is behind a flop off the chains any more. The finite ones are wide AND trees between chain
 members. The worst is the cone of ``u_walker.u_decoder.remaining_two`` in the slice, fed by some 540 flops, most of
-them in ``u_walker.u_offsets.u_bag_queue`` (CC1 778 at its root, CO up to 1478 at its inputs), and at the top two
-nets read CC1 and three CO between 100 and 999. The others lie in the comparators of ``u_table`` and ``u_adder``. SCOAP sums
-the cost of every input of such a gate, so these figures measure its width, not a sequential depth, and a
-deterministic test sets each cone in one capture. They would matter for random patterns only.
+them in ``u_walker.u_offsets.u_bag_queue`` (in netlist 08c7ea1de176, CC1 778 at its root and CO up to 1478 at its
+inputs), and at the top two nets read CC1 and three CO between 100 and 999. The others lie in the comparators of
+``u_table`` and ``u_adder``. SCOAP sums the cost of every input of such a gate, so these figures measure its width,
+not a sequential depth, and a deterministic test sets each cone in one capture. They would matter for random
+patterns only.
 
 Results at the top
 ------------------
@@ -241,8 +242,8 @@ Clamp enables
 
 The 912 clamp cells under ``u_iso`` take their enable from five nets, all copies of ``u_iso.iso_n`` or
 ``u_iso.scan_iso_n`` through buffers and inverters. The enable flop ``u_pwr.iso_n`` is now on a chain behind its
-scan mux. Synthesis of the current top split the clamps over the three buffered copies as 280, 280 and 278 on
-``_11039_``, ``_11238_`` and ``_09200_``, against 280, 279 and 279 on ``_19243_``, ``_09200_`` and ``_11242_``
+scan mux. Synthesis of the current top split the clamps over the three buffered copies as 283, 283 and 272 on
+``_09205_``, ``_11225_`` and ``_11224_``, against 280, 279 and 279 on ``_19243_``, ``_09200_`` and ``_11242_``
 before, so the table gives the three copies as one row.
 
 .. list-table::
@@ -267,7 +268,7 @@ before, so the table gives the three copies as one row.
      - 4
      - 4
      - 0
-     - 4 to 11
+     - 2 to 4
    * - ``u_iso.scan_iso_n``
      - 64
      - 9
@@ -287,17 +288,17 @@ before, so the table gives the three copies as one row.
      - 2
      - 2
      - 0
-     - 6
+     - 4
    * - Flop ``u_pwr.iso_n`` (D)
      -
      - 20
      - 422
      - 51
      - 7
-     - 9
+     - 8
      - 17
      - 0
-     - 7
+     - 5
 
 Opening the clamps (enable at 1) took more than 400 and 54 clock frames while ``u_pwr`` had to walk its state
 machine to ON first. With ``u_pwr.iso_n`` loaded from the chain it costs 2 to 5 and no clock frame, and the slice
@@ -368,20 +369,20 @@ Root clock gates
      - 2
      - 2
      - 0
-     - 8
+     - 7
 
 Every enable flop is on a chain now, so a capture pulse reaches the slices without the walk of the power state
 machine. The test pin ``SE`` of every gate is ``scan_en``, which opens the gates in shift but not in capture.
 Note that the read ports' flops behind ``u_cg_axr`` are all chain members now. A missing pulse there shows as the
 loaded value shifted out in place of the captured one, and the script counts that path, which gives the enable its
-CO of 8.
+CO of 7.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-Of the 745 flops with an asynchronous reset, only the 12 stages of the six synchronisers are off the chains, and
-none of them reaches the limit (CC0 and CC1 at most 16, CO at most 20). Before, all 745 were off the chains and 692
-reached the limit. The groups are the instance paths with bit indices removed.
+Of the 750 flops with an asynchronous reset, only the 12 stages of the six synchronisers are off the chains, and
+none of them reaches the limit (CC0 and CC1 at most 16, CO at most 20). Before, all 745 of the older netlist were off
+the chains and 692 reached the limit. The groups are the instance paths with bit indices removed.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +433,7 @@ Results in the slice
 
 The slice has no clamps and no clock gates of its own. Before, 712 of its flops were off the chains: 626 with an
 asynchronous reset and 86 plain copies in ``u_adder.g_lane[*].u_add`` (``stage2_*``) that did not fit 16 chains of
-1,200. Now the copies are scan flops, the 624 other reset flops are behind muxes, and only the two stages of
+1,200. Now the copies are scan flops, 662 of the 664 reset flops are behind muxes, and only the two stages of
 ``u_reset_sync`` are off the chains. They read CC1 5 and CO 5.
 
 .. list-table::
