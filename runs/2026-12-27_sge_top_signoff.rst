@@ -75,3 +75,12 @@ The project's own checks on the same layouts, in the working tree's build after 
 - ``make clock-report``: 2,382 hold cells at the top.
 - ``make handoff``: 6 slice and 9 top SDC files, each standing alone; partners' clock latency clk 520.4, 369.6 and
   283.4 ps and pclk 149.6, 102.8 and 76.3 ps at SS, TT and FF.
+- ``make idle-power-block``: 12.46 mW at idle against 224.2 mW in full gather, 5.6% (at most 15%); the top's own
+  cells 12.32 against 23.07 mW.
+- ``make sram-paths``: every SRAM-launched and SRAM-captured path meets at SS and FF, the worst being hold into
+  ``u_out.u_stage_ram1`` at FF (+8.8 ps) at the top and into ``u_table.u_reasm.u_reasm_ram3`` at FF (+15.5 ps) in
+  the slice.
+
+CI on a clean clone of commit 1a74b02 rebuilt both GDS files byte for byte (sha256 ``4f7faef7...`` and
+``b23c0990...``) and failed the scan flush and its failing cases on the chain trace's limit; a clean clone of commit
+1a6d204, with the trace mended, passed all 35 stages in 22 min with the same GDS bytes.
