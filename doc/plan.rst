@@ -182,15 +182,14 @@ of the top's tree takes from the paths out of the slices.
 ==============  =======================================================  =====================================
 Level           Tree                                                     Source
 ==============  =======================================================  =====================================
-``sge_slice``   19,912 sinks, 511 buffers; latency 400.5 to 407.2 ps,     run 2026-12-24_sge_slice_gds
-                skew 6.8 ps, largest slew at a register 37.7 ps; worst
-                clock-pin slew at the typical corner 33.6 ps
-``sge_top``     ``clk`` at SS: read ports' registers 558.1 to 569.3 ps    ``make clock-report`` on the layouts
-                (all four a level early), the top's other registers      of commit 9ce036e
-                575.4 to 604.3 ps, the slices' registers 552.3 to
-                565.0 ps (their pins plus their views' own latency);
-                at FF 328.8 to 339.8, 337.0 to 356.0 and 314.7 to
-                337.0 ps; 2,487 hold cells of 35,816 cells
+``sge_slice``   20,016 sinks, 505 buffers; latency 374.8 to 381.1 ps,     the slice's clock stage of the layout
+                skew 6.3 ps, largest slew at a register 37.7 ps           of commit 4aaa3d3
+``sge_top``     ``clk`` at SS: read ports' registers 525.9 to 558.9 ps    ``make clock-report`` on the layouts
+                (all four a level early), the top's other registers      of commit 46792df
+                549.8 to 588.5 ps, the slices' registers 536.8 to
+                558.4 ps (their pins plus their views' own latency);
+                at FF 290.9 to 314.4, 299.1 to 317.0 and 302.4 to
+                322.6 ps; 2,382 hold cells of 35,928 cells
 ==============  =======================================================  =====================================
 
 .. include:: interface.rst
