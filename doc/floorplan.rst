@@ -8,8 +8,8 @@ A north strip runs the full width above them.
 the spine and all four are one layout.
 The scripts under ``flow/`` build the floorplan from the synthesised netlists, and find every memory, gate and pin by
 query.
-The plan's Floorplan section derives the outline: slices of 124.200 x 264.870 um, a die of 557.064 x 278.532 um, a
-north strip of 9.342 um, channels of 11.976 um and a spine of 31.992 um.
+The plan's Floorplan section derives the outline: slices of 124.632 x 265.140 um, a die of 558.360 x 279.180 um, a
+north strip of 9.720 um, channels of 11.976 um and a spine of 31.560 um.
 ``flow/outline.tcl`` recomputes it whenever a netlist changes and writes ``build/pnr/outline.txt``.
 
 The picture shows the placed top on an earlier outline, with its 7.6 um strip and 10 um channels; the routed top on

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Mahimahi-SGE reaches the chip as one hard block, ``sge_top``, 557.064 x 278.532 um on ASAP7.
+Mahimahi-SGE reaches the chip as one hard block, ``sge_top``, 558.360 x 279.180 um on ASAP7.
 It contains four copies of the hardened slice ``sge_slice`` on the switched supply VDD_SW, and its own logic and
 three SRAMs on VDD_AO.
 The chip connects four AXI4 read ports and one AXI4 write port to the memory network, an APB4 port and an interrupt
@@ -68,12 +68,12 @@ The block has three supply nets: VDD_AO and VSS for the top, VDD_SW and VSS for 
 All three are 0.63 V, 0.70 V and 0.77 V at the SS, TT and FF corners, and VDD_SW may be off while VDD_AO is on.
 They reach the block through bumps on M9 alone.
 
-The bumps lie on a 50 um grid with one row on the north strip's centre line (y = 271.701 um) and one column on the
-spine's (x = 278.532 um): 11 columns from x = 28.532 um and 6 rows down to y = 21.701 um.
+The bumps lie on a 50 um grid with one row on the north strip's centre line (y = 272.160 um) and one column on the
+spine's (x = 279.180 um): 11 columns from x = 29.180 um and 6 rows down to y = 22.160 um.
 Counting columns from the west and rows from the north, a site whose column and row add to an even number carries a
 supply bump, and the others VSS.
 The supply is VDD_SW over a slice, and VDD_AO in the north row, on the spine column and on the two columns over the
-plain channels (columns 2 and 8, x = 128.532 and 428.532 um).
+plain channels (columns 2 and 8, x = 129.180 and 429.180 um).
 
 ======  ===========  ==================  =====================================================================
 Net     Bumps        Columns             Rows

@@ -694,7 +694,7 @@ to logic behind the R channels, whose data the bench's memory model changes in e
 The idle window there has ``dispatch_en`` at 0 and lasts 86 cycles.
 
 SLVT cells may be at most 35% of all cells, counted over the four slices and the top together.
-The final layouts have 3.00% (11,130 of 371,050 standard cells, ``make measure``).
+The final layouts have 2.38% (9,221 of 386,724 standard cells, ``make measure`` on the layouts of commit 46792df).
 
 Physical design
 ===============
@@ -727,13 +727,13 @@ The figures here are from its run on the LANES 8 netlists.
 ==========================  =================================================================  ===================
 Item                        Derivation                                                         Size
 ==========================  =================================================================  ===================
-Slice cells                 70,075 cells, 19,200 of them scan flops                            11,940.9 um\ :sup:`2`
+Slice cells                 70,778 cells, 19,352 of them scan flops                            12,017.7 um\ :sup:`2`
 Slice macros                2 x 361.2 + 4 x 1,404.5 + 8 x 234.1                                8,212.9 um\ :sup:`2`
 Taps                        A tap at each row end and every 50 um                              0.42% of the core
-Slice core at 63%           (11,940.9 + 8,212.9) / (0.63 - 0.0042)                             32,205 um\ :sup:`2`
-Top cells                   26,252 cells, 6,932 of them scan flops                             4,397.9 um\ :sup:`2`
+Slice core at 63%           (12,017.7 + 8,212.9) / (0.63 - 0.0042)                             32,328 um\ :sup:`2`
+Top cells                   26,271 cells, 6,932 of them scan flops                             4,398.7 um\ :sup:`2`
 Top macros                  702.2 + 2 x 1,404.5                                                3,511.2 um\ :sup:`2`
-Top region as routed        (4,396.0 x 1.21 + 3,511.2) / (0.62 - 0.0042), outer columns in      14,340 um\ :sup:`2`
+Top region as routed        (4,398.7 x 1.21 + 3,511.2) / (0.62 - 0.0042), outer columns in      14,345 um\ :sup:`2`
 ==========================  =================================================================  ===================
 
 The macro areas come from the kit's views: ``fakeram_256x128`` 16.72 x 84.0 um, ``fakeram_256x64`` 16.72 x 42.0 um,
@@ -756,7 +756,7 @@ With slice outline ``W`` x ``H``, channel ``c``, spine ``S``, north strip ``n`` 
 * the die is twice as wide as it is tall, ``4W + 2c + S + 2m = 2 (H + n + 2m)``.
 
 ``m`` is 2.16 um (8 rows).
-The script first solves the slice (124.43 x 264.65 um) and snaps it to the kit's grids.
+The script first solves the slice (124.68 x 265.11 um) and snaps it to the kit's grids.
 Sites are 0.054 um wide and rows 0.27 um tall.
 A mirrored slice has a pin at local ``x`` at ``origin + W - x``, and the vertical tracks (M3, M5 and M7) start at half
 their pitch, so the pins of the MY copies stay on track when ``W`` is an odd multiple of 0.024 um and each origin a
@@ -765,8 +765,8 @@ A slice core of ``8j + 4`` sites does both, and the core rounds down, which keep
 The channel must keep ``W + c`` a multiple of 0.048 um, and the widest such channel within 12 um is 11.976 um.
 With the snapped slice and that channel, the second and third equations give a quadratic in the strip,
 ``2n^2 + (4H + 2m + 2k) n + H (2H + 2m - 4W - 2c + 2k) = region``, where ``k`` is the width of the outer columns
-below and the region is the top's cells with the routed growth of 1.21 at 62%; its root is 9.335 um, for a die
-557.018 um wide.
+below and the region is the top's cells with the routed growth of 1.21 at 62%; its root is 9.611 um, for a die
+558.142 um wide.
 The die width rounds up to a core of ``8k + 4`` sites, which keeps ``u_slice2`` on track and the strip no narrower
 than the root, and the strip and the spine take what the rounding leaves.
 Strips of 8.910 and 9.126 um, from a region at 64% or a die rounded down, left router shorts in the strip above
@@ -775,20 +775,20 @@ Strips of 8.910 and 9.126 um, from a region at 64% or a die rounded down, left r
 ============================  =========================  =======================================================
 Item                          Size                       Note
 ============================  =========================  =======================================================
-Die                           557.064 x 278.532 um       2:1, 155,160 um\ :sup:`2` (the locked goal is at most
+Die                           558.360 x 279.180 um       2:1, 155,880 um\ :sup:`2` (the locked goal is at most
                                                          163,003 um\ :sup:`2`)
-Core                          555.336 x 274.212 um       2.16 um margin north and south, 0.864 um west and east
-Slice                         124.200 x 264.870 um       Core 122.472 x 262.710 um, 63.06% with the synthesised
-                                                         cells; 32,897 um\ :sup:`2` (goal at most 34,865)
-Spine                         31.992 x 264.870 um        x = 262.536 to 294.528 um
-North strip                   552.744 x 9.342 um         y = 267.030 to 276.372 um
+Core                          556.632 x 274.860 um       2.16 um margin north and south, 0.864 um west and east
+Slice                         124.632 x 265.140 um       Core 122.904 x 262.980 um, 63.02% with the synthesised
+                                                         cells; 33,045 um\ :sup:`2` (goal at most 34,865)
+Spine                         31.560 x 265.140 um        x = 263.400 to 294.960 um
+North strip                   554.040 x 9.720 um         y = 267.300 to 277.020 um
 Channels                      11.976 um                  At most 12 um
-Top region                    14,348.2 um\ :sup:`2`      With the outer columns; 55.53% with the synthesised
-                                                         cells, 61.97% with 1.21 times their area
+Top region                    14,465.5 um\ :sup:`2`      With the outer columns; 55.10% with the synthesised
+                                                         cells, 61.49% with 1.21 times their area
 ============================  =========================  =======================================================
 
-The slices' origins are x = 2.160, 138.336, 294.528 and 430.704 um, all at y = 2.160 um.
-West of ``u_slice0`` and east of ``u_slice3`` the core reaches 1.296 um into the margin, so the core is 555.336 um
+The slices' origins are x = 2.160, 138.768, 294.960 and 431.568 um, all at y = 2.160 um.
+West of ``u_slice0`` and east of ``u_slice3`` the core reaches 1.296 um into the margin, so the core is 556.632 um
 wide, and the top region counts these outer columns.
 Their rows hold the tie cells of the outer slices' unused chain inputs beside the pins (Floorplan document).
 The column is the least that carries them: rows of 19 sites from the core edge to 0.27 um short of the slice, for two
@@ -799,17 +799,17 @@ The table below compares the outline with the layout of the first whole top sign
 
 Utilisation is judged at the final layout, as cells with taps plus macros over the core: at least 63% in a slice, and
 at least 62% in the top over its own region (the core less the slice footprints and the channels).
-The routed top on this outline measures 63.48% (``make measure`` on the layouts of commit 9ce036e; 64.16% on those
-of commit c5a40b5, whose cells had grown by 24.0% over synthesis); the slice measures 66.93%.
+The routed top on this outline measures 62.71% (``make measure`` on the layouts of commit 46792df); the slice
+measures 67.60%.
 
 ==============  ====================================  ====================================
 Item            Layout that the top's sign-off read   This outline
 ==============  ====================================  ====================================
-Die             553.608 x 276.804 um                  557.064 x 278.532 um
-North strip     7.614 um                              9.342 um
+Die             553.608 x 276.804 um                  558.360 x 279.180 um
+North strip     7.614 um                              9.720 um
 Channels        10.008 um                             11.976 um
-Spine           32.472 um                             31.992 um
-Top region      69.88%                                63.48%
+Spine           32.472 um                             31.560 um
+Top region      69.88%                                62.71%
 ==============  ====================================  ====================================
 
 Pins
@@ -864,9 +864,9 @@ The top carries both rails on M8 and M9 over the whole die: VDD_SW and VSS over 
 M8 connects to each slice's M7 pins.
 The Power grid document derives the grid of both levels, its straps and vias, and the feed from each bump.
 
-Bumps sit on a 50 um grid, aligned so that one row lies on the north strip's centre line (y = 271.701 um) and one
-column on the spine's (x = 278.532 um, the middle of the die).
-That gives 11 columns at x = 28.532, 78.532, ... 528.532 um and 6 rows at y = 271.701, 221.701, ... 21.701 um.
+Bumps sit on a 50 um grid, aligned so that one row lies on the north strip's centre line (y = 272.160 um) and one
+column on the spine's (x = 279.180 um, the middle of the die).
+That gives 11 columns at x = 29.180, 79.180, ... 529.180 um and 6 rows at y = 272.160, 222.160, ... 22.160 um.
 Columns 0 and 1 lie over ``u_slice0``, 3 and 4 over ``u_slice1``, 6 and 7 over ``u_slice2`` and 9 and 10 over
 ``u_slice3``.
 Column 5 lies on the spine, and columns 2 and 8 on the channels.
