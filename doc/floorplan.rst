@@ -33,15 +33,15 @@ Grey cells carry no unit name: most are the lanes' adders.
 
 * A strip of 24 rows along the north edge holds the read port's register slices next to their pins.
 * The reassembly buffer's four ``fakeram_256x128`` stand below it, bank by bank.
-  ``u_reasm_ram0`` (MY) and ``u_reasm_ram1`` (R0) face each other across a 27.8 um west channel, which holds bank 0's
+  ``u_reasm_ram0`` (MY) and ``u_reasm_ram1`` (R0) face each other across a 28.0 um west channel, which holds bank 0's
   write buffer and read mux, and ``u_reasm_ram2`` (MY) and ``u_reasm_ram3`` (R0) face each other across the east one.
   The outer two sit flush with the core's sides.
 * The two list buffers (``fakeram7_128x64``) stand back to back under the middle pair, their pins facing the same
   two channels, where the walker reads its lists.
 * The eight accumulators (``fakeregfile_64x64``) form one row at y = 90.72 um, macro m above lanes 2m and 2m + 1.
   The outer two sit flush with the sides, and the middle six stand back to back in pairs, so four channels of
-  13.9 um each serve the pins of two macros and their four lanes.
-  Their rows, 9.9 um long between the halos, still get a tap at each end, since the end cap is the tap cell.
+  14.0 um each serve the pins of two macros and their four lanes.
+  Their rows, 10.0 um long between the halos, still get a tap at each end, since the end cap is the tap cell.
   The row splits the free area in two halves: the walker and the table above it, the lanes, the drain and the
   result buffer below.
 

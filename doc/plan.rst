@@ -816,10 +816,10 @@ Pins
 
 The north edge carries 1,855 pins.
 Each slice's read port and its 32 scan ports, 369 pins, lie above that slice over its width less 2 um at each end,
-one every 0.326 um.
+one every 0.327 um.
 The write port, ``clk``, ``rst_n`` and the top's 16 ``clk`` scan ports, 379 pins, lie above the spine over its width
-less 0.5 um at each end, one every 0.083 um.
-Pins alternate between M5 and M7, which gives each layer one pin every 0.166 um against track pitches of 0.048 and
+less 0.5 um at each end, one every 0.081 um.
+Pins alternate between M5 and M7, which gives each layer one pin every 0.161 um against track pitches of 0.048 and
 0.064 um.
 The west edge carries the 96 APB, interrupt, rail-good and test pins beside the north strip, alternating between M4
 and M6.
