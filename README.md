@@ -26,7 +26,7 @@ their hand-off SDCs stand alone.
 CI (`bash .ci/run` on a clean clone of commit 1a74b02 with an empty HOME) rebuilt both GDS files byte for byte
 (sha256 `4f7faef7...` for the slice, `b23c0990...` for the top) and passed 33 of its 35 stages in 23 min; the scan
 flush and its failing cases failed there on a limit of the chain trace, mended in commit 16e74db.
-Clean clones of commits 1a6d204 and 07c9c29 passed all 35 stages in 22 and 24 min with an empty HOME and the same
+Clean clones of commits 1a6d204 and 07c9c29 passed all 35 stages in 22 and 21 min with an empty HOME and the same
 GDS bytes; the commits after 1a6d204 change records, documents, pictures and generated summaries only.
 Figures that time a path through an SRAM or count SRAM power rest on the SRAMs' typical-only views, derated as the
 plan's Clocks and modes section gives, and are estimates.
