@@ -1,9 +1,9 @@
-// Index walker: fetches each bag range's offset list and index bytes over the slice's read port and emits one
-// item per row, one per empty bag and one at the range's end. List beats pass through the list FIFO into
-// u_list_ram0 (offsets) and u_list_ram1 (index bytes), each used as two 512-byte halves in ping-pong. The offset
-// parser runs ahead of the varint decoder and sets how far the index bytes are read. Once a range's lists are
-// all in, the list stage takes the next range while the decoder still issues the current one's items, so the
-// next range's list reads overlap them and its items follow at once.
+// Index walker: holds up to four ranges, one a track, and takes each through three stages in order. The offset
+// stage reads a range's offset list as soon as the range arrives, the parser turns the offsets into bag records and
+// sets how far the index bytes are read, and the decoder turns the index bytes into one item per row, one per empty
+// bag and one at the range's end. So the lists of the next ranges are in the buffers before the decoder reaches
+// them. List beats pass through the list FIFO into u_list_ram0 (offsets) and u_list_ram1 (index bytes), where each
+// list starts in the 256-byte block after the one before it.
 module sge_index_walker
   import sge_pkg::*;
 (
@@ -21,8 +21,9 @@ module sge_index_walker
   output logic [ADDR_W-1:0] ar_addr,
   output logic [7:0]        ar_len,
 
-  // List beats, always accepted
+  // List beats
   input  logic              r_valid,
+  output logic              r_ready,
   input  logic [DATA_W-1:0] r_data,
   input  logic [1:0]        r_resp,
   input  logic              r_last,
@@ -35,19 +36,41 @@ module sge_index_walker
   output logic              busy
 );
 
-  // Range of the list stage
-  logic [TRK_W-1:0]  range_trk;
-  logic [ADDR_W-1:8] range_table_base;
-  logic [ADDR_W-1:2] range_off_addr;
-  logic [ADDR_W-1:0] range_idx_base;
-  logic [BAG_W-1:0]  range_first_bag;
-  logic [BAG_W-1:0]  range_bag_count;
+  localparam int RANGES = 4;
+
+  // Ranges held
+  logic [RANGES-1:0] range_valid;
+  logic [RANGES-1:0] range_listed;
+  logic [RANGES-1:0] range_parsed;
+  logic [RANGES-1:0] range_error;
+  logic [RANGES-1:0] index_known;
+  logic [TRK_W-1:0]  range_trk [RANGES];
+  logic [ADDR_W-1:8] range_table_base [RANGES];
+  logic [ADDR_W-1:2] range_off_addr [RANGES];
+  logic [ADDR_W-1:0] range_idx_base [RANGES];
+  logic [BAG_W-1:0]  range_first_bag [RANGES];
+  logic [BAG_W-1:0]  range_bag_count [RANGES];
+  logic [8:0]        offset_position [RANGES];
+  logic [8:0]        index_position [RANGES];
+  logic [2:0]        index_byte [RANGES];
+
+  // Stage pointers, oldest range first: decode, parse, offset, take
+  logic [1:0]  take_range;
+  logic [1:0]  offset_range;
+  logic [1:0]  parse_range;
+  logic [1:0]  decode_range;
   logic        take_work;
-  logic        list_valid;
-  logic        start;
-  logic        list_error;
-  logic        list_clean;
+  logic        offset_busy;
+  logic        offset_start;
+  logic        offset_release;
+  logic        parse_busy;
+  logic        parse_start;
+  logic        parse_release;
   logic [3:0]  finished_history;
+  logic        decode_busy;
+  logic        decode_go;
+  logic        decode_start;
+  logic        finish_ok;
   logic        halt;
 
   // Range of the decoder
@@ -55,25 +78,21 @@ module sge_index_walker
   logic [ADDR_W-1:8] decode_table_base;
   logic [BAG_W-1:0]  decode_first_bag;
   logic [BAG_W-1:0]  decode_bag_count;
-  logic        pending;
-  logic        decode_valid;
-  logic        decode_go;
-  logic        decode_start;
-  logic        decode_started;
-  logic        decode_error;
-  logic        same;
-  logic        index_direct;
-  logic        index_held;
-  logic        index_read_init;
 
   // Fetch
   logic        resp_error;
+  logic [1:0]  resp_range;
   logic        quiet;
-  logic        fetch_complete;
-  logic [3:0]  index_offset;
+  logic [3:0]  offset_block;
+  logic        offset_done;
+  logic        offset_idle;
+  logic [3:0]  index_block;
+  logic        index_complete;
+  logic        index_idle;
   logic        offset_write_request;
   logic        index_write_request;
   logic [63:0] write_data;
+  logic [8:0]  write_position;
   logic        offset_write_grant;
   logic        index_write_grant;
 
@@ -86,6 +105,7 @@ module sge_index_walker
   logic [63:0] index_word;
   logic        index_word_pop;
   logic [1:0]  index_read_half;
+  logic        index_read_init;
   logic        ram0_ce;
   logic        ram0_we;
   logic [6:0]  ram0_addr;
@@ -103,108 +123,141 @@ module sge_index_walker
   logic              bag_empty;
   logic              bag_single;
   logic              bag_error;
+  logic [1:0]        bag_range;
   logic              bag_pop;
+  logic              bag_own;
   logic              index_init;
   logic [ADDR_W-1:0] index_addr;
   logic [27:0]       index_needed;
-  logic              offset_halt;
-  logic              offsets_empty;
   logic              offsets_finished;
+  logic              offsets_settled;
 
   // Decoder
   logic        data_error;
   logic        done;
+  logic        waiting;
   logic        drained;
   logic        decoder_busy;
 
-  // Ranges
-  // At most two ranges are held: one in the list stage, one in the decoder, which may be the same. A range
-  // enters the decoder once the previous one's items have passed the address stages, which read the decoder's
-  // range registers. The list stage lets go of a range once its lists are complete without error, or else when
-  // the decoder finishes it.
-  assign same = list_valid && decode_valid && !pending;
-  assign work_ready = !list_valid && !pending && (decode_valid || (drained && offsets_empty));
+  // Stages
+  // A range enters the offset stage once it is taken, the parser once its offset reads have started, and the
+  // decoder once the previous range's items have passed the address stages, which read the decoder's range
+  // registers. The parser lets go of a range once every index read of it has been issued, or once it fails.
+  // A failed range ends only when no stage holds it and no list beat is outstanding, since its slot and its
+  // beats' tags are used again.
+  assign work_ready = !range_valid[take_range];
   assign take_work = work_valid && work_ready;
-  assign decode_go = pending && !decode_valid && drained;
-  assign list_clean = list_valid && !start && finished_history == 4'hf && fetch_complete && !offset_halt &&
-                      !list_error && !resp_error && !(data_error && same);
-  assign halt = list_error || !list_valid;
+  assign offset_start = !offset_busy && range_valid[offset_range] && !range_listed[offset_range];
+  assign offset_release = offset_busy && offset_done && offset_idle;
+  assign parse_start = !parse_busy && range_listed[parse_range] && !range_parsed[parse_range];
+  assign parse_release = parse_busy && !parse_start && index_idle && offsets_settled &&
+                         (range_error[parse_range] || (finished_history == 4'hf && index_complete));
+  assign decode_go = !decode_busy && range_valid[decode_range] && drained;
+  assign halt = decode_busy && range_error[decode_range];
+  assign finish_ok = !(offset_busy && offset_range == decode_range) && !(parse_busy && parse_range == decode_range) &&
+                     (!range_error[decode_range] || quiet);
+  assign bag_own = bag_valid && bag_range == decode_range;
+  assign index_read_init = decode_busy && waiting && index_known[decode_range] && !range_error[decode_range];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= 1'b0;
-      start <= 1'b0;
-      list_error <= 1'b0;
-      finished_history <= '0;
-      pending <= 1'b0;
-      decode_valid <= 1'b0;
+      take_range <= '0;
+      offset_range <= '0;
+      parse_range <= '0;
+      decode_range <= '0;
+      offset_busy <= 1'b0;
+      parse_busy <= 1'b0;
+      decode_busy <= 1'b0;
       decode_start <= 1'b0;
-      decode_started <= 1'b0;
-      decode_error <= 1'b0;
+      finished_history <= '0;
     end else begin
-      start <= take_work;
       if (take_work) begin
-        list_valid <= 1'b1;
-      end else if (list_clean || (done && same)) begin
-        list_valid <= 1'b0;
+        take_range <= take_range + 2'd1;
       end
-      if (start) begin
-        list_error <= 1'b0;
-      end else if (resp_error || (data_error && same)) begin
-        list_error <= 1'b1;
+      if (offset_start) begin
+        offset_busy <= 1'b1;
+      end else if (offset_release) begin
+        offset_busy <= 1'b0;
+        offset_range <= offset_range + 2'd1;
       end
-      finished_history <= {finished_history[2:0], offsets_finished && list_valid && !start};
-
-      if (take_work) begin
-        pending <= 1'b1;
-      end else if (decode_go) begin
-        pending <= 1'b0;
+      if (parse_start) begin
+        parse_busy <= 1'b1;
+      end else if (parse_release) begin
+        parse_busy <= 1'b0;
+        parse_range <= parse_range + 2'd1;
       end
+      finished_history <= {finished_history[2:0], offsets_finished && parse_busy && !parse_start};
       if (decode_go) begin
-        decode_valid <= 1'b1;
+        decode_busy <= 1'b1;
       end else if (done) begin
-        decode_valid <= 1'b0;
+        decode_busy <= 1'b0;
+        decode_range <= decode_range + 2'd1;
       end
       decode_start <= decode_go;
-      decode_started <= decode_start;
-      if (decode_go) begin
-        decode_error <= list_valid && !start && (list_error || resp_error);
-      end else if (data_error || (resp_error && same)) begin
-        decode_error <= 1'b1;
+    end
+  end
+
+  // Range flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_valid <= '0;
+      range_listed <= '0;
+      range_parsed <= '0;
+      range_error <= '0;
+      index_known <= '0;
+    end else begin
+      for (int r = 0; r < RANGES; r++) begin
+        if (take_work && take_range == 2'(r)) begin
+          range_valid[r] <= 1'b1;
+          range_listed[r] <= 1'b0;
+          range_parsed[r] <= 1'b0;
+          range_error[r] <= 1'b0;
+          index_known[r] <= 1'b0;
+        end else begin
+          if (done && decode_range == 2'(r)) begin
+            range_valid[r] <= 1'b0;
+          end
+          if (offset_start && offset_range == 2'(r)) begin
+            range_listed[r] <= 1'b1;
+          end
+          if (parse_start && parse_range == 2'(r)) begin
+            range_parsed[r] <= 1'b1;
+          end
+          if ((resp_error && resp_range == 2'(r)) || (data_error && decode_range == 2'(r))) begin
+            range_error[r] <= 1'b1;
+          end
+          if (index_init && parse_range == 2'(r)) begin
+            index_known[r] <= 1'b1;
+          end
+        end
       end
     end
   end
 
+  // Range fields and list positions
   always_ff @(posedge clk) begin
-    if (take_work) begin
-      range_trk <= work.trk;
-      range_table_base <= work.table_base[ADDR_W-1:8];
-      range_off_addr <= work.off_addr[ADDR_W-1:2];
-      range_idx_base <= work.idx_base;
-      range_first_bag <= work.first_bag;
-      range_bag_count <= work.bag_count;
+    for (int r = 0; r < RANGES; r++) begin
+      if (take_work && take_range == 2'(r)) begin
+        range_trk[r] <= work.trk;
+        range_table_base[r] <= work.table_base[ADDR_W-1:8];
+        range_off_addr[r] <= work.off_addr[ADDR_W-1:2];
+        range_idx_base[r] <= work.idx_base;
+        range_first_bag[r] <= work.first_bag;
+        range_bag_count[r] <= work.bag_count;
+      end
+      if (offset_start && offset_range == 2'(r)) begin
+        offset_position[r] <= {offset_block, range_off_addr[r][7:3]};
+      end
+      if (index_init && parse_range == 2'(r)) begin
+        index_position[r] <= {index_block, index_addr[7:3]};
+        index_byte[r] <= index_addr[2:0];
+      end
     end
     if (decode_go) begin
-      decode_trk <= range_trk;
-      decode_table_base <= range_table_base;
-      decode_first_bag <= range_first_bag;
-      decode_bag_count <= range_bag_count;
-    end
-  end
-
-  // Index list start
-  // The index buffer's writer moves to a range's list when the parser finds its start. Its reader and the decoder
-  // follow at once if the decoder is already on that range, else one cycle after the decoder takes it.
-  assign index_direct = index_init && same && !decode_start;
-  assign index_read_init = index_direct || (decode_started && index_held);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      index_held <= 1'b0;
-    end else if (index_init && !index_direct) begin
-      index_held <= 1'b1;
-    end else if (index_read_init) begin
-      index_held <= 1'b0;
+      decode_trk <= range_trk[decode_range];
+      decode_table_base <= range_table_base[decode_range];
+      decode_first_bag <= range_first_bag[decode_range];
+      decode_bag_count <= range_bag_count[decode_range];
     end
   end
 
@@ -212,44 +265,56 @@ module sge_index_walker
   sge_walker_fetch u_fetch (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start),
-    .offset_addr(range_off_addr),
-    .bag_count(range_bag_count),
-    .halt(halt),
-    .offset_halt(offset_halt),
+    .offset_start(offset_start),
+    .offset_range(offset_range),
+    .offset_addr(range_off_addr[offset_range]),
+    .bag_count(range_bag_count[offset_range]),
+    .offset_stop(range_error[offset_range]),
+    .offset_clear(offset_release),
+    .offset_block(offset_block),
+    .offset_done(offset_done),
+    .offset_idle(offset_idle),
+    .index_reset(parse_release),
     .index_init(index_init),
+    .index_range(parse_range),
     .index_addr(index_addr[ADDR_W-1:5]),
     .index_needed(index_needed),
+    .index_stop(range_error[parse_range]),
+    .index_block(index_block),
+    .index_complete(index_complete),
+    .index_idle(index_idle),
+    .halt(halt),
+    .range_error(range_error),
     .offset_read_half(offset_read_half),
     .index_read_half(index_read_half),
-    .index_offset(index_offset),
     .ar_valid(ar_valid),
     .ar_ready(ar_ready),
     .ar_addr(ar_addr),
     .ar_len(ar_len),
     .r_valid(r_valid),
+    .r_ready(r_ready),
     .r_data(r_data),
     .r_resp(r_resp),
     .r_last(r_last),
     .resp_error(resp_error),
+    .resp_range(resp_range),
     .offset_write_request(offset_write_request),
     .index_write_request(index_write_request),
     .write_data(write_data),
+    .write_position(write_position),
     .offset_write_grant(offset_write_grant),
     .index_write_grant(index_write_grant),
-    .quiet(quiet),
-    .complete(fetch_complete)
+    .quiet(quiet)
   );
 
   // Offset list buffer
   sge_walker_buffer u_offset_buffer (
     .clk(clk),
     .rst_n(rst_n),
-    .write_init(start),
-    .read_init(start),
-    .init_addr(range_off_addr[11:3]),
-    .write_offset(),
+    .read_init(parse_start),
+    .read_position(offset_position[parse_range]),
     .write_request(offset_write_request),
+    .write_position(write_position),
     .write_data(write_data),
     .write_grant(offset_write_grant),
     .word_valid(offset_word_valid),
@@ -276,16 +341,13 @@ module sge_index_walker
   );
 
   // Index byte buffer
-  sge_walker_buffer #(
-    .APPEND(1'b1)
-  ) u_index_buffer (
+  sge_walker_buffer u_index_buffer (
     .clk(clk),
     .rst_n(rst_n),
-    .write_init(index_init),
     .read_init(index_read_init),
-    .init_addr(index_addr[11:3]),
-    .write_offset(index_offset),
+    .read_position(index_position[decode_range]),
     .write_request(index_write_request),
+    .write_position(write_position),
     .write_data(write_data),
     .write_grant(index_write_grant),
     .word_valid(index_word_valid),
@@ -315,12 +377,12 @@ module sge_index_walker
   sge_walker_offsets u_offsets (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start),
-    .half_start(range_off_addr[2]),
-    .index_base(range_idx_base),
-    .bag_count(range_bag_count),
-    .stop(list_error),
-    .flush(list_error && !pending),
+    .start(parse_start),
+    .half_start(range_off_addr[parse_range][2]),
+    .index_base(range_idx_base[parse_range]),
+    .bag_count(range_bag_count[parse_range]),
+    .range_number(parse_range),
+    .stop(!parse_busy || range_error[parse_range]),
     .word_valid(offset_word_valid),
     .word_data(offset_word),
     .word_pop(offset_word_pop),
@@ -329,13 +391,13 @@ module sge_index_walker
     .bag_empty(bag_empty),
     .bag_single(bag_single),
     .bag_error(bag_error),
+    .bag_range(bag_range),
     .bag_pop(bag_pop),
     .index_init(index_init),
     .index_addr(index_addr),
     .index_needed(index_needed),
-    .halt(offset_halt),
-    .empty(offsets_empty),
-    .finished(offsets_finished)
+    .finished(offsets_finished),
+    .settled(offsets_settled)
   );
 
   // Varint decoder and items
@@ -348,15 +410,15 @@ module sge_index_walker
     .first_bag(decode_first_bag),
     .bag_count(decode_bag_count),
     .index_init(index_read_init),
-    .index_byte(index_addr[2:0]),
-    .list_error(decode_error),
-    .quiet(!same || quiet),
-    .lists_done(!same),
+    .index_byte(index_byte[decode_range]),
+    .list_error(range_error[decode_range]),
+    .finish_ok(finish_ok),
     .bag_valid(bag_valid),
     .bag_length(bag_length),
     .bag_empty(bag_empty),
     .bag_single(bag_single),
     .bag_error(bag_error),
+    .bag_own(bag_own),
     .bag_pop(bag_pop),
     .word_valid(index_word_valid),
     .word_data(index_word),
@@ -366,20 +428,21 @@ module sge_index_walker
     .item(item),
     .data_error(data_error),
     .done(done),
+    .waiting(waiting),
     .drained(drained),
     .busy(decoder_busy)
   );
 
-  assign busy = list_valid || pending || decode_valid || decoder_busy || !quiet;
+  assign busy = |range_valid || decoder_busy || !quiet;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) work_valid && work_ready |-> work.hops == 2'd0)
     else $error("sge_index_walker: work with hops != 0");
 
-  assert property (@(posedge clk) disable iff (!rst_n) index_read_init |-> decode_valid)
-    else $error("sge_index_walker: index reader moved with no range in the decoder");
+  assert property (@(posedge clk) disable iff (!rst_n) bag_pop |-> bag_own)
+    else $error("sge_index_walker: decoder took a bag record of another range");
 
-  assert property (@(posedge clk) disable iff (!rst_n) index_init |-> !index_held)
-    else $error("sge_index_walker: index list found with the last one not yet taken");
+  assert property (@(posedge clk) disable iff (!rst_n) done |-> decode_busy && finish_ok)
+    else $error("sge_index_walker: range ended with a stage or a list beat still on it");
 
 endmodule

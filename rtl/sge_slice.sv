@@ -63,6 +63,7 @@ module sge_slice
   logic [ADDR_W-1:0] list_ar_addr;
   logic [7:0]        list_ar_len;
   logic              list_r_valid;
+  logic              list_r_ready;
 
   // Row reads
   logic              row_ar_valid;
@@ -125,6 +126,7 @@ module sge_slice
     .ar_addr(list_ar_addr),
     .ar_len(list_ar_len),
     .r_valid(list_r_valid),
+    .r_ready(list_r_ready),
     .r_data(r_data),
     .r_resp(r_resp),
     .r_last(r_last),
@@ -234,7 +236,7 @@ module sge_slice
   assign axr_arcache = 4'b0011;
   assign axr_arprot = 3'b000;
 
-  // R: list beats (rid[6] = 1) to the walker, which always takes them; row beats to the table
+  // R: list beats (rid[6] = 1) to the walker, row beats to the table
   sge_reg_slice #(
     .WIDTH(R_W)
   ) u_r_slice (
@@ -254,7 +256,7 @@ module sge_slice
   assign r_last = r_port[0];
   assign list_r_valid = r_valid && r_id[6];
   assign row_r_valid = r_valid && !r_id[6];
-  assign r_ready = r_id[6] || row_r_ready;
+  assign r_ready = r_id[6] ? list_r_ready : row_r_ready;
 
   // Status
   always_ff @(posedge clk or negedge core_rst_n) begin

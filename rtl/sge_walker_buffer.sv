@@ -1,20 +1,15 @@
 // List buffer control: one list RAM as a circular buffer of 64-bit words, with a two-word read queue
-module sge_walker_buffer #(
-  parameter bit APPEND = 1'b0
-) (
+module sge_walker_buffer (
   input  logic        clk,
   input  logic        rst_n,
 
-  // List start: the writer's position, then the reader's
-  input  logic        write_init,
+  // Reader's move to a list start
   input  logic        read_init,
-  input  logic [11:3] init_addr,
+  input  logic [8:0]  read_position,
 
-  // Buffer position minus list address, in 256-byte blocks
-  output logic [3:0]  write_offset,
-
-  // Writes from the list FIFO
+  // Writes from the list FIFO, each at its own position
   input  logic        write_request,
+  input  logic [8:0]  write_position,
   input  logic [63:0] write_data,
   output logic        write_grant,
 
@@ -23,7 +18,7 @@ module sge_walker_buffer #(
   output logic [63:0] word_data,
   input  logic        word_pop,
 
-  // Address bits 10:9 of the next word to read
+  // Position bits 10:9 of the next word to read
   output logic [1:0]  read_half,
 
   // RAM port
@@ -34,15 +29,10 @@ module sge_walker_buffer #(
   input  logic [63:0] ram_rdata
 );
 
-  // Word pointers are buffer positions, address bits 11:3 plus write_offset blocks. The writer runs at most 1 KB
-  // ahead of the reader, so a difference of 1 to 255 words means data is there and a negative one (start inside a
-  // beat) means none yet. With APPEND, a new list starts in the block after the last word written, at its address
-  // within the block, so the reader can still finish the list before it; the reader moves to the new list at
-  // read_init.
-  logic        init;
-  logic [3:0]  start_block;
-  logic [8:0]  start_pointer;
-  logic [8:0]  next_read_pointer;
+  // Positions are words of a 4 KB space, mapped onto the 1 KB RAM. Every list starts in a block of its own after
+  // the lists before it and its words are written in order, so the words up to the last one written are there.
+  // The writer runs at most 1 KB ahead of the reader, so a difference of 1 to 255 words means data is there and a
+  // negative one (the reader at a list start that the writer has not reached) means none yet.
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic [8:0]  filled;
@@ -57,24 +47,10 @@ module sge_walker_buffer #(
   logic [63:0] next_data;
   logic        push;
 
-  assign init = write_init || read_init;
-  assign start_block = APPEND ? write_pointer[8:5] + {3'd0, write_pointer[4:0] != 5'd0} : init_addr[11:8];
-  assign start_pointer = {start_block, init_addr[7:3]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_offset <= '0;
-      next_read_pointer <= '0;
-    end else if (write_init) begin
-      write_offset <= start_block - init_addr[11:8];
-      next_read_pointer <= start_pointer;
-    end
-  end
-
   assign filled = write_pointer - read_pointer;
   assign available = filled != 9'd0 && !filled[8];
-  assign read_issue = available && pending != 2'd2 && !init;
-  assign write_grant = write_request && !read_issue && !init;
+  assign read_issue = available && pending != 2'd2 && !read_init;
+  assign write_grant = write_request && !read_issue;
   assign read_half = read_pointer[7:6];
 
   assign push = read_stage2;
@@ -90,13 +66,11 @@ module sge_walker_buffer #(
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
     end else begin
-      if (write_init) begin
-        write_pointer <= {start_pointer[8:2], 2'b00};
-      end else if (write_grant) begin
-        write_pointer <= write_pointer + 9'd1;
+      if (write_grant) begin
+        write_pointer <= write_position + 9'd1;
       end
       if (read_init) begin
-        read_pointer <= write_init ? start_pointer : next_read_pointer;
+        read_pointer <= read_position;
         pending <= '0;
         read_stage1 <= 1'b0;
         read_stage2 <= 1'b0;
@@ -129,7 +103,7 @@ module sge_walker_buffer #(
     if (read_issue) begin
       ram_addr <= read_pointer[6:0];
     end else begin
-      ram_addr <= write_pointer[6:0];
+      ram_addr <= write_position[6:0];
     end
     if (write_grant) begin
       ram_wdata <= write_data;

@@ -17,8 +17,7 @@ module sge_walker_decoder
   input  logic              index_init,
   input  logic [2:0]        index_byte,
   input  logic              list_error,
-  input  logic              quiet,
-  input  logic              lists_done,
+  input  logic              finish_ok,
 
   // Bag records
   input  logic              bag_valid,
@@ -26,6 +25,7 @@ module sge_walker_decoder
   input  logic              bag_empty,
   input  logic              bag_single,
   input  logic              bag_error,
+  input  logic              bag_own,
   output logic              bag_pop,
 
   // Index words
@@ -40,6 +40,7 @@ module sge_walker_decoder
 
   output logic              data_error,
   output logic              done,
+  output logic              waiting,
   output logic              drained,
   output logic              busy
 );
@@ -70,7 +71,6 @@ module sge_walker_decoder
   logic        consume;
   logic        take_bag;
   logic        discard_pop;
-  logic [BAG_W-1:0] discard_left;
 
   // Emission
   logic        emit;
@@ -119,21 +119,9 @@ module sge_walker_decoder
   assign consume = state == DECODE_BYTE && advance && word_valid && !list_error;
   assign word_pop = consume && byte_pointer == 3'd7;
   assign take_bag = state == DECODE_BAG && advance && !list_error && bags_left != '0 && bag_valid;
-  assign discard_pop = state == DECODE_FINISH && discard_left != '0 && bag_valid;
+  assign discard_pop = state == DECODE_FINISH && bag_own;
   assign bag_pop = take_bag || discard_pop;
-
-  // Records left after an error
-  // Once the range's lists are complete the parser may already be on the next range, so an error in the index
-  // bytes takes exactly this range's remaining records off the queue instead of flushing it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      discard_left <= '0;
-    end else if (data_error && lists_done && state == DECODE_BYTE) begin
-      discard_left <= bags_left - 1'b1;
-    end else if (discard_pop) begin
-      discard_left <= discard_left - 1'b1;
-    end
-  end
+  assign waiting = state == DECODE_WAIT;
 
   // Emission
   always_comb begin
@@ -171,7 +159,7 @@ module sge_walker_decoder
         end
       end
       DECODE_FINISH: begin
-        if (quiet && advance && discard_left == '0) begin
+        if (finish_ok && advance && !bag_own) begin
           emit = 1'b1;
           emit_kind = ITEM_END;
           emit_error = list_error;
@@ -186,8 +174,8 @@ module sge_walker_decoder
 
   // Sequence
   // A list error (an error response, a decreasing offset, a varint of more than 5 bytes or one cut by the
-  // bag's end) stops the items at once. The list reads stop too, the outstanding list beats are taken and
-  // dropped, and only when none is left does ITEM_END go out with err = 1, so the next range starts clean.
+  // bag's end) stops the items at once. The range's records left in the bag queue are taken and dropped, and
+  // ITEM_END goes out with err = 1 once the walker has no list beat outstanding (finish_ok).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DECODE_IDLE;

@@ -1,6 +1,6 @@
 // Offset list parser of the index walker: turns offsets[first_bag .. first_bag + bag_count] into bag records.
-// Each record holds a bag's byte length and runs up to 16 bags ahead of the decoder, which also tells the
-// list reads how far the index bytes are known to be needed. A decreasing offset ends the parse with an
+// Each record holds a bag's byte length and range, and runs up to 16 bags ahead of the decoder, which also tells
+// the list reads how far the index bytes are known to be needed. A decreasing offset ends the parse with an
 // error record, and the index bytes stay limited to the bags before it.
 module sge_walker_offsets
   import sge_pkg::*;
@@ -13,8 +13,8 @@ module sge_walker_offsets
   input  logic              half_start,
   input  logic [ADDR_W-1:0] index_base,
   input  logic [BAG_W-1:0]  bag_count,
+  input  logic [1:0]        range_number,
   input  logic              stop,
-  input  logic              flush,
 
   // Offset words
   input  logic              word_valid,
@@ -27,6 +27,7 @@ module sge_walker_offsets
   output logic              bag_empty,
   output logic              bag_single,
   output logic              bag_error,
+  output logic [1:0]        bag_range,
   input  logic              bag_pop,
 
   // Index list
@@ -34,12 +35,11 @@ module sge_walker_offsets
   output logic [ADDR_W-1:0] index_addr,
   output logic [27:0]       index_needed,
 
-  output logic              halt,
-  output logic              empty,
-  output logic              finished
+  output logic              finished,
+  output logic              settled
 );
 
-  localparam int RECORD_W = 35;
+  localparam int RECORD_W = 37;
   localparam int QUEUE_DEPTH = 16;
 
   // Take
@@ -61,6 +61,7 @@ module sge_walker_offsets
   // Stage 2
   logic        stage2_valid;
   logic        stage2_error;
+  logic        halt;
   logic [31:0] stage2_length;
   logic [31:0] stage2_distance;
   logic        record_push;
@@ -78,7 +79,6 @@ module sge_walker_offsets
   // Bag queue
   logic [RECORD_W-1:0] record_in;
   logic [RECORD_W-1:0] record_out;
-  logic                queue_pop;
   logic                queue_empty;
   logic                queue_full;
   logic [4:0]          queue_count;
@@ -201,10 +201,8 @@ module sge_walker_offsets
     end
   end
 
-  // Bag queue; records left after an error are flushed. It may still hold the previous range's records when a
-  // range starts, so a flush waits until the decoder has taken those.
-  assign record_in = {stage2_error, stage2_length == 32'd0, stage2_length == 32'd1, stage2_length};
-  assign queue_pop = bag_pop || (flush && !queue_empty);
+  // Bag queue, shared by the ranges in order
+  assign record_in = {range_number, stage2_error, stage2_length == 32'd0, stage2_length == 32'd1, stage2_length};
 
   sge_fifo #(
     .WIDTH(RECORD_W),
@@ -214,7 +212,7 @@ module sge_walker_offsets
     .rst_n(rst_n),
     .push(record_push),
     .push_data(record_in),
-    .pop(queue_pop),
+    .pop(bag_pop),
     .pop_data(record_out),
     .empty(queue_empty),
     .full(queue_full),
@@ -222,12 +220,13 @@ module sge_walker_offsets
   );
 
   assign bag_valid = !queue_empty;
+  assign bag_range = record_out[36:35];
   assign bag_error = record_out[34];
   assign bag_empty = record_out[33];
   assign bag_single = record_out[32];
   assign bag_length = record_out[31:0];
-  assign empty = queue_empty && !stage1_valid && !stage2_valid;
   assign finished = offsets_left == 17'd0 && !stage1_valid && !stage2_valid && !start;
+  assign settled = !stage1_valid && !stage2_valid && !start_stage1 && !index_init;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) record_push |-> !queue_full)
