@@ -375,9 +375,9 @@ module sge_tb_axi_mem
         next_seq++;
         ar_quiet = 0;
         if (arid[6]) begin
-          list_outstanding += int'(arlen) + 1;
-          if (list_outstanding > 8) begin
-            fail($sformatf("%0d list beats outstanding", list_outstanding));
+          list_outstanding++;
+          if (list_outstanding > 16) begin
+            fail($sformatf("%0d list reads outstanding", list_outstanding));
           end
         end
         bursts_open++;
@@ -393,7 +393,9 @@ module sge_tb_axi_mem
       if (rvalid && rready) begin
         if (rid[6]) begin
           list_beats++;
-          list_outstanding--;
+          if (rlast) begin
+            list_outstanding--;
+          end
         end else begin
           row_beats++;
           even_run = slot_beat[current] % 2 == 0 ? even_run + 1 : 0;

@@ -27,6 +27,7 @@ module sge_index_walker_tb;
   logic [ADDR_W-1:0] ar_addr;
   logic [7:0]        ar_len;
   logic              r_valid = 1'b0;
+  logic              r_ready;
   logic [DATA_W-1:0] r_data = '0;
   logic [1:0]        r_resp = '0;
   logic              r_last = 1'b0;
@@ -48,6 +49,7 @@ module sge_index_walker_tb;
     .ar_addr(ar_addr),
     .ar_len(ar_len),
     .r_valid(r_valid),
+    .r_ready(r_ready),
     .r_data(r_data),
     .r_resp(r_resp),
     .r_last(r_last),
@@ -86,7 +88,7 @@ module sge_index_walker_tb;
   // State
   longint      cycle = 0;
   int          errors = 0;
-  int          ar_range = -1;
+  int          taken = 0;
   int          out_range = 0;
   int          outstanding = 0;
   int          max_outstanding = 0;
@@ -98,6 +100,7 @@ module sge_index_walker_tb;
   longint      first_row_cycle = -1;
   longint      last_row_cycle = -1;
   int          range_rows = 0;
+  int          r_held = 0;
 
   function automatic int pick(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -318,24 +321,37 @@ module sge_index_walker_tb;
       // Work
       if (work_valid && work_ready) begin
         void'(work_queue.pop_front());
-        ar_range++;
+        taken++;
       end
 
       // List reads
       if (ar_valid && ar_ready) begin
         automatic burst_t burst;
         automatic longint low = longint'(ar_addr);
+        automatic int ar_range = -1;
         if (ar_addr[4:0] != 5'd0 || ar_len > 8'd7 || ar_addr[39:12] != 28'(ar_addr + 40'(32 * int'(ar_len)) >> 12)) begin
           $display("ERROR %0d: list read 0x%010h len %0d not aligned, too long or across 4 KB", cycle, ar_addr, ar_len);
           errors++;
         end
-        for (int k = 0; k <= int'(ar_len); k++) begin
-          automatic longint beat_low = low + 32 * k;
-          if (!overlaps(beat_low, range_offset_low[ar_range], range_offset_high[ar_range])
-              && !overlaps(beat_low, range_index_low[ar_range], range_index_high[ar_range])) begin
-            $display("ERROR %0d: list read beat 0x%010h outside the lists of range %0d", cycle, beat_low, ar_range);
-            errors++;
+        // The read belongs to the oldest range held whose lists hold every one of its beats
+        for (int n = out_range; n < taken && ar_range < 0; n++) begin
+          automatic bit covered = 1'b1;
+          for (int k = 0; k <= int'(ar_len); k++) begin
+            automatic longint beat_low = low + 32 * k;
+            if (!overlaps(beat_low, range_offset_low[n], range_offset_high[n])
+                && !overlaps(beat_low, range_index_low[n], range_index_high[n])) begin
+              covered = 1'b0;
+            end
           end
+          if (covered) begin
+            ar_range = n;
+          end
+        end
+        if (ar_range < 0) begin
+          $display("ERROR %0d: list read 0x%010h len %0d outside the lists of ranges %0d to %0d", cycle, ar_addr,
+                   ar_len, out_range, taken - 1);
+          errors++;
+          ar_range = taken - 1;
         end
         burst.addr = ar_addr;
         burst.beats = 4'(ar_len) + 4'd1;
@@ -351,15 +367,17 @@ module sge_index_walker_tb;
         if (outstanding > max_outstanding) begin
           max_outstanding = outstanding;
         end
-        if (outstanding > 8) begin
-          $display("ERROR %0d: %0d list beats outstanding", cycle, outstanding);
+        if (bursts.size() > 16) begin
+          $display("ERROR %0d: %0d list reads outstanding", cycle, bursts.size());
           errors++;
         end
       end
       ar_ready <= pick(1, 100) <= ar_ready_percent;
 
-      // List beats
-      if (bursts.size() > 0 && bursts[0].ready_cycle <= cycle && pick(1, 100) > r_gap_percent) begin
+      // List beats, each held until taken
+      if (r_valid && !r_ready) begin
+        r_held++;
+      end else if (bursts.size() > 0 && bursts[0].ready_cycle <= cycle && pick(1, 100) > r_gap_percent) begin
         automatic burst_t head = bursts[0];
         automatic logic [39:0] beat_addr = head.addr + 40'(32 * int'(head.sent));
         automatic int number = head.range_number;
@@ -545,8 +563,8 @@ module sge_index_walker_tb;
       errors++;
     end
 
-    $display("walker: %0d ranges, %0d with err, %0d list reads, %0d list beats, at most %0d beats outstanding",
-             out_range, ends_with_error, list_reads, list_beats, max_outstanding);
+    $display("walker: %0d ranges, %0d with err, %0d list reads, %0d list beats, at most %0d beats outstanding, %0d beats held",
+             out_range, ends_with_error, list_reads, list_beats, max_outstanding, r_held);
     if (errors == 0 && expected.size() == 0) begin
       $display("PASS sge_index_walker_tb");
     end else begin
