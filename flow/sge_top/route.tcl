@@ -61,6 +61,7 @@ proc hold_margin_from_slices {on} {
 # with one gcell one track over (usage 23 of 22).
 proc route_top {} {
   global pnr_dir signal_layers hold_margin global_hold_margin route_gate_setup route_time_limit platform_dir
+  global routed_setup_margin
 
   global_route -allow_congestion -congestion_iterations 100
   budgets_on_parasitics -global_routing
@@ -129,7 +130,8 @@ proc route_top {} {
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir detailed
   hold_margin_from_slices 1
-  repair_on_extracted_wires_to_margin -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  repair_on_extracted_wires_to_margin -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -route_args $route_args
   hold_margin_from_slices 0
   budgets_on_parasitics -extracted {*}$extract_args
   report_stage $pnr_dir routed

@@ -67,6 +67,9 @@ set hold_buffer_percent 40
 # (-9.9 ps to +3.6 ps, and -29.2 ps to 0.0 ps), as repair on extracted wires won back what the global estimates
 # took. Detailed routing of the top takes about 5 minutes.
 set route_gate_setup -75
+# Setup slack kept in hand by the repair on extracted wires (ps). Sign-off's extraction read an APB read-data path
+# at -0.5 ps that the router's had left at +0.9 ps.
+set routed_setup_margin 5
 set route_time_limit 2700
 set layout_dir build/layout/sge_top
 
