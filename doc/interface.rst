@@ -200,14 +200,19 @@ A list read fetches part of a range's offset list or index list.
   ``[idx_base + offsets[first], idx_base + offsets[first + count])``.
   In a range without a list error it reads each such beat once for each list that has bytes in it, and no other
   beat, so a beat that holds both offsets and index bytes is read twice.
-* Outstanding list beats never exceed the free space of the slice's 8-beat list FIFO, so at most 8 list beats are
-  outstanding on one port.
+* At most 16 list reads are outstanding on one port.
+  While their beats fit the free space of the slice's 8-beat list FIFO, list reads may follow each other at once.
+  Beyond that a list read follows the one before it by at least four cycles for each beat of the one before, the
+  rate at which the FIFO drains into the list RAMs.
+* ``rready`` falls for a list beat while the list FIFO is full.
+  With the spacing above that happens only if the memory returns list bursts closer together than they were issued.
 * All list reads of a port share one ID, so they return in the order of issue.
 
 A list read with an error response ends the range with a list error.
 After a list error the slice issues at most one more list read for that range, and row reads only for the items
 that it emitted before the error.
-It still accepts the beats of the list reads already issued, and drops them.
+It still accepts the beats of the range's list reads already issued, and drops them.
+The lists of the other ranges that the slice holds are read on as before.
 
 Result writes
 ~~~~~~~~~~~~~
@@ -394,8 +399,9 @@ R beats of different IDs on one port                 The memory may interleave t
                                                      any order. The block accepts every interleaving.
 R beats of one ID                                    In order, as AXI4 requires.
 A bank read and a bank write in one cycle            Inside the reassembly buffer the read wins and the beat waits in its
-                                                     bank's write buffer (2 to 4 beats). ``rready`` falls only while a
-                                                     write buffer could overflow, and each fall lasts one cycle.
+                                                     bank's write buffer (2 to 4 beats). For row beats ``rready`` falls
+                                                     only while a write buffer could overflow, and each fall lasts one
+                                                     cycle. For list beats it falls while the list FIFO is full.
 Accumulator read and write of one word in one cycle  The read returns the old word. The 7-cycle read to write-back bound
                                                      keeps this from happening for the chunk of a bag in progress.
 Two slices' results at the output stage              The output stage takes one bag at a time from the west and east

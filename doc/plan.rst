@@ -32,8 +32,8 @@ Inside a slice the work flows through five units.
 ======================  ====================================  ==============================================
 Unit                    Memories                              Job
 ======================  ====================================  ==============================================
-``sge_index_walker``    ``u_list_ram0``, ``u_list_ram1``      Reads the offset and index lists of its range
-                        (``fakeram7_128x64``)                 and turns each index into a row address.
+``sge_index_walker``    ``u_list_ram0``, ``u_list_ram1``      Reads the offset and index lists of up to four
+                        (``fakeram7_128x64``)                 ranges and turns each index into a row address.
 ``sge_req_table``       none                                  Holds 64 outstanding row reads. The ARID is the
                                                               entry number. Rows retire in index order.
 ``sge_reasm_buf``       ``u_reasm_ram0`` to ``u_reasm_ram3``  Holds the returned beats of 64 rows until each
@@ -363,7 +363,7 @@ the range that the fault touches.
 For a read error that is the first bag whose offset words or index bytes lie in the failed beat.
 The range then behaves as follows.
 
-* The walker emits no further item but the ``ITEM_END`` below and issues at most one more list read.
+* The walker emits no further item but the ``ITEM_END`` below and issues at most one more list read for the range.
   It accepts the beats of its outstanding list reads and drops them.
   The items that it emitted before the error still get their row reads.
 * It ends the range with ``ITEM_END`` and ``err`` 1.
@@ -1096,9 +1096,8 @@ With ``u_slice0`` clocked on the falling edge, each memory round trip of that sl
 first index read follows its first AR by 67 cycles where the other ports show 68.
 With ``last_index`` toggled at each list AR in ``u_slice2``'s fetch, the walker takes the other of two list reads
 that are ready together.
-The first 24 bags of each range have 16 rows for that case.
-Early in the range the next index read and the second offset read then both wait for the whole 8-beat list FIFO,
-and port 2 issues an index read where the other ports issue an offset read.
+The first 24 bags of each range have 16 rows for that case, so that the offset list is still being read while the
+index reads have begun, and port 2 then issues an index read where the other ports issue an offset read.
 
 Status run
 ==========
@@ -1197,20 +1196,35 @@ Once an empty job has taken entry 0, every proposal before it has issued, and no
 head, because only a bag job proposes.
 After reset no proposal waits.
 
-Walker's list stage complete on a delayed copy
+Walker's index list complete on a delayed copy
 ----------------------------------------------
 
-Mutants: in ``u_walker.u_fetch``, the term ``index_remaining == 29'd0`` of ``complete`` stuck at 1 (top survivor
-97, in ``u_slice3``), or the term ``index_difference == 29'd0`` stuck at 1 (top survivor 109, in ``u_slice1``).
+Mutants: in ``u_walker.u_fetch``, the term ``index_remaining == 29'd0`` of ``index_complete`` stuck at 1, or the
+term ``index_difference == 29'd0`` stuck at 1.
 
-``index_remaining`` is ``index_difference`` one cycle late, and ``index_left`` is 0 exactly when ``index_remaining``
-is, one cycle later again, so the three terms differ only within two cycles of a change of ``index_difference``.
-The walker reads ``complete`` only with ``finished_history`` full, four cycles after the parser's last record, and
-``index_needed`` follows that record by two cycles, so by then only a request can change ``index_difference``.
-``complete`` also asks for ``quiet``, which falls in the cycle after a list read's handshake and rises only once the
-last beat of every read is written into the buffer, four cycles a beat after the beat arrives.
-A request moves ``index_difference`` two cycles after its handshake and ``index_left`` four cycles after it, so
-whenever ``quiet`` is 1 the three terms agree, and either mutant gives the same ``complete``.
+``index_remaining`` is ``index_difference`` one cycle late, and ``index_left`` is 0 exactly when
+``index_remaining`` is, one cycle later again, so the three terms differ only within two cycles of a change of
+``index_difference``.
+``index_complete`` is read only by the parser's release, with ``finished_history`` full, four cycles after the
+parser's last record, and ``index_needed`` follows that record by two cycles, so by then only a request can change
+``index_difference``.
+A request of ``b`` beats was planned from ``index_left`` of at least ``b``.
+In its handshake cycle and the next one ``index_idle`` is 0, so the release waits whatever the terms say.
+In the two cycles after that ``index_difference`` has dropped, but ``index_left`` still holds the value from before
+the request, which is not 0, so ``index_complete`` is 0 in the design and in both mutants.
+From the fourth cycle on the three terms agree again.
+
+Walker's work_ready held at 1
+-----------------------------
+
+Mutant: in ``u_walker``, ``work_ready`` stuck at 1, so the walker would take a work command even with the slot at
+``take_range`` still holding a range.
+
+A slice holds a range from its work command until its token, and the top sends work only on a free track, which
+it frees once the descriptor's last write response is in, after every range's token.
+So a slice never holds more than four ranges, one for each track.
+The walker frees a range's slot at the range's ``ITEM_END``, before its token, so the slot at ``take_range`` is
+always free when a command arrives, and the mutant takes the same commands in the same cycles.
 
 Stage-2 index reloaded in a stall
 ---------------------------------
