@@ -1,7 +1,12 @@
 package sge_pkg;
 
   // Sizing
+  // A bench build may define SGE_LANES to run at another width. Synthesis and sign-off leave it undefined.
+`ifdef SGE_LANES
+  localparam int LANES = `SGE_LANES;
+`else
   localparam int LANES = 8;
+`endif
   localparam int CYCLES_PER_BEAT = 16 / LANES;
 
   // Buses
