@@ -50,6 +50,9 @@ module sge_tb_axi_mem
   int           id_retired [128];
   int           id_count [128];
 
+  // List bursts first, off unless +list_first is given
+  bit           list_first;
+
   // Trains, off while train_bursts is 0
   int           train_bursts;
   int           finish_gap;
@@ -135,6 +138,7 @@ module sge_tb_axi_mem
     train_bursts = 0;
     finish_gap = 0;
     finish_spread = 0;
+    list_first = $test$plusargs("list_first");
   end
 
   // R beats still to come on this port
@@ -211,14 +215,18 @@ module sge_tb_axi_mem
     end
   endtask
 
-  // Next R beat: the current burst goes on, else the oldest ready burst; at interleave_percent, any ready burst
+  // Next R beat: the current burst goes on, else the oldest ready burst; at interleave_percent, any ready burst.
+  // With list_first a ready list burst goes ahead of every row burst that has not started.
   function automatic int pick_slot();
     int     chosen;
     int     ready_count;
     longint oldest;
     bit     switch_burst;
+    bit     chosen_list;
+    bit     is_list;
 
     chosen = -1;
+    chosen_list = 1'b0;
     ready_count = 0;
     oldest = 0;
     switch_burst = $urandom_range(99) < interleave_percent;
@@ -228,12 +236,15 @@ module sge_tb_axi_mem
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_valid[slot] && slot_due[slot] <= cycle && slot_order[slot] == id_retired[slot_id[slot]]) begin
         ready_count++;
+        is_list = list_first && slot_id[slot][6];
         if (switch_burst) begin
           if ($urandom_range(ready_count - 1) == 0) begin
             chosen = slot;
           end
-        end else if (chosen < 0 || slot_seq[slot] < oldest) begin
+        end else if (chosen < 0 || (is_list && !chosen_list) ||
+                     (is_list == chosen_list && slot_seq[slot] < oldest)) begin
           chosen = slot;
+          chosen_list = is_list;
           oldest = slot_seq[slot];
         end
       end
