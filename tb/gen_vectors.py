@@ -585,6 +585,12 @@ def wide_bag(rng, rows):
     return [rng.randrange(128, 1 << 14) if rng.randrange(2) else rng.randrange(1 << 14, 1 << 21) for _ in range(rows)]
 
 
+def three_byte_bag(rng, rows):
+    """Indices of three bytes, one in ten of two."""
+    return [rng.randrange(128, 1 << 14) if rng.randrange(10) == 0 else rng.randrange(1 << 14, 1 << 21)
+            for _ in range(rows)]
+
+
 # Slice bench runs: ranges sent straight to one slice
 
 def slice_range(run, bags, group=0, hops=0, trk=0, first_bag=0, bag_count=None, **options):
@@ -658,6 +664,10 @@ def slice_ranges():
     # Twelve ranges of one bag of 256 rows, so the walker crosses a range boundary every 256 rows
     for number in range(12):
         slice_range(run, [wide_bag(run.rng, 256)], trk=number % 4)
+
+    # Group 1: twelve more whose indices are mostly of three bytes, some 740 bytes a range
+    for number in range(12):
+        slice_range(run, [three_byte_bag(run.rng, 256)], group=1, trk=number % 4)
     return run
 
 

@@ -697,36 +697,48 @@ module sge_slice_tb;
 
   // Ranges of one bag of 256 rows at a fixed round trip of 400 cycles, with no jitter or interleaving. The walker
   // crosses a range boundary every 256 rows, and must have the next range's lists before the 64 rows in the table
-  // are pooled.
+  // are pooled. The second set's indices are mostly of three bytes, so a range's index bytes span three 256-byte
+  // blocks and the walker reads the last of them late in the range.
+  task automatic ranges_rate(input int group, input string why);
+    real   rate;
+    real   goal;
+    string order;
+    issue_rows = group_rows(group);
+    issued = 0;
+    issue_low_cycle = -1;
+    issue_high_cycle = -1;
+    counting_issue = 1'b1;
+    send_group(group);
+    wait_quiet(70.0, why);
+    counting_issue = 1'b0;
+    if (issue_low_cycle < 0 || issue_high_cycle < 0 || issue_high <= issue_low) begin
+      fail({why, ": row issue window not reached"});
+      return;
+    end
+    rate = real'(issue_high_cycle - issue_low_cycle) / real'(issue_high - issue_low);
+    goal = 1.02 * 128.0 / real'(LANES);
+    order = "";
+    if (u_mem.list_first) begin
+      order = ", list bursts first";
+    end
+    $display("%s, round trip %0d cycles%s: a row read every %0.2f cycles, goal %0.2f", why, latency, order, rate,
+             goal);
+    if (rate > goal) begin
+      fail($sformatf("%s: a row read every %0.2f cycles, above %0.2f", why, rate, goal));
+    end
+  endtask
+
   task automatic run_ranges();
-    real rate;
-    real goal;
-    watchdog_us = 80.0;
+    watchdog_us = 160.0;
     latency = 400;
     if ($value$plusargs("round_trip=%d", latency)) begin
       $display("round trip %0d cycles from the command line", latency);
     end
     jitter = 0;
     interleave = 0;
-    issue_rows = int'(cfg[2]);
-    issued = 0;
-    issue_low_cycle = -1;
-    issue_high_cycle = -1;
-    counting_issue = 1'b1;
-    send_group(0);
-    wait_quiet(70.0, "ranges");
-    counting_issue = 1'b0;
+    ranges_rate(0, "ranges");
+    ranges_rate(1, "ranges of three-byte indices");
     check_reads("ranges");
-    if (issue_low_cycle < 0 || issue_high_cycle < 0 || issue_high <= issue_low) begin
-      fail("row issue window not reached");
-      return;
-    end
-    rate = real'(issue_high_cycle - issue_low_cycle) / real'(issue_high - issue_low);
-    goal = 1.02 * 128.0 / real'(LANES);
-    $display("ranges, round trip %0d cycles: a row read every %0.2f cycles, goal %0.2f", latency, rate, goal);
-    if (rate > goal) begin
-      fail($sformatf("ranges: a row read every %0.2f cycles, above %0.2f", rate, goal));
-    end
   endtask
 
   task automatic run_chain();
