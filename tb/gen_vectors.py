@@ -18,7 +18,7 @@ IMAGE_BASE = 0x00_4000_0000
 IMAGE_WORDS = 8192
 IMAGE_END = IMAGE_BASE + IMAGE_WORDS * 32
 CFG_WORDS = 2048
-EXP_BAGS = 1024
+EXP_BAGS = 2048
 CFG_DESC = 128
 CFG_READ_ERR = 16
 CFG_WRITE_ERR = 48
@@ -527,6 +527,16 @@ def top_latency():
         for _ in range(4):
             sizes += range_sizes(run.rng, 64, 16)
         run.descriptor([wide_bag(run.rng, size) for size in sizes], group=1)
+
+    # Group 2: the same sizes of bag, every slice with the same rows and indices mostly of three bytes
+    for _ in range(3):
+        shape = [three_byte_bag(run.rng, size) for size in range_sizes(run.rng, 64, 16)]
+        run.descriptor(shape * 4, group=2)
+
+    # Groups 3 to 7: descriptors of four bags of R rows, one bag a slice, for R of 48, 32, 16, 112 and 176
+    for group, rows, count in ((3, 48, 20), (4, 32, 20), (5, 16, 20), (6, 112, 16), (7, 176, 16)):
+        for _ in range(count):
+            run.descriptor([wide_bag(run.rng, rows) for _ in range(4)], group=group)
     return run
 
 

@@ -714,6 +714,56 @@ module sge_top_tb;
     return real'(issue_high_cycle - issue_low_cycle) / real'(issue_high - issue_low);
   endfunction
 
+  // Row reads issued at each port between 20% and 80% of its own rows
+  bit     counting_ports;
+  int     port_rows;
+  int     port_issued [4];
+  longint port_low_cycle [4];
+  longint port_high_cycle [4];
+  int     port_low [4];
+  int     port_high [4];
+
+  always @(posedge clk) begin
+    if (counting_ports) begin
+      bit taken [4];
+      taken[0] = axr0_arvalid === 1'b1 && axr0_arready === 1'b1 && axr0_arid[6] === 1'b0;
+      taken[1] = axr1_arvalid === 1'b1 && axr1_arready === 1'b1 && axr1_arid[6] === 1'b0;
+      taken[2] = axr2_arvalid === 1'b1 && axr2_arready === 1'b1 && axr2_arid[6] === 1'b0;
+      taken[3] = axr3_arvalid === 1'b1 && axr3_arready === 1'b1 && axr3_arid[6] === 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        if (taken[port]) begin
+          port_issued[port]++;
+          if (port_low_cycle[port] < 0 && port_issued[port] >= port_rows / 5) begin
+            port_low_cycle[port] = cycle;
+            port_low[port] = port_issued[port];
+          end
+          if (port_high_cycle[port] < 0 && port_issued[port] >= port_rows * 4 / 5) begin
+            port_high_cycle[port] = cycle;
+            port_high[port] = port_issued[port];
+          end
+        end
+      end
+    end
+  end
+
+  task automatic ports_start(input int rows);
+    port_rows = rows;
+    for (int port = 0; port < 4; port++) begin
+      port_issued[port] = 0;
+      port_low_cycle[port] = -1;
+      port_high_cycle[port] = -1;
+    end
+    counting_ports = 1'b1;
+  endtask
+
+  function automatic real port_result(input int port);
+    if (port_low_cycle[port] < 0 || port_high_cycle[port] < 0 || port_high[port] <= port_low[port]) begin
+      fail($sformatf("row issue window of port %0d not reached", port));
+      return 0.0;
+    end
+    return real'(port_high_cycle[port] - port_low_cycle[port]) / real'(port_high[port] - port_low[port]);
+  endfunction
+
   // Clock waits
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1546,20 +1596,104 @@ module sge_top_tb;
     gather_group(4, 40'h0, 20.0, "gather after the rail loss");
   endtask
 
-  // Round trips of 50, 200 and 400 cycles, and one 160 cycles beyond what 64 entries hide (600 at LANES 16)
-  task automatic run_latency();
-    int  settings [4];
+  // The workload in three descriptors of 256 bags, queued and then dispatched, at the round trip already set
+  task automatic gather_wide(input int group, input string why);
     int  count;
     int  rows;
     int  first;
     int  rows_before;
     int  list_before;
     real rate;
+    real goal;
+
+    jitter = 0;
+    first = handles;
+    rows_before = rows_done();
+    list_before = list_beats_read();
+    apb_write(REG_CTRL, 32'h0);
+    push_group(group, 40'h0, count, rows);
+    issue_start(rows);
+    apb_write(REG_CTRL, 32'h1);
+    wait_done(done_expected, 100.0, why);
+    rate = issue_result();
+    wait_write_idle(5.0);
+    check_results(first, why);
+    check_reads(group, rows_before, list_before, why);
+    goal = 1.02 * 32.0 / real'(LANES);
+    $display("%s, round trip %0d cycles: a row issued every %0.3f cycles, goal %0.2f", why, latency, rate, goal);
+    if (rate > goal) begin
+      fail($sformatf("%s: a row every %0.3f cycles, above %0.2f", why, rate, goal));
+    end
+  endtask
+
+  // Descriptors of four bags of one size, one bag a slice, queued and then dispatched at a fixed round trip. Each
+  // port's row reads are timed on their own, and with check set every port must meet the slice's goal.
+  task automatic gather_short(input int group, input int round_trip, input logic [39:0] out_offset, input bit check);
+    int    count;
+    int    rows;
+    int    first;
+    int    rows_before;
+    int    list_before;
+    real   rate;
+    real   goal;
+    string why;
+    string rates;
+    string note;
+
+    why = $sformatf("four bags of %0d rows, round trip %0d cycles", desc_rows(first_desc_of(group)) / 4,
+                    round_trip);
+    latency = round_trip;
+    jitter = 0;
+    first = handles;
+    rows_before = rows_done();
+    list_before = list_beats_read();
+    apb_write(REG_CTRL, 32'h0);
+    push_group(group, out_offset, count, rows);
+    ports_start(rows / 4);
+    apb_write(REG_CTRL, 32'h1);
+    wait_done(done_expected, 100.0, why);
+    counting_ports = 1'b0;
+    wait_write_idle(5.0);
+    check_results(first, why);
+    check_reads(group, rows_before, list_before, why);
+    goal = 1.02 * 128.0 / real'(LANES);
+    rates = "";
+    for (int port = 0; port < 4; port++) begin
+      rate = port_result(port);
+      rates = {rates, $sformatf(" %0.2f", rate)};
+      if (check && rate > goal) begin
+        fail($sformatf("%s: port %0d issues a row every %0.2f cycles, above %0.2f", why, port, rate, goal));
+      end
+    end
+    note = "";
+    if (!check) begin
+      note = ", not checked";
+    end
+    $display("%s, %0d descriptors: a row read every%s cycles at ports 0 to 3, goal %0.2f%s", why, count, rates,
+             goal, note);
+  endtask
+
+  function automatic int first_desc_of(input int group);
+    for (int index = 0; index < desc_count(); index++) begin
+      if (desc_group(index) == group) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Round trips of 50, 200 and 400 cycles, and one 160 cycles beyond what 64 entries hide (600 at LANES 16)
+  task automatic run_latency();
+    int  settings [4];
+    int  count;
+    int  rows;
+    int  first;
+    real rate;
     real full;
     real bound;
     real expected;
 
-    watchdog_us = 150.0;
+    watchdog_us = 250.0;
     settings = '{50, 200, 400, 64 * 128 / LANES - 72 + 160};
     interleave = 0;
     power_up();
@@ -1591,29 +1725,30 @@ module sge_top_tb;
     end
 
     // The plan's workload in descriptors of 256 bags at one fixed round trip, so that every slice crosses two range
-    // boundaries inside the window. The 64 entries hide this round trip for rows, and the lists of the next range
-    // must be fetched while the current one issues.
-    latency = 800;
+    // boundaries inside the window. The 64 entries hide this round trip for rows (952 cycles at LANES 8, 440 at
+    // LANES 16), and the lists of the next range must be fetched while the current one issues. At LANES 16 the rows
+    // fill the read ports, so the same sizes of bag follow with indices mostly of three bytes.
+    latency = LANES >= 16 ? 400 : 800;
     if ($value$plusargs("round_trip=%d", latency)) begin
       $display("round trip %0d cycles from the command line", latency);
     end
-    jitter = 0;
-    first = handles;
-    rows_before = rows_done();
-    list_before = list_beats_read();
-    apb_write(REG_CTRL, 32'h0);
-    push_group(1, 40'h0, count, rows);
-    issue_start(rows);
-    apb_write(REG_CTRL, 32'h1);
-    wait_done(done_expected, 100.0, "descriptors of 256 bags");
-    rate = issue_result();
-    wait_write_idle(5.0);
-    check_results(first, "descriptors of 256 bags");
-    check_reads(1, rows_before, list_before, "descriptors of 256 bags");
-    $display("descriptors of 256 bags, round trip %0d cycles: a row issued every %0.2f cycles, goal %0.2f", latency,
-             rate, 1.02 * full);
-    if (rate > 1.02 * full) begin
-      fail($sformatf("descriptors of 256 bags: a row every %0.2f cycles, above %0.2f", rate, 1.02 * full));
+    gather_wide(1, "descriptors of 256 bags");
+    if (LANES >= 16) begin
+      gather_wide(2, "descriptors of 256 bags, three-byte indices");
+    end
+
+    // Short ranges back to back with four descriptors in flight, every slice at its own rate. At LANES 8
+    // +short_range_figures adds ranges of 32 and 16 rows, printed but not checked.
+    if (LANES >= 16) begin
+      gather_short(6, 200, 40'h0, 1'b1);
+      gather_short(7, 400, 40'h0, 1'b1);
+    end else begin
+      gather_short(3, 400, 40'h0, 1'b1);
+      if ($test$plusargs("short_range_figures")) begin
+        gather_short(4, 400, 40'h0, 1'b0);
+        gather_short(5, 200, 40'h0, 1'b0);
+        gather_short(5, 400, 40'h1 << 36, 1'b0);
+      end
     end
     expect_counts("latency");
   endtask
