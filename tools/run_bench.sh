@@ -3,10 +3,18 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
-threads=4
+build=${BENCH_BUILD:-build/bench}
+threads=${BENCH_THREADS:-4}
 period=0.909
 mkdir -p "$build"
+
+# Another width of the datapath for both benches, which synthesis never sees
+verilator_defines=()
+poppy_defines=()
+if [ -n "${BENCH_LANES:-}" ]; then
+  verilator_defines=("+define+SGE_LANES=$BENCH_LANES")
+  poppy_defines=(-D "SGE_LANES=$BENCH_LANES")
+fi
 
 # The kit cells that the RTL instantiates, as behaviour for simulation
 cat > "$build/kit_cells.v" <<'CELLS'
@@ -30,8 +38,23 @@ module DFFASRHQNx1_ASAP7_75t_R (output QN, input CLK, input D, input RESETN, inp
 endmodule
 CELLS
 
-top_runs=(workload bags outer_only inner_first backpressure errors registers power latency resets symmetry status)
-slice_runs=(workload errors chain latency stalls trains ranges)
+# A run is its test and any more plusargs, joined by commas (ranges,round_trip=100)
+top_runs=(${TOP_RUNS:-workload bags outer_only inner_first backpressure errors registers power latency resets symmetry status})
+slice_runs=(${SLICE_RUNS:-workload errors chain latency stalls trains ranges})
+
+plusargs_of() {
+  local run=$1
+  case $run in
+    test=*) ;;
+    *) run=test=$run ;;
+  esac
+  echo "+${run//,/ +}"
+}
+
+name_of() {
+  local run=${1#test=}
+  echo "${run//,/.}"
+}
 
 rtl_files() {
   local source=${STUB_DIR:-}
@@ -66,15 +89,15 @@ for bench in ${BENCHES:-sge_top_tb sge_slice_tb}; do
   if [ "${SKIP_VERILATOR:-0}" != 1 ]; then
     obj=$build/verilator_$bench
     if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$bench" -f "$list" --Mdir "$obj" -o "$bench" -j "$threads" \
+        "${verilator_defines[@]}" --top-module "$bench" -f "$list" --Mdir "$obj" -o "$bench" -j "$threads" \
         > "$build/$bench.verilator_build.log" 2>&1; then
       echo "$bench: Verilator build failed, see $build/$bench.verilator_build.log"
       status=1
     else
       for run in "${runs[@]}"; do
-        log=$build/$bench.$run.verilator.log
+        log=$build/$bench.$(name_of "$run").verilator.log
         start=$(date +%s.%N)
-        timeout 300 "$obj/$bench" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+        timeout 300 "$obj/$bench" $(plusargs_of "$run") "+period_ns=$period" > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
         if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
@@ -83,7 +106,7 @@ for bench in ${BENCHES:-sge_top_tb sge_slice_tb}; do
         else
           verdict="PASS"
         fi
-        summary+=("$(printf '%-13s %-13s verilator %-4s %6.2f s' "$bench" "$run" "$verdict" "$seconds")")
+        summary+=("$(printf '%-13s %-28s verilator %-4s %6.2f s' "$bench" "$(name_of "$run")" "$verdict" "$seconds")")
       done
     fi
   fi
@@ -91,10 +114,11 @@ for bench in ${BENCHES:-sge_top_tb sge_slice_tb}; do
   # poppy, four states
   if [ "${SKIP_POPPY:-0}" != 1 ]; then
     for run in "${runs[@]}"; do
-      log=$build/$bench.$run.poppy.log
+      log=$build/$bench.$(name_of "$run").poppy.log
       start=$(date +%s.%N)
       timeout 900 poppy sim --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
-        --cache "$build/poppy_cache" --top "$bench" -f "$list" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+        --cache "$build/poppy_cache" "${poppy_defines[@]}" --top "$bench" -f "$list" $(plusargs_of "$run") \
+        "+period_ns=$period" > "$log" 2>&1
       code=$?
       seconds=$(echo "$(date +%s.%N) - $start" | bc)
       verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
@@ -104,7 +128,7 @@ for bench in ${BENCHES:-sge_top_tb sge_slice_tb}; do
       else
         verdict="PASS"
       fi
-      summary+=("$(printf '%-13s %-13s poppy     %-4s %6.2f s' "$bench" "$run" "$verdict" "$seconds")")
+      summary+=("$(printf '%-13s %-28s poppy     %-4s %6.2f s' "$bench" "$(name_of "$run")" "$verdict" "$seconds")")
     done
   fi
 done

@@ -24,3 +24,9 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk flow/common.tcl
 PNR_THREADS := 8
 PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 place_and_route = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Both benches at another width, each run in Verilator and in poppy:
+# $(call bench_at_lanes,LANES,FOLDER,SLICE_RUNS,TOP_RUNS), a run its test and plusargs joined by commas
+BENCH_THREADS := 4
+bench_at_lanes = BENCH_LANES=$(1) BENCH_BUILD=$(2) SLICE_RUNS="$(3)" TOP_RUNS="$(4)" BENCH_THREADS=$(BENCH_THREADS) \
+  bash tools/run_bench.sh
