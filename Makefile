@@ -107,6 +107,18 @@ $(STAMPS)/bench-%.passed: $(STAMPS)/bench-%.sha256
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/checks/$*.bench
 	@touch $@
 
+# Both benches at LANES 16, a legal width that synthesis and sign-off do not build: the rates across range
+# boundaries first, with the memory in AR order and with list bursts first, then every other run. The symmetry run
+# is left out: it needs a write port that never holds the slices back, and at this width its bags of 6 to 8 rows
+# come about as fast as the write port takes them.
+.PHONY: bench-lanes16
+
+LANES16_SLICE_RUNS := ranges,round_trip=100 ranges ranges,list_first workload errors chain latency stalls trains
+LANES16_TOP_RUNS := latency workload bags outer_only inner_first backpressure errors registers power resets status
+
+bench-lanes16:
+	$(call bench_at_lanes,16,$(BUILD)/bench_lanes16,$(LANES16_SLICE_RUNS),$(LANES16_TOP_RUNS))
+
 # Coverage and mutants of each level whose bench passes: both must meet their bars
 MUTANT_LEVELS ?= sge_slice sge_top
 
@@ -129,15 +141,15 @@ validate:
 
 # What CI runs; every stage runs, and the last line counts them
 # CI takes both levels through routing; the netlist checks read the routed netlists.
-TEST_STAGES := views model-test bench $(if $(MUTANT_LEVELS),mutants) early-slice early-top place-top check-floorplan check-floorplan-bad early-placed
+TEST_STAGES := views model-test bench bench-lanes16 $(if $(MUTANT_LEVELS),mutants) early-slice early-top place-top check-floorplan check-floorplan-bad early-placed
 TEST_STAGES += gds-slice gds-top routed-check routed-check-bad stages-bad
 
 # CI's schedule: phases separated by ';', lanes side by side separated by '|' (scripts/run_stages.py).
-# The memories' views come first, since both lanes of the second phase read them. The benches and mutants run
-# beside synthesis and layout on six sign-off jobs against the layout's eight threads; then the checks of the
-# netlists and layouts run in four lanes, each with its own build folders.
+# The memories' views come first, since both lanes of the second phase read them. The benches at both widths and
+# the mutants run beside synthesis and layout, on six sign-off jobs or four simulator threads against the layout's
+# eight threads; then the checks of the netlists and layouts run in four lanes, each with its own build folders.
 TEST_SCHEDULE := views ;
-TEST_SCHEDULE += SIGNOFF_JOBS=6 model-test bench $(if $(MUTANT_LEVELS),mutants) | place-top gds-slice gds-top ;
+TEST_SCHEDULE += SIGNOFF_JOBS=6 model-test bench bench-lanes16 $(if $(MUTANT_LEVELS),mutants) | place-top gds-slice gds-top ;
 TEST_SCHEDULE += early-slice early-top idle-power-block-bad | early-placed
 TEST_SCHEDULE += | check-floorplan check-floorplan-bad routed-check routed-check-bad equiv-slice equiv-top-placed equiv-top
 TEST_SCHEDULE +=   measure measure-bad power-sources-bad stacked-ir-bad clamps-netlist clamps-netlist-bad iso-netlist stages-bad
