@@ -139,8 +139,9 @@ The Murphi protocol models need the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs, in the phases and side-by-side lanes of `TEST_SCHEDULE` in the Makefile (`make stages-bad`: the runner's failing cases): the memories' views, model tests, both benches, coverage and mutants of both levels, `--early` on both synthesised and both placed levels, both levels through detailed routing and GDS, the routed check (router markers, wiring faults, slack against the pending list) and its failing cases, equivalence of both routed levels and the placed top, the layout measurements, the clamp check, isolation test, scan flush and reset test on the routed netlists, the SRAM derates against the kit's spread, and each project check's failing cases (35 stages) |
+| `make test` | What CI runs, in the phases and side-by-side lanes of `TEST_SCHEDULE` in the Makefile (`make stages-bad`: the runner's failing cases): the memories' views, model tests, both benches, both benches at LANES 16, coverage and mutants of both levels, `--early` on both synthesised and both placed levels, both levels through detailed routing and GDS, the routed check (router markers, wiring faults, slack against the pending list) and its failing cases, equivalence of both routed levels and the placed top, the layout measurements, the clamp check, isolation test, scan flush and reset test on the routed netlists, the SRAM derates against the kit's spread, and each project check's failing cases (36 stages) |
 | `make bench`, `make mutants` | Both benches on the RTL; coverage and mutants of both levels |
+| `make bench-lanes16` | Both benches built at LANES 16 in both simulators: the rates across range boundaries, then every other run but the symmetry run |
 | `make synth-slice`, `make synth-top` | Synthesis at the slow corner |
 | `make place-slice`, `make place-top` | Outline, floorplan, grid, scan, placement |
 | `make gds-slice`, `make gds-top` | Clock tree, routing, finish and GDS; the slice's timing views, one session a corner |
