@@ -656,9 +656,17 @@ So once a range's lists are complete, the walker takes the next range and fetche
 issues the current range's items.
 At the boundary only the row's round trip is then left, which the table hides as it does inside a range.
 The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
-cycles, and the block must issue a row every 4.08 cycles at most between 20% and 80% of the rows.
-The slice testbench's ranges run sends twelve ranges of one bag of 256 rows at a round trip of 400 cycles, and the
-slice must issue a row every 16.32 cycles at most over the same window.
+cycles at LANES 8 and 400 at LANES 16, and the block must issue a row every ``1.02 x 32 / LANES`` cycles at most
+between 20% and 80% of the rows (4.08 at LANES 8).
+At LANES 16 a second such set follows, whose four ranges have the same rows with indices mostly of three bytes.
+The run then queues descriptors of four bags, one a slice: 20 of 48-row bags at 400 cycles at LANES 8, and 16 of
+112-row bags at 200 cycles and 16 of 176-row bags at 400 at LANES 16.
+Every port must issue a row every ``1.02 x 128 / LANES`` cycles at most between 20% and 80% of its own rows.
+The slice testbench's ranges run sends twelve ranges of one bag of 256 rows, then twelve whose indices are mostly of
+three bytes, at a round trip of 400 cycles, and for each set the slice must issue a row every ``1.02 x 128 / LANES``
+cycles at most over the same window.
+``make bench-lanes16`` builds both testbenches at LANES 16 and also runs the ranges run at 100 cycles and with the
+memory sending list bursts ahead of waiting row bursts (``+list_first``).
 
 Only one range is fetched ahead, so a range whose items issue in less than about two list round trips still waits at
 its end.
@@ -1043,8 +1051,9 @@ Run           Stimulus
 ``stalls``    ``rvalid`` and ``arready`` at 50% and 40% with interleaving, the result output held for 1,500 cycles,
               then held over a range of 4-row bags while at least 100 rows must be read.
 ``trains``    Row bursts in trains, returned beat by beat across the train, as described below.
-``ranges``    Twelve ranges of one bag of 256 rows of 2- and 3-byte indices at a fixed round trip of 400 cycles, whole
-              bursts in AR order. The row reads must leave at most 16.32 cycles apart.
+``ranges``    Twelve ranges of one bag of 256 rows of 2- and 3-byte indices, then twelve of indices mostly of three
+              bytes, at a fixed round trip of 400 cycles, whole bursts in AR order. In each set the row reads must
+              leave at most 16.32 cycles apart.
 ============  ==========================================================================================================
 
 The trains run takes the R flow control to its limit, where ``rready`` must fall before a write buffer overflows

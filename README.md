@@ -199,9 +199,10 @@ One command rebuilds every layout and runs every check from committed files: `ma
   it read `00030303` on the RTL before (record
   [2026-12-27_status_and_boundary_tests](runs/2026-12-27_status_and_boundary_tests.rst)).
 - **Range boundaries**: the walker fetches the next range's lists once the current range's lists are in, while the
-  decoder still issues the current range's items, and the row reads stay in range order (commit 2a677e2). The slice
-  bench's ranges run and the top bench's latency run in 256-bag descriptors fail on the RTL before and pass now, at
-  LANES 8 up to a round trip of 952 cycles and, on a copy with LANES 16, up to 440
+  decoder still issues the current range's items, and the row reads stay in range order (commit 2a677e2). The first
+  twelve ranges of the slice bench's ranges run and the top bench's first 256-bag set fail on the RTL before and pass
+  now, at LANES 8 up to a round trip of 952 cycles and at LANES 16 at 100 and 400 (the slice) and 50 to 440 (the
+  top); at 440 the slice's first set reads a row every 8.18 cycles against 8.16
   ([record](runs/2026-12-27_range_lookahead.rst)).
 - **Channel bumps on VDD_AO**: the supply sites over the two plain channels are VDD_AO on full-height VDD_AO M9
   straps, with VDD_SW crossing the channels without a via, as the requirements and the plan give them.
@@ -243,15 +244,21 @@ empty.
 
 - **Short ranges**: the walker fetches one range ahead, so a range whose items issue in less than about two list
   round trips still waits at its end. At LANES 8, 48 ranges of one 16-row bag give a row every 15.92 cycles at a
-  round trip of 100 cycles, 28.49 at 200 and 53.65 at 400 (61 before), against 16. The benches' runs use ranges of
-  20 bags or more, which the lookahead covers. Deeper lookahead was not tried
-  ([record](runs/2026-12-27_range_lookahead.rst)).
+  round trip of 100 cycles, 28.49 at 200 and 53.65 at 400 (61 before), against 16
+  ([record](runs/2026-12-27_range_lookahead.rst)). The top bench's latency run now queues descriptors of four 48-row
+  bags, one a slice, at a round trip of 400 cycles, and fails on this RTL at 18.53 to 18.66 cycles a row against
+  16.32, so sign-off's bench check of the top fails until the walker is mended
+  ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
 - **STATUS slice_busy**: the status run checks that `slice_busy` reads 0 while `drained` or `iso_en` is 1, but that
   check did not fail on the RTL before the mend, so the registering of `slice_busy` has no test that fails without
   it; only the `inflight` part is shown by a failing test. By reasoning on the RTL, a slice's `busy` rises only some
   cycles after the dispatch that already cleared `drained`, so the earlier form may give no inconsistent word at all.
-- **LANES 16 beyond two runs**: at LANES 16 only the slice's ranges run and the top's latency run were run, on a
-  copy of the RTL outside the project; the other runs and the gate-level runs were not.
+- **LANES 16**: `make bench-lanes16` builds both benches at LANES 16. On this RTL the slice's ranges run fails on
+  its three-byte set (9.56 cycles a row at a round trip of 400 against 8.16), and the top's latency run (2.046
+  against 2.04 on its three-byte 256-bag set, 9.26 to 10.60 on four-bag descriptors against 8.16) and backpressure
+  run (2.24 against 2.12) fail on the same range boundaries. The symmetry run is left out, since at this width its
+  bags of 6 to 8 rows let the write port hold the slices back, which the run rules out. Gate-level runs at LANES 16
+  were not made ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
 - **SRAM views**: the SRAMs have typical views only, so every figure marked (est.) rests on the derates above and
   not on characterised SS and FF views. The derated slice adds some 3,300 hold cells in front of its SRAMs
   ([record](runs/2026-12-27_sram_derates.rst)).
