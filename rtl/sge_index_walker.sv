@@ -100,11 +100,11 @@ module sge_index_walker
   logic        offset_word_valid;
   logic [63:0] offset_word;
   logic        offset_word_pop;
-  logic [1:0]  offset_read_half;
+  logic [3:0]  offset_read_block;
   logic        index_word_valid;
   logic [63:0] index_word;
   logic        index_word_pop;
-  logic [1:0]  index_read_half;
+  logic [3:0]  index_read_block;
   logic        index_read_init;
   logic        ram0_ce;
   logic        ram0_we;
@@ -285,8 +285,8 @@ module sge_index_walker
     .index_idle(index_idle),
     .halt(halt),
     .range_error(range_error),
-    .offset_read_half(offset_read_half),
-    .index_read_half(index_read_half),
+    .offset_read_block(offset_read_block),
+    .index_read_block(index_read_block),
     .ar_valid(ar_valid),
     .ar_ready(ar_ready),
     .ar_addr(ar_addr),
@@ -320,7 +320,7 @@ module sge_index_walker
     .word_valid(offset_word_valid),
     .word_data(offset_word),
     .word_pop(offset_word_pop),
-    .read_half(offset_read_half),
+    .read_block(offset_read_block),
     .ram_ce(ram0_ce),
     .ram_we(ram0_we),
     .ram_addr(ram0_addr),
@@ -353,7 +353,7 @@ module sge_index_walker
     .word_valid(index_word_valid),
     .word_data(index_word),
     .word_pop(index_word_pop),
-    .read_half(index_read_half),
+    .read_block(index_read_block),
     .ram_ce(ram1_ce),
     .ram_we(ram1_we),
     .ram_addr(ram1_addr),

@@ -18,8 +18,8 @@ module sge_walker_buffer (
   output logic [63:0] word_data,
   input  logic        word_pop,
 
-  // Position bits 10:9 of the next word to read
-  output logic [1:0]  read_half,
+  // Block (position bits 11:8) of the next word to read
+  output logic [3:0]  read_block,
 
   // RAM port
   output logic        ram_ce,
@@ -51,7 +51,7 @@ module sge_walker_buffer (
   assign available = filled != 9'd0 && !filled[8];
   assign read_issue = available && pending != 2'd2 && !read_init;
   assign write_grant = write_request && !read_issue;
-  assign read_half = read_pointer[7:6];
+  assign read_block = read_pointer[8:5];
 
   assign push = read_stage2;
   assign word_valid = head_valid;

@@ -1,6 +1,7 @@
 // List read engine of the index walker. It plans the reads of two lists, the offsets of the offset stage's range
 // and the index bytes of the parser's range, tags every burst with its range and its position in the list buffer,
-// and drains the beats into the list RAMs. A read goes only into a buffer half that the reader has left. Beyond the
+// and drains the beats into the list RAMs. A read goes only into a 256-byte block of the buffer that the reader has
+// left, so the fetch runs 768 to 1,024 bytes ahead of the reader. Beyond the
 // list FIFO's free space, reads are spaced at the drain's rate, so list beats seldom hold the R channel back.
 module sge_walker_fetch
   import sge_pkg::*;
@@ -33,9 +34,9 @@ module sge_walker_fetch
   input  logic              halt,
   input  logic [3:0]        range_error,
 
-  // Reader positions in the buffers (position bits 10:9)
-  input  logic [1:0]        offset_read_half,
-  input  logic [1:0]        index_read_half,
+  // Reader positions in the buffers (position bits 11:8)
+  input  logic [3:0]        offset_read_block,
+  input  logic [3:0]        index_read_block,
 
   // List reads
   output logic              ar_valid,
@@ -108,8 +109,8 @@ module sge_walker_fetch
   logic [3:0]  index_len;
   logic [3:0]  room;
   logic        paced;
-  logic        offset_half_ok;
-  logic        index_half_ok;
+  logic [3:0]  offset_lead;
+  logic [3:0]  index_lead;
   logic        offset_ok;
   logic        index_ok;
   logic        pick_index;
@@ -168,10 +169,10 @@ module sge_walker_fetch
   assign index_len = index_left < index_natural ? index_left : index_natural;
   assign room = reserved < 8'd8 ? 4'd8 - reserved[3:0] : 4'd0;
   assign paced = pace == 6'd0 && !burst_full;
-  assign offset_half_ok = offset_position[5:4] - offset_read_half != 2'd2;
-  assign index_half_ok = index_position[5:4] - index_read_half != 2'd2;
-  assign offset_ok = !offset_stop && offset_len != 4'd0 && offset_half_ok && (offset_len <= room || paced);
-  assign index_ok = index_active && !index_stop && index_len != 4'd0 && index_half_ok &&
+  assign offset_lead = offset_position[6:3] - offset_read_block;
+  assign index_lead = index_position[6:3] - index_read_block;
+  assign offset_ok = !offset_stop && offset_len != 4'd0 && offset_lead < 4'd4 && (offset_len <= room || paced);
+  assign index_ok = index_active && !index_stop && index_len != 4'd0 && index_lead < 4'd4 &&
                     (index_len <= room || paced);
   assign pick_index = index_ok && (!offset_ok || !last_index);
   assign changing = offset_start || offset_clear || index_init || index_reset;
