@@ -658,7 +658,7 @@ At the boundary only the row's round trip is then left, which the table hides as
 The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
 cycles at LANES 8 and 400 at LANES 16, and the block must issue a row every ``1.02 x 32 / LANES`` cycles at most
 between 20% and 80% of the rows (4.08 at LANES 8).
-At LANES 16 a second such set follows, whose four ranges have the same rows with indices mostly of three bytes.
+At LANES 16 a second such set follows, with indices mostly of three bytes.
 The run then queues descriptors of four bags, one a slice: 20 of 48-row bags at 400 cycles at LANES 8, and 16 of
 112-row bags at 200 cycles and 16 of 176-row bags at 400 at LANES 16.
 Every port must issue a row every ``1.02 x 128 / LANES`` cycles at most between 20% and 80% of its own rows.

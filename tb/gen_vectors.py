@@ -528,10 +528,12 @@ def top_latency():
             sizes += range_sizes(run.rng, 64, 16)
         run.descriptor([wide_bag(run.rng, size) for size in sizes], group=1)
 
-    # Group 2: the same sizes of bag, every slice with the same rows and indices mostly of three bytes
+    # Group 2: bags of the same kind, with indices mostly of three bytes
     for _ in range(3):
-        shape = [three_byte_bag(run.rng, size) for size in range_sizes(run.rng, 64, 16)]
-        run.descriptor(shape * 4, group=2)
+        bags = []
+        for _ in range(4):
+            bags += [three_byte_bag(run.rng, size) for size in range_sizes(run.rng, 64, 16)]
+        run.descriptor(bags, group=2)
 
     # Groups 3 to 7: descriptors of four bags of R rows, one bag a slice, for R of 48, 32, 16, 112 and 176
     for group, rows, count in ((3, 48, 20), (4, 32, 20), (5, 16, 20), (6, 112, 16), (7, 176, 16)):

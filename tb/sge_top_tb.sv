@@ -1727,7 +1727,7 @@ module sge_top_tb;
     // The plan's workload in descriptors of 256 bags at one fixed round trip, so that every slice crosses two range
     // boundaries inside the window. The 64 entries hide this round trip for rows (952 cycles at LANES 8, 440 at
     // LANES 16), and the lists of the next range must be fetched while the current one issues. At LANES 16 the rows
-    // fill the read ports, so the same sizes of bag follow with indices mostly of three bytes.
+    // fill the read ports, so bags of the same kind follow with indices mostly of three bytes.
     latency = LANES >= 16 ? 400 : 800;
     if ($value$plusargs("round_trip=%d", latency)) begin
       $display("round trip %0d cycles from the command line", latency);
