@@ -651,10 +651,26 @@ The testbench covers round trips of 50 to 400 cycles and one of 600 cycles, wher
 
 The rates also hold across range boundaries.
 A new range needs three round trips in series before its first row can leave (its offsets, its index bytes, then the
-row), while the 64 rows in a slice's table last 1,024 cycles at LANES 8.
-So once a range's lists are complete, the walker takes the next range and fetches its lists while the decoder still
-issues the current range's items.
+row), while the 64 rows in a slice's table last 1,024 cycles at LANES 8 and 512 at LANES 16.
+So the walker holds up to four ranges, one for each track, and reads a range's offsets as soon as it takes the range.
+The parser and the index reads then follow range by range, and the next range's index reads start once every index
+read of the current range has been issued.
+A list read may go into any 256-byte block of the list buffer that the reader has left, so the index reads run 768
+to 1,024 bytes ahead of the decoder, some 250 rows of 3-byte indices.
 At the boundary only the row's round trip is then left, which the table hides as it does inside a range.
+
+At LANES 16 the rows fill the read port, so in a memory that returns bursts in AR order a list read waits behind the
+row bursts already requested, some 500 cycles at any round trip that the table hides.
+The walker keeps up to 16 list reads outstanding for that.
+Beyond the 8 beats that the list FIFO holds it spaces its list reads four cycles a beat, the rate at which the FIFO
+drains into the list RAMs, so a list burst seldom finds the FIFO full and holds the R channel back.
+
+A range of ``R`` rows keeps its slice busy only if the next ranges are already in the walker, and four tracks allow
+that only while a descriptor's life from dispatch to its last write response stays under four ranges of pooling,
+``4 x R x 128 / LANES`` cycles.
+At LANES 8 and a round trip of 400 cycles one descriptor of four 48-row bags takes 2,354 cycles, under 3,072, and one
+of four 16-row bags takes 1,782, far over 1,024, so 16-row ranges can't run faster than some 27 cycles a row there
+(record 2026-12-27_four_range_walker).
 The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
 cycles at LANES 8 and 400 at LANES 16, and the block must issue a row every ``1.02 x 32 / LANES`` cycles at most
 between 20% and 80% of the rows (4.08 at LANES 8).
@@ -667,11 +683,6 @@ three bytes, at a round trip of 400 cycles, and for each set the slice must issu
 cycles at most over the same window.
 ``make bench-lanes16`` builds both testbenches at LANES 16 and also runs the ranges run at 100 cycles and with the
 memory sending list bursts ahead of waiting row bursts (``+list_first``).
-
-Only one range is fetched ahead, so a range whose items issue in less than about two list round trips still waits at
-its end.
-At LANES 8 and a round trip of 400 cycles that is a range of fewer than some 50 rows: 48 ranges of one 16-row bag
-give a row every 53.7 cycles.
 
 The accumulator path from read to write-back is at most 7 cycles, checked by an assertion in ``sge_pool_adder``.
 At LANES 16 a bag's row takes 8 cycles and the next row reads the same accumulator word 8 cycles later.

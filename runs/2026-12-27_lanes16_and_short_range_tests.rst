@@ -126,3 +126,10 @@ With ``+round_trip=N`` the ranges run's three-byte set gives 16.00 at 100 cycles
 LANES 8, and at LANES 16 and 440 cycles the first set gives 8.18 and the three-byte set 9.81, all on the current RTL.
 Mutants and gate-level runs of the top were not run, because its latency run now fails by design, and the slice's
 gate-level runs, whose ranges run is now twice as long, were not run either.
+
+Later change
+------------
+
+The three-byte set of the latency run gave all four slices the same bags, and on the mended walker that set turned
+out to measure the write port and not the range boundaries (record 2026-12-27_four_range_walker). It now gives each
+slice its own sizes, as the first set does.
