@@ -243,27 +243,26 @@ module sge_walker_fetch
   assign index_idle = !((ar_valid || issued) && ar_index);
 
   // Offset list position
+  // The position has a reset, unlike the index list's, because no flag like index_active holds the offset plan
+  // off, and a gate-level run from unknown flops would otherwise see an unknown ar_valid after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_left <= '0;
       offset_end <= '0;
+      offset_fetch <= '0;
+      offset_delta <= '0;
+      offset_owner <= '0;
     end else if (offset_start) begin
       offset_left <= offset_beats;
       offset_end <= {offset_block, offset_addr[7:5]};
+      offset_fetch <= offset_addr[ADDR_W-1:5];
+      offset_delta <= offset_block - offset_addr[11:8];
+      offset_owner <= offset_range;
     end else if (offset_clear) begin
       offset_left <= '0;
     end else if (issued && !ar_index) begin
       offset_left <= offset_left - {10'd0, ar_beats};
       offset_end <= ar_position + {3'd0, ar_beats};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (offset_start) begin
-      offset_fetch <= offset_addr[ADDR_W-1:5];
-      offset_delta <= offset_block - offset_addr[11:8];
-      offset_owner <= offset_range;
-    end else if (issued && !ar_index) begin
       offset_fetch <= offset_fetch + {31'd0, ar_beats};
     end
   end
