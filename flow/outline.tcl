@@ -150,10 +150,12 @@ set solved_strip [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 8 * $quadratic
 
 # Die: u_slice3 sits flush with the core's east edge, so u_slice2's origin is the core width less
 # 2W + c. A core of 8j + 4 sites makes that a multiple of 0.048 um, which puts u_slice2 on track. The width
-# rounds up, so the strip is never narrower than the routed area needs; the height is half the width, and the
-# strip and the spine take what rounding leaves.
+# rounds down, so the region is never larger than the routed area asks and the routed top stays at or above its
+# utilisation target; the height is half the width, and the strip and the spine take what rounding leaves.
+# Rounding up, one step of 8 sites gives some 240 um2 more region: with the slice of the four-range walker the
+# routed top came out at 61.58% against 62%.
 set solved_die_width [expr {2 * ($slice_height + $solved_strip + 2 * $m)}]
-set top_sites [expr {8 * ceil((($solved_die_width - 2 * $m) / $site - 4) / 8) + 4}]
+set top_sites [expr {8 * floor((($solved_die_width - 2 * $m) / $site - 4) / 8) + 4}]
 set die_width [expr {2 * $m + $site * $top_sites}]
 set die_height [expr {$die_width / 2}]
 set north_strip [expr {$die_height - 2 * $m - $slice_height}]
