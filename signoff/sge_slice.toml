@@ -66,6 +66,14 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the tester holds rst_n off while the chains shift, and the synchroniser's flops are on no chain; func judges the reset structure"
 
+# The walker's range table holds two arrays of vectors whose low index is not 0 (range_table_base[r][39:8],
+# range_off_addr[r][39:2]). The rtl check numbers their bits from 0 in the RTL, while synthesis keeps the declared
+# index, so it pairs each register with its neighbour 8 or 2 bits away and finds their next states different.
+# Equivalence of the routed slice with the RTL is proved by make equiv-slice NETLIST_STAGE=final.
+[[retimed]]
+registers = ["u_walker.range_table_base*", "u_walker.range_off_addr*"]
+reason = "arrays whose low index is not 0, which the check reads from bit 0 in the RTL and synthesis keeps as declared; the registers are the same, and make equiv-slice proves the routed slice equal to the RTL"
+
 # Scan flops are swapped in and stitched after placement.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
