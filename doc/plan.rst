@@ -182,14 +182,14 @@ of the top's tree takes from the paths out of the slices.
 ==============  =======================================================  =====================================
 Level           Tree                                                     Source
 ==============  =======================================================  =====================================
-``sge_slice``   20,016 sinks, 505 buffers; latency 374.8 to 381.1 ps,     the slice's clock stage of the layout
-                skew 6.3 ps, largest slew at a register 37.7 ps           of commit 4aaa3d3
-``sge_top``     ``clk`` at SS: read ports' registers 525.9 to 558.9 ps    ``make clock-report`` on the layouts
-                (all four a level early), the top's other registers      of commit 46792df
-                549.8 to 588.5 ps, the slices' registers 536.8 to
-                558.4 ps (their pins plus their views' own latency);
-                at FF 290.9 to 314.4, 299.1 to 317.0 and 302.4 to
-                322.6 ps; 2,382 hold cells of 35,928 cells
+``sge_slice``   20,855 sinks, 772 buffers; latency 413.4 to 417.5 ps,     the slice's clock stage of the layout
+                skew 4.1 ps, largest slew at a register 37.6 ps           of commit 1af8aed
+``sge_top``     ``clk`` at SS: read ports' registers 570.8 to 599.2 ps    ``make clock-report`` on the layouts
+                (all four a level early), the top's other registers      of commit 1af8aed
+                594.6 to 645.8 ps, the slices' registers 580.1 to
+                602.2 ps (their pins plus their views' own latency);
+                at FF 320.7 to 344.3, 327.1 to 360.5 and 336.7 to
+                356.7 ps; 2,170 hold cells of 35,462 cells
 ==============  =======================================================  =====================================
 
 .. include:: interface.rst
@@ -712,7 +712,7 @@ to logic behind the R channels, whose data the bench's memory model changes in e
 The idle window there has ``dispatch_en`` at 0 and lasts 86 cycles.
 
 SLVT cells may be at most 35% of all cells, counted over the four slices and the top together.
-The final layouts have 2.38% (9,221 of 386,724 standard cells, ``make measure`` on the layouts of commit 46792df).
+The final layouts have 2.98% (11,946 of 401,310 standard cells, ``make measure`` on the layouts of commit 1af8aed).
 
 Physical design
 ===============
@@ -817,17 +817,17 @@ The table below compares the outline with the layout of the first whole top sign
 
 Utilisation is judged at the final layout, as cells with taps plus macros over the core: at least 63% in a slice, and
 at least 62% in the top over its own region (the core less the slice footprints and the channels).
-The routed top on this outline measures 62.71% (``make measure`` on the layouts of commit 46792df); the slice
-measures 67.60%.
+The routed top on this outline measures 63.05% (``make measure`` on the layouts of commit 1af8aed); the slice
+measures 67.82%.
 
 ==============  ====================================  ====================================
 Item            Layout that the top's sign-off read   This outline
 ==============  ====================================  ====================================
-Die             553.608 x 276.804 um                  558.360 x 279.180 um
-North strip     7.614 um                              9.720 um
+Die             553.608 x 276.804 um                  564.408 x 282.204 um
+North strip     7.614 um                              9.450 um
 Channels        10.008 um                             11.976 um
-Spine           32.472 um                             31.560 um
-Top region      69.88%                                62.71%
+Spine           32.472 um                             30.696 um
+Top region      69.88%                                63.05%
 ==============  ====================================  ====================================
 
 Pins
@@ -835,10 +835,10 @@ Pins
 
 The north edge carries 1,855 pins.
 Each slice's read port and its 32 scan ports, 369 pins, lie above that slice over its width less 2 um at each end,
-one every 0.327 um.
+one every 0.332 um.
 The write port, ``clk``, ``rst_n`` and the top's 16 ``clk`` scan ports, 379 pins, lie above the spine over its width
-less 0.5 um at each end, one every 0.081 um.
-Pins alternate between M5 and M7, which gives each layer one pin every 0.161 um against track pitches of 0.048 and
+less 0.5 um at each end, one every 0.078 um.
+Pins alternate between M5 and M7, which gives each layer one pin every 0.157 um against track pitches of 0.048 and
 0.064 um.
 The west edge carries the 96 APB, interrupt, rail-good and test pins beside the north strip, alternating between M4
 and M6.
