@@ -89,14 +89,16 @@ First review
      - Serious
      - At LANES 8 macro m holds lane m, two chunks a word, written by halves through ``wmask``.
      - Every bench run at LANES 8 and at LANES 16
-     - Passes at LANES 8 in every bench run; LANES 16 in the adder's unit bench only
+     - Passes at LANES 8 in every bench run, and at LANES 16 in every run of ``make bench-lanes16``, which leaves out
+       the top's symmetry run (record 2026-12-27_four_range_walker)
    * - DR-10
      - At LANES 16 rows alone fill the read port, so list beats cost rate.
      - Lesser
      - The goal allows 2%. The Performance section gives the index size that fits.
      - ``+test=workload`` (``FIGURE cycles_per_row``, ``FIGURE lanes``)
-     - Passes: 0.985 at LANES 8 in returned rows (pooling is bounded at 1.00); at LANES 16 the latency run's
-       256-bag phase gave 2.02 cycles a row (1.01) on a copy of the RTL (record 2026-12-27_range_lookahead)
+     - Passes: 0.985 at LANES 8 in returned rows (pooling is bounded at 1.00); at LANES 16 the workload run gives
+       2.01 cycles a row and the latency run's 256-bag sets 2.020 and 2.023 (1.01), ``make bench-lanes16`` at commit
+       30a15c1 (record 2026-12-27_four_range_walker)
    * - DR-11
      - The kit's SRAM models OR each write into the old word, one model is missing and one has the wrong ports.
      - Lesser

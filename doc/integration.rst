@@ -264,24 +264,26 @@ The views described here came from ``make handoff`` at commit 7bef9e4 on the lay
 Open items
 ----------
 
-These follow the README's open list.
+The README lists every open item of the project.
+These are the ones that bear on integration, with the figures of the signed-off layouts (commit 1af8aed).
 
 ===============================  ===================================================================================
 Item                             State
 ===============================  ===================================================================================
 Idle power of the top's cells    The whole block meets 15% (DR-25); the top's own registers keep their clock at idle,
                                  so the top's own cells idle at about half their full-gather power (DR-15)
-Mutant survivors                 Five are left, each argued in the plan to change no output (Equivalent mutants);
-                                 the trains and symmetry runs catch the three that had no test
-Scan muxes                       Timing repair rebuilt some scan muxes under other names; they shift, but are not
+Clock tree and hold              Balanced against the slices' own latency, 570.8 to 645.8 ps at SS; the read ports'
+                                 registers are clocked a tree level early on purpose; 2,170 hold cells remain (6.1%
+                                 of the top's 35,462 standard cells, ``make clock-report`` and ``make measure``)
+SRAM timing views                Typical only, so every figure that times a path through an SRAM is an estimate on
+                                 the derates of the plan's Clocks and modes section
+Scan muxes                       Timing repair rebuilds some scan muxes under other names; they shift, but are not
                                  held as dont_touch
 Scan checks                      The top's flush runs on the whole block with the slices' own chains. SCOAP leaves
                                  out the muxes' own gates, and no ATPG has been run
 Slice reset in capture           Held off in ``scan_mode`` (DR-26), so a capture cannot reset a slice
-Clock tree and hold              Balanced against the slices' own latency, some 550 to 605 ps at SS; the read
-                                 ports' registers are clocked a tree level early on purpose; 2,487 hold cells
-                                 remain (6.9% of the top's cells; ``make clock-report``), about 1,650 of them on the
-                                 read-data inputs, whose budget calls for one delay cell each
+LANES 16                         Every bench run passes at LANES 16 but the top's symmetry run, which that width
+                                 leaves out; no gate-level run was made at LANES 16
 ===============================  ===================================================================================
 
 ``signoff/pending`` is empty: no sign-off check of either level is waived.
