@@ -8,8 +8,8 @@ A north strip runs the full width above them.
 the spine and all four are one layout.
 The scripts under ``flow/`` build the floorplan from the synthesised netlists, and find every memory, gate and pin by
 query.
-The plan's Floorplan section derives the outline: slices of 124.632 x 265.140 um, a die of 558.360 x 279.180 um, a
-north strip of 9.720 um, channels of 11.976 um and a spine of 31.560 um.
+The plan's Floorplan section derives the outline: slices of 126.360 x 268.380 um, a die of 564.408 x 282.204 um, a
+north strip of 9.450 um, channels of 11.976 um and a spine of 30.696 um.
 ``flow/outline.tcl`` recomputes it whenever a netlist changes and writes ``build/pnr/outline.txt``.
 
 The picture shows the placed top on an earlier outline, with its 7.6 um strip and 10 um channels; the routed top on
@@ -33,15 +33,15 @@ Grey cells carry no unit name: most are the lanes' adders.
 
 * A strip of 24 rows along the north edge holds the read port's register slices next to their pins.
 * The reassembly buffer's four ``fakeram_256x128`` stand below it, bank by bank.
-  ``u_reasm_ram0`` (MY) and ``u_reasm_ram1`` (R0) face each other across a 28.0 um west channel, which holds bank 0's
+  ``u_reasm_ram0`` (MY) and ``u_reasm_ram1`` (R0) face each other across a 28.9 um west channel, which holds bank 0's
   write buffer and read mux, and ``u_reasm_ram2`` (MY) and ``u_reasm_ram3`` (R0) face each other across the east one.
   The outer two sit flush with the core's sides.
 * The two list buffers (``fakeram7_128x64``) stand back to back under the middle pair, their pins facing the same
   two channels, where the walker reads its lists.
-* The eight accumulators (``fakeregfile_64x64``) form one row at y = 90.72 um, macro m above lanes 2m and 2m + 1.
+* The eight accumulators (``fakeregfile_64x64``) form one row at y = 92.88 um, macro m above lanes 2m and 2m + 1.
   The outer two sit flush with the sides, and the middle six stand back to back in pairs, so four channels of
-  14.0 um each serve the pins of two macros and their four lanes.
-  Their rows, 10.0 um long between the halos, still get a tap at each end, since the end cap is the tap cell.
+  14.4 um each serve the pins of two macros and their four lanes.
+  Their rows, 10.4 um long between the halos, still get a tap at each end, since the end cap is the tap cell.
   The row splits the free area in two halves: the walker and the table above it, the lanes, the drain and the
   result buffer below.
 
@@ -77,7 +77,7 @@ A copy of the read ports' clock gate stands beside each port.
 The APB bridge sits at the strip's west end, next to the APB pins.
 The strip was 7.6 um tall in the layout that the top's sign-off read, and the router left shorts in it above
 ``u_slice3`` (run 2026-12-24_sge_top_route).
-It is now sized for the routed cell area at 64% (the plan's Sizes section).
+It is now sized for the routed cell area at 62% (the plan's Sizes section).
 
 The spine holds the registers, the descriptor queue, dispatch, the output stage, the write port and the power
 controller.
@@ -96,7 +96,7 @@ The outer slices' chain inputs on their outer edges (``rs_in_*`` and ``wk_out_re
 pins of ``u_slice3`` on the east) have no neighbour and are tied off, 564 pins in all.
 The slices stand on the core's old edge, so the core reaches 1.296 um further into the margin on the west and east
 sides, and those outer columns carry rows that come within 0.27 um of the slice.
-Each run of eight tied pins, about 2.4 um of the edge, gets one tie cell in the column beside it (74 tie cells).
+Each run of eight tied pins, about 2.5 um of the edge, gets one tie cell in the column beside it (74 tie cells).
 Before this, the ties stood in the north strip and their wires ran up to 250 um down the 2.16 um margin, which set
 their slew at up to 847 ps against the slices' 317 ps input limit (run 2026-12-25_sge_top_signoff).
 A column's rows are 1.026 um (19 sites) long, enough for the two end caps, a tie cell and a pair of M5 straps,
@@ -120,7 +120,7 @@ The legal placement then moves it beside the flop.
 
 A domain has room for its chains times 1,400 flops: 22,400 in a slice on 16 chains, 11,200 on the top's eight
 ``clk`` chains and 1,400 on its ``pclk`` chain.
-Every domain fits: a slice has 19,910 chain members (19,286 scan flops and 624 reset flops), and the top 7,584 on
+Every domain fits: a slice has 20,853 chain members (20,128 scan flops and 725 reset flops), and the top 7,589 on
 ``clk`` and 81 on ``pclk``.
 Where a domain held more candidates than places, a flop whose D comes straight from another candidate (through at
 most one buffer or inverter) would stay plain first, since it loads that flop's previous bit in every shift cycle.

@@ -793,20 +793,21 @@ Strips of 8.910 and 9.126 um, from a region at 64% or a die rounded down, left r
 ============================  =========================  =======================================================
 Item                          Size                       Note
 ============================  =========================  =======================================================
-Die                           558.360 x 279.180 um       2:1, 155,880 um\ :sup:`2` (the locked goal is at most
+Die                           564.408 x 282.204 um       2:1, 159,278 um\ :sup:`2` (the locked goal is at most
                                                          163,003 um\ :sup:`2`)
-Core                          556.632 x 274.860 um       2.16 um margin north and south, 0.864 um west and east
-Slice                         124.632 x 265.140 um       Core 122.904 x 262.980 um, 63.02% with the synthesised
-                                                         cells; 33,045 um\ :sup:`2` (goal at most 34,865)
-Spine                         31.560 x 265.140 um        x = 263.400 to 294.960 um
-North strip                   554.040 x 9.720 um         y = 267.300 to 277.020 um
+Core                          562.680 x 277.830 um       2.16 um margin south and 2.214 um north, 0.864 um west
+                                                         and east
+Slice                         126.360 x 268.380 um       Core 124.632 x 266.220 um, 63.00% with the synthesised
+                                                         cells; 33,912 um\ :sup:`2` (goal at most 34,865)
+Spine                         30.696 x 268.380 um        x = 266.856 to 297.552 um
+North strip                   560.088 x 9.450 um         y = 270.540 to 279.990 um
 Channels                      11.976 um                  At most 12 um
-Top region                    14,465.5 um\ :sup:`2`      With the outer columns; 55.10% with the synthesised
-                                                         cells, 61.49% with 1.21 times their area
+Top region                    14,251.2 um\ :sup:`2`      With the outer columns; 55.93% with the synthesised
+                                                         cells, 62.41% with 1.21 times their area
 ============================  =========================  =======================================================
 
-The slices' origins are x = 2.160, 138.768, 294.960 and 431.568 um, all at y = 2.160 um.
-West of ``u_slice0`` and east of ``u_slice3`` the core reaches 1.296 um into the margin, so the core is 556.632 um
+The slices' origins are x = 2.160, 140.496, 297.552 and 435.888 um, all at y = 2.160 um.
+West of ``u_slice0`` and east of ``u_slice3`` the core reaches 1.296 um into the margin, so the core is 562.680 um
 wide, and the top region counts these outer columns.
 Their rows hold the tie cells of the outer slices' unused chain inputs beside the pins (Floorplan document).
 The column is the least that carries them: rows of 19 sites from the core edge to 0.27 um short of the slice, for two
@@ -882,9 +883,9 @@ The top carries both rails on M8 and M9 over the whole die: VDD_SW and VSS over 
 M8 connects to each slice's M7 pins.
 The Power grid document derives the grid of both levels, its straps and vias, and the feed from each bump.
 
-Bumps sit on a 50 um grid, aligned so that one row lies on the north strip's centre line (y = 272.160 um) and one
-column on the spine's (x = 279.180 um, the middle of the die).
-That gives 11 columns at x = 29.180, 79.180, ... 529.180 um and 6 rows at y = 272.160, 222.160, ... 22.160 um.
+Bumps sit on a 50 um grid, aligned so that one row lies on the north strip's centre line (y = 275.292 um) and one
+column on the spine's (x = 282.204 um, the middle of the die).
+That gives 11 columns at x = 32.204, 82.204, ... 532.204 um and 6 rows at y = 275.292, 225.292, ... 25.292 um.
 Columns 0 and 1 lie over ``u_slice0``, 3 and 4 over ``u_slice1``, 6 and 7 over ``u_slice2`` and 9 and 10 over
 ``u_slice3``.
 Column 5 lies on the spine, and columns 2 and 8 on the channels.
