@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Mahimahi-SGE reaches the chip as one hard block, ``sge_top``, 558.360 x 279.180 um on ASAP7.
+Mahimahi-SGE reaches the chip as one hard block, ``sge_top``, 564.408 x 282.204 um on ASAP7.
 It contains four copies of the hardened slice ``sge_slice`` on the switched supply VDD_SW, and its own logic and
 three SRAMs on VDD_AO.
 The chip connects four AXI4 read ports and one AXI4 write port to the memory network, an APB4 port and an interrupt
@@ -33,28 +33,28 @@ pin.
    * - North
      - M5, M7
      - ``axr0_*``, ``scan_in_s0[15:0]``, ``scan_out_s0[15:0]`` (369 pins)
-     - x = 4.332 to 124.620
+     - x = 4.332 to 126.348
    * - North
      - M5, M7
      - ``axr1_*``, ``scan_in_s1``, ``scan_out_s1`` (369)
-     - x = 140.940 to 261.228
+     - x = 142.668 to 264.684
    * - North
      - M5, M7
      - ``clk``, ``rst_n``, ``axw_*``, ``scan_in_t[7:0]``, ``scan_out_t[7:0]`` (379)
-     - x = 263.964 to 294.396
+     - x = 267.372 to 297.036
    * - North
      - M5, M7
      - ``axr2_*``, ``scan_in_s2``, ``scan_out_s2`` (369), east to west
-     - x = 297.132 to 417.420
+     - x = 299.724 to 421.740
    * - North
      - M5, M7
      - ``axr3_*``, ``scan_in_s3``, ``scan_out_s3`` (369), east to west
-     - x = 433.740 to 554.028
+     - x = 438.060 to 560.076
    * - West
      - M4, M6
      - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``rail_good``, ``scan_en``, ``scan_mode``, ``scan_in_p``,
        ``scan_out_p`` (96)
-     - y = 276.972 to 267.856
+     - y = 279.996 to 271.056
 
 The AXI4 ports are in the network's order, west to east: read ports 0 and 1, the write port, read ports 2 and 3.
 Each read port lies above its slice, and the write port above the spine.
@@ -68,12 +68,12 @@ The block has three supply nets: VDD_AO and VSS for the top, VDD_SW and VSS for 
 All three are 0.63 V, 0.70 V and 0.77 V at the SS, TT and FF corners, and VDD_SW may be off while VDD_AO is on.
 They reach the block through bumps on M9 alone.
 
-The bumps lie on a 50 um grid with one row on the north strip's centre line (y = 272.160 um) and one column on the
-spine's (x = 279.180 um): 11 columns from x = 29.180 um and 6 rows down to y = 22.160 um.
+The bumps lie on a 50 um grid with one row on the north strip's centre line (y = 275.292 um) and one column on the
+spine's (x = 282.204 um): 11 columns from x = 32.204 um and 6 rows down to y = 25.292 um.
 Counting columns from the west and rows from the north, a site whose column and row add to an even number carries a
 supply bump, and the others VSS.
 The supply is VDD_SW over a slice, and VDD_AO in the north row, on the spine column and on the two columns over the
-plain channels (columns 2 and 8, x = 129.180 and 429.180 um).
+plain channels (columns 2 and 8, x = 132.204 and 432.204 um).
 
 ======  ===========  ==================  =====================================================================
 Net     Bumps        Columns             Rows

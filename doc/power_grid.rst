@@ -36,8 +36,8 @@ The figures below use the per-instance power of the previous routed layout, 106.
      - 33
      - 20.0
 
-Each slice draws 152 mA, and the sign-off IR model lets it all in on the slice's 14 M7 pin straps of each net at
-the slice's middle row (y = 134.7 um), about 11 mA a strap.
+Each slice draws 152 mA, and the sign-off IR model lets it all in on the slice's 57 M7 pin straps of each net at
+the slice's middle row (y = 136.35 um), about 2.7 mA a strap.
 That row is what the grid is built around.
 
 Straps and vias
@@ -103,10 +103,10 @@ cross the end of a VDD_AO piece on M8.
 Over a channel the VDD_AO M9 straps therefore take vias only to the VDD_AO pieces on M8, and those take vias to the
 top's own VDD_AO M7 strap in the channel, which runs on through the M5 and M6 mesh there to the strip.
 VDD_SW crosses a channel on M8 without a via.
-The west channel (x = 126.792 to 138.768 um) has two VDD_AO M9 straps, at x = 130.680 and 136.680 um, and its M7
-VDD_AO strap at x = 131.304 um.
-The east channel (x = 419.592 to 431.568 um) has one, at x = 424.680 um, because the pattern puts its other two
-supply straps across the slice edges, and its M7 VDD_AO strap is at x = 421.304 um.
+The west channel (x = 128.520 to 140.496 um) has one VDD_AO M9 strap, at x = 133.704 um, because the pattern puts
+its other two supply straps across the slice edges, and its M7 VDD_AO strap is at x = 131.304 um.
+The east channel (x = 423.912 to 435.888 um) has two, at x = 427.704 and 433.704 um, and its M7 VDD_AO strap at
+x = 431.304 um.
 
 The M8 pattern is phased so that the gap between a VSS and a VDD_SW strap lies on the slices' middle row.
 Both nets then reach M8 within 0.5 um of the point where the slice current enters.
@@ -134,13 +134,13 @@ crossings.
 Bumps and pads
 --------------
 
-The bump grid has one row on the north strip (y = 272.160 um) and one column on the spine (x = 279.180 um).
+The bump grid has one row on the north strip (y = 275.292 um) and one column on the spine (x = 282.204 um).
 Counting columns from the west and rows from the north, a site is VSS where column + row is odd and a supply
 where it is even.
 The supply is VDD_AO on the north row, on the spine column (5) and on the two channel columns (2 and 8), and VDD_SW
 over the slices.
-For example, the site in column 1, row 3 (x = 79.180 um, y = 122.160 um) is a VDD_SW bump over ``u_slice0``, and
-the site in column 2, row 2 (x = 129.180 um, y = 172.160 um) is a VDD_AO bump over the west channel.
+For example, the site in column 1, row 3 (x = 82.204 um, y = 125.292 um) is a VDD_SW bump over ``u_slice0``, and
+the site in column 2, row 2 (x = 132.204 um, y = 175.292 um) is a VDD_AO bump over the west channel.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +162,10 @@ Each slice has five VDD_SW bumps of its own, and no pad carries both supplies.
 
 The grid assumes a 25 um pad at the 50 um pitch, which is the usual size for that pitch.
 A bump is fed on the M9 straps of its net that lie wholly under its pad.
-A pad of the row at y = 122.160 um then reaches y = 134.660 um, just under the slices' middle row, for VSS and
+A pad of the row at y = 125.292 um then reaches y = 137.792 um, just past the slices' middle row, for VSS and
 VDD_SW in alternate columns.
-A channel column's VDD_AO pad (x = 116.680 to 141.680 um in column 2) also covers VDD_SW M9 straps over the slice
-beside it, and takes no via to them.
+A channel column's VDD_AO pad (x = 119.704 to 144.704 um in column 2) also covers a VDD_SW M9 strap over the slice
+beside it (x = 121.704 um), and takes no via to it.
 The floorplan writes each site's net and centre to ``bumps.txt`` beside its database, and ``make power-sources``
 turns that list and the routed top's M9 straps into the sign-off bump feeds (``signoff/sge_top.power.toml``), a
 point every 2 um along each strap of the net under the pad.
