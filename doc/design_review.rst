@@ -120,9 +120,9 @@ First review
    * - DR-14
      - The top's 62% asks for a spine of about 33 um, not 40.
      - Lesser
-     - The plan's Floorplan section derives the spine: 31.560 um on the present outline.
+     - The plan's Floorplan section derives the spine: 30.696 um on the present outline.
      - Floorplan check script in CI (utilisation, channels, outline)
-     - Passes: ``make check-floorplan`` in CI; the top region measured 62.71% on the routed top of commit 46792df (``make measure``)
+     - Passes: ``make check-floorplan`` in CI; the top region measured 63.05% on the routed top of commit 1af8aed (``make measure``)
    * - DR-15
      - The idle-power target names no corner, and the read-port register slices run at idle.
      - Lesser

@@ -235,8 +235,8 @@ In ``scan_mode``:
 =============  ======  ======================================  =====================================================
 Domain         Chains  Ports                                   Length
 =============  ======  ======================================  =====================================================
-Each slice     16      ``scan_in_s<N>``, ``scan_out_s<N>``     1,235 to 1,245 flops
-Top, ``clk``   8       ``scan_in_t``, ``scan_out_t``           948 flops each
+Each slice     16      ``scan_in_s<N>``, ``scan_out_s<N>``     1,293 to 1,304 flops
+Top, ``clk``   8       ``scan_in_t``, ``scan_out_t``           946 to 949 flops
 Top, ``pclk``  1       ``scan_in_p``, ``scan_out_p``           81 flops
 =============  ======  ======================================  =====================================================
 

@@ -745,10 +745,10 @@ The figures here are from its run on the LANES 8 netlists.
 ==========================  =================================================================  ===================
 Item                        Derivation                                                         Size
 ==========================  =================================================================  ===================
-Slice cells                 70,778 cells, 19,352 of them scan flops                            12,017.7 um\ :sup:`2`
+Slice cells                 73,635 cells, 20,128 of them scan flops                            12,550.2 um\ :sup:`2`
 Slice macros                2 x 361.2 + 4 x 1,404.5 + 8 x 234.1                                8,212.9 um\ :sup:`2`
 Taps                        A tap at each row end and every 50 um                              0.42% of the core
-Slice core at 63%           (12,017.7 + 8,212.9) / (0.63 - 0.0042)                             32,328 um\ :sup:`2`
+Slice core at 63%           (12,550.2 + 8,212.9) / (0.63 - 0.0042)                             33,179 um\ :sup:`2`
 Top cells                   26,271 cells, 6,932 of them scan flops                             4,398.7 um\ :sup:`2`
 Top macros                  702.2 + 2 x 1,404.5                                                3,511.2 um\ :sup:`2`
 Top region as routed        (4,398.7 x 1.21 + 3,511.2) / (0.62 - 0.0042), outer columns in      14,345 um\ :sup:`2`
@@ -774,7 +774,7 @@ With slice outline ``W`` x ``H``, channel ``c``, spine ``S``, north strip ``n`` 
 * the die is twice as wide as it is tall, ``4W + 2c + S + 2m = 2 (H + n + 2m)``.
 
 ``m`` is 2.16 um (8 rows).
-The script first solves the slice (124.68 x 265.11 um) and snaps it to the kit's grids.
+The script first solves the slice (126.41 x 268.29 um) and snaps it to the kit's grids.
 Sites are 0.054 um wide and rows 0.27 um tall.
 A mirrored slice has a pin at local ``x`` at ``origin + W - x``, and the vertical tracks (M3, M5 and M7) start at half
 their pitch, so the pins of the MY copies stay on track when ``W`` is an odd multiple of 0.024 um and each origin a
@@ -783,12 +783,15 @@ A slice core of ``8j + 4`` sites does both, and the core rounds down, which keep
 The channel must keep ``W + c`` a multiple of 0.048 um, and the widest such channel within 12 um is 11.976 um.
 With the snapped slice and that channel, the second and third equations give a quadratic in the strip,
 ``2n^2 + (4H + 2m + 2k) n + H (2H + 2m - 4W - 2c + 2k) = region``, where ``k`` is the width of the outer columns
-below and the region is the top's cells with the routed growth of 1.21 at 62%; its root is 9.611 um, for a die
-558.142 um wide.
-The die width rounds up to a core of ``8k + 4`` sites, which keeps ``u_slice2`` on track and the strip no narrower
-than the root, and the strip and the spine take what the rounding leaves.
-Strips of 8.910 and 9.126 um, from a region at 64% or a die rounded down, left router shorts in the strip above
-``u_slice2``'s read-port pins (record 2026-12-25_sge_top_clock_hold).
+below and the region is the top's cells with the routed growth of 1.21 at 62%; its root is 9.561 um, for a die
+564.521 um wide.
+The die width rounds down to a core of ``8k + 4`` sites (564.408 um), which keeps ``u_slice2`` on track and the
+region no larger than the routed cells ask, so the routed top stays at or above 62%, and the strip and the spine
+take what the rounding leaves.
+Rounding up gave a die of 564.840 um on this slice, whose routed top measured 61.58%.
+On an earlier outline, strips of 8.910 and 9.126 um left router shorts in the strip above ``u_slice2``'s read-port
+pins (record 2026-12-25_sge_top_clock_hold); those pins now run east to west above the mirrored slices, and the
+strip of 9.450 um drawn on this die routed with no marker.
 
 ============================  =========================  =======================================================
 Item                          Size                       Note
@@ -944,10 +947,10 @@ Chains never cross a power domain, and the ``pclk`` flops have a chain of their 
 ==================  ===========  ================  ==========================================  =========================
 Level               Chains       Flops per chain   Ports                                       Built
 ==================  ===========  ================  ==========================================  =========================
-Slice               16           1,400 at most     ``scan_in[15:0]``, ``scan_out[15:0]``;      1,235 to 1,245
+Slice               16           1,400 at most     ``scan_in[15:0]``, ``scan_out[15:0]``;      1,293 to 1,304
                                                    at the top ``scan_in_s<N>``,
                                                    ``scan_out_s<N>``
-Top, ``clk``        8            1,400 at most     ``scan_in_t[7:0]``, ``scan_out_t[7:0]``     948 each
+Top, ``clk``        8            1,400 at most     ``scan_in_t[7:0]``, ``scan_out_t[7:0]``     946 to 949
 Top, ``pclk``       1            1,400 at most     ``scan_in_p``, ``scan_out_p``               81
 ==================  ===========  ================  ==========================================  =========================
 
