@@ -9,8 +9,8 @@ to the control processor, ``rail_good`` from the VDD_SW regulator, and the scan 
 The plan derives the outline, the clocking and the budgets, and the Interface section gives every port and register.
 This page collects what the chip needs to place, power, time and test the block.
 
-Both levels passed sign-off on the layouts of commit 46792df (runs 2026-12-27_sge_slice_signoff and
-2026-12-27_sge_top_signoff), and the hand-off views come from those layouts.
+Both levels passed sign-off on the layouts of commit 1af8aed (Release 1.2, record 2026-12-27_release_1_2), and the
+hand-off views come from those layouts.
 
 Pins
 ----
@@ -91,8 +91,8 @@ The floorplan writes each bump's net and centre to ``build/pnr/sge_top/bumps.txt
 turns that list into the sign-off's bump feeds (``signoff/sge_top.power.toml``).
 The Power grid document derives the grid under the bumps and says which sites carry a bump.
 
-The block's power on the workload run at TT is 464.1 mW, of which each slice takes 106.7 mW (runs
-2026-12-27_sge_top_signoff and 2026-12-27_sge_slice_signoff).
+The block's power on the workload run at TT is 470.4 mW, of which each slice takes 108.4 mW (Release 1.2, both
+runs).
 Static IR drop is held to 2.4% per rail at that power, and the plan's section Power grid and bumps gives the share of
 each level.
 
@@ -197,19 +197,18 @@ outputs, and one clocked late loses it from the setup margin of the inputs and t
 =========  ==============================  ========  ========  ========
 Clock      Partners                        SS        TT        FF
 =========  ==============================  ========  ========  ========
-``clk``    AXI4 (``axr*``, ``axw*``)       520.4 ps  369.6 ps  283.4 ps
-``pclk``   APB (``apb_*``) and ``irq``     149.6 ps  102.8 ps  76.3 ps
+``clk``    AXI4 (``axr*``, ``axw*``)       563.8 ps  406.0 ps  314.6 ps
+``pclk``   APB (``apb_*``) and ``irq``     163.4 ps  114.0 ps  85.8 ps
 =========  ==============================  ========  ========  ========
 
 The latencies lie midway between the early and late arrival, on the router's extraction.
-They come from ``make handoff`` at commit 7bef9e4 on the layouts of commit 46792df (the slice's layout is that of
-commit 4aaa3d3), and the hand-off manifest lists them with the registers.
-Sign-off extracts the wires again and reads the mean arrival of ``clk`` some 8 to 9 ps later (529.4, 377.8 and
-291.2 ps at SS, TT and FF in its port skew check of run 2026-12-27_sge_top_signoff).
+They come from ``make handoff`` in Release 1.2 at commit 1af8aed, on its own layouts, and the hand-off manifest
+lists them with the registers.
+Sign-off extracts the wires again and reads the mean arrival of ``clk`` some 9 to 10 ps later (575.2, 415.0 and
+323.1 ps at SS, TT and FF in its port skew check of the Release 1.2 top run).
 
-The top's sign-off run (2026-12-27_sge_top_signoff) met every budget in every mode and corner, with a worst setup
-slack of +15.4 ps (func SS, inside ``u_out``) and a worst hold slack of +5.4 ps (FF, ``axr1_rid[0]`` into
-``u_axr1.u_r_slice``).
+The top's sign-off run in Release 1.2 met every budget in every mode and corner, with a worst setup slack of
++21.0 ps (func SS, ``axr0_rvalid`` into ``u_axr0.outstanding[5]``) and a worst hold slack of +6.6 ps (FF).
 
 Scan and test modes
 -------------------
@@ -259,7 +258,7 @@ Hand-off views
 * SDC for each mode and corner, which names its reference registers and sources nothing outside the hand-off.
 
 The manifest holds each file's sha256, the commit and the layout run.
-The views described here came from ``make handoff`` at commit 7bef9e4 on the layouts of commit 46792df.
+The views described here came from ``make handoff`` in Release 1.2, at commit 1af8aed on its own layouts.
 
 Open items
 ----------

@@ -703,13 +703,14 @@ gather, 60.7% (``python3 scripts/idle_power.py sge_top`` on the routed top of co
 The target is met for the whole block.
 ``make idle-power-block`` runs the top bench's workload once on the routed top and slice netlists and takes the
 power of both windows from a flat session with each copy's SPEF.
-On the release layouts (commit 7639e23) the block draws 13.19 mW at idle against 222.7 mW at full gather, 5.9%
-(5.7% on the layouts of commit 845b028, whose figures follow).
-At idle each slice is left with 0.03 mW of leakage, so the top's own cells draw 99.0% of it, and the clock network
-in the top 26.4%.
-Of the top's 12.41 mW, 6.1 mW go to the clock pins of its ungated registers, 3.3 mW to its clock tree and 3.0 mW
-to logic behind the R channels, whose data the bench's memory model changes in every idle cycle.
-The idle window there has ``dispatch_en`` at 0 and lasts 86 cycles.
+On the layouts of commit 1af8aed (Release 1.2) the block draws 12.35 mW at idle against 230.8 mW at full gather,
+5.4%.
+At idle each slice is left with 0.05 mW, so the top's own cells draw 98.4% of it, and the clock network in the top
+27.2% (3.36 mW).
+On the layouts of commit 845b028, whose split was traced, 6.1 mW of the top's 12.41 mW went to the clock pins of its
+ungated registers, 3.3 mW to its clock tree and 3.0 mW to logic behind the R channels, whose data the bench's memory
+model changes in every idle cycle.
+The idle window has ``dispatch_en`` at 0 and lasts 86 cycles.
 
 SLVT cells may be at most 35% of all cells, counted over the four slices and the top together.
 The final layouts have 2.98% (11,946 of 401,310 standard cells, ``make measure`` on the layouts of commit 1af8aed).
@@ -867,12 +868,12 @@ In shift every port of both levels has 5 ns, half the shift period.
 ==========================  ===================  ==========================================================
 Path                        Worst slack          Run
 ==========================  ===================  ==========================================================
-AXI4 at the top, setup SS   +14.2 ps             2026-12-24_sge_top_signoff (``axr3_arready`` to
-                                                 ``u_axr3.none_outstanding``)
-Slice, with its 450 ps      setup +36.4 ps,      2026-12-24_sge_slice_signoff
-budgets                     hold +11.1 ps (FF)
-Across the edge, flat       setup +21.3 ps,      2026-12-25_flat_timing (func SS)
-                            hold +88.9 ps
+AXI4 at the top, setup SS   +21.0 ps             Release 1.2, top run (``axr0_rvalid`` to
+                                                 ``u_axr0.outstanding[5]``)
+Slice, with its 450 ps      setup +38.1 ps,      Release 1.2, slice run
+budgets                     hold +10.1 ps (FF)
+Across the edge, flat       setup +8.4 ps,       Release 1.2, ``make flat-timing`` (func SS; hold at FF
+                            hold +29.2 ps        +8.6 ps)
 ==========================  ===================  ==========================================================
 
 Flat timing counts the port budgets from the mean clock arrival over the top's own registers, as when the top is
@@ -920,22 +921,20 @@ own cells (VDD_AO, VSS)
 Sign-off has one IR limit for every net of a level.
 A top limit of 1.8% would therefore fail VDD_AO, which carries no slice drop, so the top keeps 2.4% and the stacked
 script holds the sum at the slice pins (DR-23).
-The slice's share lies just above what its own grid gives: VSS 0.480% and VDD_SW 0.462% at 106.2 mW (run
-2026-12-24_sge_slice_signoff).
+The slice's share lies within what its own grid gives: VSS 0.40% and VDD_SW 0.41% at 108.4 mW (Release 1.2, slice
+run).
 On the earlier grid the top dropped 7.51% on VSS at ``u_slice3`` and 1.87% on VDD_AO, and did not analyse VDD_SW, whose
 slice grids were islands (run 2026-12-24_sge_top_signoff).
 The grid has been redesigned for this (DR-24).
-With the channel columns on VDD_AO, sign-off's IR check gave the top 1.11% on VDD_AO, 1.14% on VDD_SW and 0.81% on
-VSS, and at most 1.59% stacked with the slice's own drop (runs 2026-12-27_sge_slice_signoff and
-2026-12-27_sge_top_signoff).
+With the channel columns on VDD_AO, sign-off's IR check gives the top 0.92% on VDD_AO, 1.06% on VDD_SW and 1.10% on
+VSS, and at most 1.47% stacked with the slice's own drop (Release 1.2, both runs and ``make stacked-ir``).
 
 Full-gather power counts each SRAM at the specification's estimate: 6 mW per ``fakeram_256x128``, 4 mW per
 ``fakeram_256x64`` and 3 mW for the smaller shapes.
 That is 54 mW of SRAM power in each slice and 16 mW in the top.
 Sign-off adds these figures to the SRAM views, so the views given to it are copies of the kit's Liberty without their
 power groups, made by ``flow/macro_views.tcl`` at build time.
-A slice draws 106.2 mW on the workload run at TT (run 2026-12-24_sge_slice_signoff), and the block 463.0 mW (run
-2026-12-24_sge_top_signoff).
+A slice draws 108.4 mW on the workload run at TT, and the block 470.4 mW (Release 1.2, both runs).
 
 Test
 ====
@@ -1155,8 +1154,10 @@ a different value at any port in any cycle.
 Sign-off proves many equivalences itself and draws a new mutant in their place.
 The mutants below were left undecided by its proof within its time limit, so they stay survivors, and the argument
 is given here.
-In the runs 2026-12-27_sge_slice_signoff and 2026-12-27_sge_top_signoff they are slice survivors 11, 99 and 109 and
-top survivors 97, 98 and 109; the lookahead error of the next entry survived an earlier draw and was not drawn there.
+In the runs of Release 1.2 they are slice survivors 11, 91, 97 and 109 and top survivor 98; the lookahead error of
+the next entry and the index-complete terms survived earlier draws and were not drawn there.
+The other survivors of those runs, slice 100 and top 17, 105 and 108, are not equivalent or not argued, and the
+README lists them as open.
 Each assumes what the interface promises of its partners: every R beat belongs to an outstanding burst, and a
 burst has exactly ``arlen + 1`` beats.
 

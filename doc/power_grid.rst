@@ -320,8 +320,8 @@ No other M7, V7, M8, V8 or M9 rule fires away from the window edges, over the ch
 Drop on the routed layouts
 --------------------------
 
-The table gives sign-off's IR check in the whole runs of the layouts of commit 46792df (2026-12-27_sge_slice_signoff
-and 2026-12-27_sge_top_signoff), with each slice at its own run's power at the top, against the previous grid,
+The table gives sign-off's IR check in the whole runs of the layouts of commit 1af8aed (Release 1.2, record
+2026-12-27_release_1_2), with each slice at its own run's power at the top, against the previous grid,
 whose channel columns were VDD_SW (runs 2026-12-26_sge_slice_bench_signoff and 2026-12-26_sge_top_bench_signoff).
 ``make stacked-ir`` adds the two levels at each slice's pins.
 
@@ -335,27 +335,27 @@ whose channel columns were VDD_SW (runs 2026-12-26_sge_slice_bench_signoff and 2
      - New grid, stacked (limit 2.4%)
    * - VDD_AO
      - 0.75%
-     - 1.11% (7.75 mV) in the north strip above ``u_slice2``
+     - 0.92% (6.41 mV) at an input buffer on the north edge above ``u_slice2``
      - no slice rail
-     - 1.11%
+     - 0.92%
    * - VDD_SW
      - 1.09% at ``u_slice2``
-     - 1.14% (7.99 mV) at ``u_slice1``
-     - 0.45% (3.12 mV)
-     - 1.59% at ``u_slice1``
+     - 1.06% (7.39 mV) at ``u_slice0``
+     - 0.41% (2.90 mV)
+     - 1.47% at ``u_slice0``
    * - VSS
      - 0.83%
-     - 0.81% (5.65 mV) at ``u_slice2``
-     - 0.38% (2.69 mV)
-     - 1.19% at ``u_slice2``
+     - 1.10% (7.68 mV) in the spine, at the clock buffer of ``u_out``'s stage RAM
+     - 0.40% (2.77 mV)
+     - 1.20% at ``u_slice2``
 
-VDD_SW loses the four channel bumps, but each slice still has five of its own, and its worst drop rises by
-0.05 points.
-VSS keeps every strap, via and bump it had.
-VDD_AO gains the four channel bumps, yet its worst drop rises from 0.75% to 1.11%, at a buffer in the north strip
-above ``u_slice2`` (372.8, 276.8 um).
-The new layout also places the read ports of the mirrored slices east to west, which moves their registers in the
-north strip, and the two changes were not separated.
+VDD_SW loses the four channel bumps, but each slice still has five of its own, and its worst drop stays within
+0.05 points of the previous grid's.
+VSS keeps every strap, via and bump it had; its worst drop is now in the spine, on a larger die and a busier top.
+VDD_AO gains the four channel bumps, and its worst drop is 0.92%, at an input buffer on the north edge above
+``u_slice2`` (383.3, 280.0 um), against 0.75% on the previous grid and 1.11% on the layouts of commit 46792df.
+Those layouts also placed the read ports of the mirrored slices east to west, and the causes of the changes were
+not separated.
 
 The pictures show the worst drop in each square of the die on the previous grid, on a scale from none (blue) to
 each level's limit (red: 16.8 mV at the top, 4.2 mV in the slice), drawn by ``scripts/drop_map.py`` from the

@@ -73,3 +73,5 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27_mirrored_ports_layout,46792df,sge_top,gds,14.4,0.0,8.7,0,0,5559.6,read ports of the mirrored slices placed east to west; 0 overflow; kept
 2026-12-27_sge_slice_signoff,46792df,sge_slice,signoff,41.6,0.0,11.2,0,0,13507.1,SIGNOFF PASS 28 checks on the slice's layout of 4aaa3d3; ranges run added; mutants 29 of 30 and 18 of 20
 2026-12-27_sge_top_signoff,51aec12,sge_top,signoff,15.4,0.0,5.4,0,0,5371.5,SIGNOFF PASS 29 checks on the layouts of 46792df; status run added; mutants 30 of 30 and 17 of 20
+2026-12-27_release_1_2,1af8aed,sge_slice,signoff,38.1,0.0,10.1,0,0,14157.0,make signoff in a fresh clone; rtl failed on the walker's arrays; SIGNOFF PASS 28 checks at 298c333 in the same build; mutants 29 of 30 and 16 of 20
+2026-12-27_release_1_2,1af8aed,sge_top,signoff,21.0,0.0,6.6,0,0,5284.1,SIGNOFF PASS 29 checks at ba5fe94 in the release's build; bump feeds regenerated for the die of 564.408 um; mutants 29 of 30 and 17 of 20

@@ -14,20 +14,20 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 
 ![The top level after routing](doc/images/sge_top_routed.png)
 
-**Both levels are signed off.** `signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS on the slice's
-layout of commit 4aaa3d3 (28 checks, lock included, run 2026-12-27_sge_slice_signoff at commit 46792df), and
-`signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS on the top's layout of commit 46792df with that slice
-(29 checks, lock and levels included, run 2026-12-27_sge_top_signoff at commit 51aec12), with nothing in
-`signoff/pending`.
-Both runs used the working tree's build.
-These layouts carry the STATUS snapshot, the index walker that fetches the next range's lists while the current
-range issues, the channel columns' supply bumps on VDD_AO and the SRAM derates on the kit's own corner spread, and
-their hand-off SDCs stand alone.
-CI (`bash .ci/run` on a clean clone of commit 1a74b02 with an empty HOME) rebuilt both GDS files byte for byte
-(sha256 `4f7faef7...` for the slice, `b23c0990...` for the top) and passed 33 of its 35 stages in 23 min; the scan
-flush and its failing cases failed there on a limit of the chain trace, mended in commit 16e74db.
-Clean clones of commits 1a6d204 and 07c9c29 passed all 35 stages in 22 and 21 min with an empty HOME and the same
-GDS bytes; the commits after 1a6d204 change records, documents, pictures and generated summaries only.
+**Both levels are signed off** on the layouts of commit 1af8aed (Release 1.2,
+[record](runs/2026-12-27_release_1_2.rst)). `make signoff` in a fresh clone of commit 1af8aed with an empty build
+folder rebuilt both levels and the hand-off views and passed every project check that needs no sign-off run, and
+the slice's whole sign-off passed every check but `rtl`, which paired two of the walker's range arrays off by their
+low index.
+With those arrays listed under `[[retimed]]` (commit 298c333) and the top's bump feeds drawn for the new die
+(commit ba5fe94), the two whole sign-off runs were made again in the same clone and build, on the same GDS:
+`signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS (28 checks, lock included) and
+`signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS (29 checks, lock and levels included), with
+nothing in `signoff/pending`; `make stacked-ir` then passed on both runs. So no single `make signoff` of one commit
+gave SIGNOFF PASS at every step: the release is that run and the two whole runs after it.
+These layouts carry the walker that holds four ranges, one a track, and fetches each range's lists as early as
+its buffers allow. Both GDS files are byte for byte those of the working tree's build (sha256 `0f6b6350...` for
+the slice, `4a42f9bb...` for the top).
 Figures that time a path through an SRAM or count SRAM power rest on the SRAMs' typical-only views, derated as the
 plan's Clocks and modes section gives, and are estimates.
 Open engineering items, none of them a sign-off check, are listed under "Open".
@@ -41,73 +41,71 @@ Figures marked (est.) rest on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +41.6 ps, hold +11.2 ps, every mode and corner (est.) | run 2026-12-27_sge_slice_signoff (layout of commit 4aaa3d3) |
-| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +15.4 ps (SS), hold +5.4 ps (FF), 72 of 72 items (est.) | run 2026-12-27_sge_top_signoff (layouts of commit 46792df) |
-| SRAM-launched and SRAM-captured paths, SS and FF | slack not negative | slice: launched setup +316.2 ps (SS), hold +75.6 ps (SS); captured setup +147.2 ps (SS), hold +15.5 ps (FF); top: launched setup +137.1 ps (SS), hold +100.5 ps (FF); captured setup +91.1 ps (SS), hold +8.8 ps (FF) (est.) | `make sram-paths` on the layouts of commit 46792df ([record](runs/2026-12-27_sram_derates.rst) for the method and the earlier layouts) |
-| Die area, sge_slice | at most 34,865 um2 | 33,045 um2 (124.632 x 265.140 um) | run 2026-12-27_sge_slice_signoff (goals) |
-| Die area, sge_top | at most 163,003 um2 | 155,880 um2 (558.360 x 279.180 um) | run 2026-12-27_sge_top_signoff (goals) |
-| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill; pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, run 2026-12-27_sge_top_signoff |
-| Block rate across range boundaries | 4.08 cycles a row at LANES 8 | 4.00, the workload in three 256-bag descriptors at a round trip of 800 cycles (4.45 before the walker's change) | `+test=latency` of sge_top_tb, run 2026-12-27_sge_top_signoff ([record](runs/2026-12-27_range_lookahead.rst)) |
-| Slice throughput | 16 cycles per row at LANES 8 | 16.00; 16.00 across twelve one-bag ranges of 256 rows at a round trip of 400 cycles (goal 16.32, 16.80 before) | run 2026-12-27_sge_slice_signoff (bench_cycles_per_row, `+test=ranges`) |
-| STATUS, one state per read | every read | pass: 44 reads through dispatches from idle, none with `inflight` and `drained` together (`00030303` before) | `+test=status` of sge_top_tb, run 2026-12-27_sge_top_signoff |
-| Cells per slice | about 70,000 | 70,764 synthesised, 87,699 standard cells routed | run 2026-12-27_sge_slice_signoff (synth_cells), `make measure` |
-| Cells at the top | about 30,000 | 26,268 synthesised, 35,928 standard cells routed (2,382 of them hold cells) | run 2026-12-27_sge_top_signoff (synth_cells), `make measure` and `make clock-report` on the layouts of commit 46792df |
-| Utilisation, slice | at least 63% | 67.60% | `make measure` on the layouts of commit 46792df |
-| Utilisation, top region | at least 62% | 62.71% (the region includes the outer columns) | `make measure` on the layouts of commit 46792df |
-| Outline ratio | 2:1 | 2.0000:1 | `make measure` on the layouts of commit 46792df |
-| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` on the layouts of commit 46792df |
-| SLVT share, all levels | at most 35% of cells | 2.38% (9,221 of 386,724 standard cells) | `make measure` on the layouts of commit 46792df |
-| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +14.6 ps, FF hold +8.7 ps; shift SS hold +25.4 ps, FF +8.7 ps; no failing endpoint; budgets from the top's own registers (est.) | `make flat-timing` on the layouts of commit 46792df |
-| IR drop, slice (own share) | 0.6% | VDD_SW 0.45%, VSS 0.38% (est.) | run 2026-12-27_sge_slice_signoff |
-| IR drop, top | 2.4% | VDD_AO 1.11%, VDD_SW 1.14%, VSS 0.81% (est.) | run 2026-12-27_sge_top_signoff |
-| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.58% to 1.59%, VSS 1.09% to 1.19% (est.) | `make stacked-ir` on runs 2026-12-27_sge_slice_signoff and 2026-12-27_sge_top_signoff |
-| Supply bumps | VDD_SW with VSS over the slices, VDD_AO with VSS elsewhere | 13 VDD_AO (north row, spine, both channel columns), 20 VDD_SW, 33 VSS | `make power-sources` on the layouts of commit 46792df ([doc/power_grid.rst](doc/power_grid.rst)) |
-| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | runs 2026-12-27_sge_slice_signoff and 2026-12-27_sge_top_signoff |
-| Mutants, slice | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 2026-12-27_sge_slice_signoff |
-| Mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | run 2026-12-27_sge_top_signoff |
-| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` on the layouts of commit 46792df; `clamps-netlist-bad` in CI |
-| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` on the layouts of commit 46792df |
-| Idle standard-cell power | at most 15% of full gather | whole block 5.6% (12.46 mW against 224.2 mW) | `make idle-power-block` on the layouts of commit 46792df (method in [record](runs/2026-12-25_idle_power_block.rst)) |
-| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 16 of 1,249 to 1,251; top 8 clk chains of 946 to 949 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan`, `make scan-flush NETLIST_STAGE=final` on the layouts of commit 46792df |
-| Test points (SCOAP) | where the measures call for them | none called for: no point at or over 100 behind a flop off the chains, a clamp enable or a root clock gate | `make scoap` on the synthesised netlists and placed mux lists of commit 46792df ([doc/testability.rst](doc/testability.rst)) |
-| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | run 2026-12-27_sge_top_signoff |
+| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +38.1 ps (SS), hold +10.1 ps, every mode and corner (est.) | Release 1.2, slice run (layout of commit 1af8aed) |
+| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +21.0 ps (SS), hold +6.6 ps (FF), 72 of 72 items (est.) | Release 1.2, top run (layouts of commit 1af8aed) |
+| SRAM-launched and SRAM-captured paths, SS and FF | slack not negative | slice: launched setup +297.6 ps (SS), hold +92.6 ps (SS); captured setup +104.7 ps (SS), hold +17.7 ps (FF); top: launched setup +63.6 ps (SS), hold +111.4 ps (FF); captured setup +78.4 ps (SS), hold +8.6 ps (FF) (est.) | `make sram-paths` on the layouts of commit 1af8aed ([record](runs/2026-12-27_sram_derates.rst) for the method) |
+| Die area, sge_slice | at most 34,865 um2 | 33,912 um2 (126.360 x 268.380 um) | Release 1.2, slice run (goals) |
+| Die area, sge_top | at most 163,003 um2 | 159,278 um2 (564.408 x 282.204 um) | Release 1.2, top run (goals) |
+| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill; pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, Release 1.2 top run |
+| Block rate across range boundaries | 4.08 cycles a row at LANES 8; 2.04 at LANES 16 | 4.000, the workload in three 256-bag descriptors at a round trip of 800 cycles; 2.020 and 2.023 at LANES 16 and 400 cycles (2.046 before on the three-byte set) | `+test=latency` of sge_top_tb, Release 1.2 top run; `make bench-lanes16` ([record](runs/2026-12-27_four_range_walker.rst)) |
+| Slice throughput | 16 cycles per row at LANES 8, 8 at LANES 16 | 16.00; both sets of the ranges run 16.00 at a round trip of 400 cycles (goal 16.32); at LANES 16 8.09 and 8.10 (goal 8.16, 9.56 before); four-bag descriptors of 48 rows at 400 cycles 16.02 on every port (18.53 to 18.66 before) | Release 1.2 slice run (bench_cycles_per_row, `+test=ranges`), `+test=latency` of the top, `make bench-lanes16` |
+| STATUS, one state per read | every read | pass: 44 reads through dispatches from idle, none with `inflight` and `drained` together (`00030303` before) | `+test=status` of sge_top_tb, Release 1.2 top run |
+| Cells per slice | about 70,000 | 73,621 synthesised, 91,462 standard cells routed | Release 1.2 slice run (synth_cells), `make measure` |
+| Cells at the top | about 30,000 | 26,268 synthesised, 35,462 standard cells routed (2,170 of them hold cells) | Release 1.2 top run (synth_cells), `make measure` and `make clock-report` on the layouts of commit 1af8aed |
+| Utilisation, slice | at least 63% | 67.82% | `make measure` in Release 1.2 |
+| Utilisation, top region | at least 62% | 63.05% (the region includes the outer columns) | `make measure` in Release 1.2 |
+| Outline ratio | 2:1 | 2.0000:1 | `make measure` in Release 1.2 |
+| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` in Release 1.2 |
+| SLVT share, all levels | at most 35% of cells | 2.98% (11,946 of 401,310 standard cells) | `make measure` in Release 1.2 |
+| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +8.4 ps, hold +29.2 ps; FF hold +8.6 ps; shift SS hold +25.5 ps, FF +8.6 ps; no failing endpoint; budgets from the top's own registers (est.) | `make flat-timing` in Release 1.2 |
+| IR drop, slice (own share) | 0.6% | VDD_SW 0.41%, VSS 0.40% (est.) | Release 1.2 slice run |
+| IR drop, top | 2.4% | VDD_AO 0.92%, VDD_SW 1.06%, VSS 1.10% (est.) | Release 1.2 top run |
+| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.46% to 1.47%, VSS 1.11% to 1.20% (est.) | `make stacked-ir` on the Release 1.2 runs |
+| Supply bumps | VDD_SW with VSS over the slices, VDD_AO with VSS elsewhere | 13 VDD_AO (north row, spine, both channel columns), 20 VDD_SW, 33 VSS | `make power-sources` on the layouts of commit 1af8aed ([doc/power_grid.rst](doc/power_grid.rst)) |
+| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | Release 1.2 runs |
+| Mutants, slice | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | Release 1.2 slice run |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | Release 1.2 top run |
+| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` in Release 1.2; `clamps-netlist-bad` in CI |
+| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` in Release 1.2 |
+| Idle standard-cell power | at most 15% of full gather | whole block 5.4% (12.35 mW against 230.8 mW) | `make idle-power-block` in Release 1.2 (method in [record](runs/2026-12-25_idle_power_block.rst)) |
+| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 16 of 1,293 to 1,304; top 8 clk chains of 946 to 949 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan` on the layouts of commit 1af8aed, `make scan-flush NETLIST_STAGE=final` in Release 1.2 |
+| Test points (SCOAP) | where the measures call for them | none called for: no point at or over 100 behind a flop off the chains, a clamp enable or a root clock gate | `make scoap` on the synthesised netlists and placed mux lists of commit 1af8aed ([doc/testability.rst](doc/testability.rst)) |
+| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | Release 1.2 top run |
 
 LANES is 8: the plan sets it to the value whose slice synthesis comes nearest 70,000 cells.
 
 ## Sign-off of the top
 
-The whole run at commit 51aec12 on the layouts of commit 46792df
-([record](runs/2026-12-27_sge_top_signoff.rst)):
+The whole run of Release 1.2 at commit ba5fe94 on the layouts of commit 1af8aed
+([record](runs/2026-12-27_release_1_2.rst)):
 
 ```
-PASS  electrical   19 of 19 items passed, 376 s
-PASS  slack        72 of 72 items passed, 382 s
-        note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
-PASS  crossings    11 of 11 items passed, 388 s
-PASS  ir           3 of 3 items passed, 783 s
-PASS  clocks       24 of 24 items passed, 1062 s
-PASS  mutants      2 of 2 items passed, 1895 s
-PASS  drc          3 of 3 items passed, 2213 s
+PASS  electrical   19 of 19 items passed, 396 s
+PASS  slack        72 of 72 items passed, 405 s
+PASS  crossings    11 of 11 items passed, 413 s
+PASS  rtl          6 of 6 items passed, 440 s
+PASS  gatesim      24 of 24 items passed, 842 s
+PASS  clocks       24 of 24 items passed, 1120 s
+PASS  mutants      2 of 2 items passed, 2057 s
 PASS  levels       1 of 1 items passed, 0 s
-figures: ... power_mw=464.1 period_ns=0.909 setup_slack_ns=0.015405 hold_slack_ns=0.005354 ... row_rate_vs_plan=0.985
+figures: ... power_mw=470.43 period_ns=0.909 setup_slack_ns=0.021011 hold_slack_ns=0.006635 ... row_rate_vs_plan=0.985
 SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-Worst slack: setup +15.4 ps at SS (`u_out.fill` into `u_out.aw_event_trk[0]`), hold +5.4 ps at FF (`axr1_rid[0]`
-into `u_axr1.u_r_slice`, a read-port input within its port budget), 72 of 72 timing items. Port registers lie
-within 26.9 ps of the mean clock arrival at SS (at most 45.45 ps). The slice's run
-([record](runs/2026-12-27_sge_slice_signoff.rst)) reads its worst setup at +41.6 ps on the walker's index start
-address and its worst hold at +11.2 ps on a scan input.
+Worst slack: setup +21.0 ps at SS (`axr0_rvalid` into `u_axr0.outstanding[5]`, a read-port input within its port
+budget), hold +6.6 ps at FF, 72 of 72 timing items. Port registers lie within 30.2 ps of the mean clock arrival at
+SS (at most 45.45 ps). The slice's run reads its worst setup at +38.1 ps inside the adder (`u_adder.g_lane[7]`) and
+its worst hold at +10.1 ps.
 
 ## Power
 
-- sge_slice, `+test=workload` at TT: 106.7 mW (est.), with its 14 SRAMs at the specification's figures (run
-  2026-12-27_sge_slice_signoff).
-- sge_top with four slices at their own run's power: 464.1 mW (est., run 2026-12-27_sge_top_signoff).
-- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` on the layouts of
-  commit 46792df): 12.46 mW at idle against 224.2 mW at full gather, 5.6% against 15%. At idle the slices are gated
-  off and the top's own cells draw 98.9% of the power, the clock network 26.9%. The top's own cells idle at 53.4% of
-  their own full-gather power (12.32 against 23.07 mW, DR-15).
+- sge_slice, `+test=workload` at TT: 108.4 mW (est.), with its 14 SRAMs at the specification's figures (Release 1.2
+  slice run).
+- sge_top with four slices at their own run's power: 470.4 mW (est., Release 1.2 top run).
+- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` in Release 1.2):
+  12.35 mW at idle against 230.8 mW at full gather, 5.4% against 15%. At idle the slices are gated off and the
+  top's own cells draw 98.4% of the power, the clock network 27.2%. The top's own cells idle at 53.2% of their own
+  full-gather power (12.15 against 22.85 mW, DR-15).
 
 ## Hand-off
 
@@ -115,19 +113,20 @@ address and its worst hold at +11.2 ps on a scan input.
 abstract, Liberty at the slow, typical and fast corners, the routed netlist, SPEF at each corner, an SDC for each
 mode and corner with its included files inlined and its port budgets' reference registers named (sourcing nothing
 outside the hand-off, checked by `scripts/check_handoff_sdc.py`), and `MANIFEST.txt` with each file's sha256, the
-commit, the layout run and each reference register's clock latency. None of them is committed. At commit 7bef9e4
-on the layouts of commit 46792df it gave 6 slice and 9 top SDC files, each standing alone, and a clock latency of
-520.4, 369.6 and 283.4 ps for `clk` and 149.6, 102.8 and 76.3 ps for `pclk` at SS, TT and FF, which the chip's
-tree must meet at the AXI4 and APB partners. Chip integration is described in
+commit, the layout run and each reference register's clock latency. None of them is committed. In Release 1.2
+(commit 1af8aed) it gave 6 slice and 9 top SDC files, each standing alone, and a clock latency of 563.8, 406.0 and
+314.6 ps for `clk` and 163.4, 114.0 and 85.8 ps for `pclk` at SS, TT and FF, which the chip's tree must meet at the
+AXI4 and APB partners. Chip integration is described in
 [doc/integration.rst](doc/integration.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and
 the power grid in [doc/power_grid.rst](doc/power_grid.rst).
 
 ## Releases
 
-Release 1.1 (commit e18b02b, [record](runs/2026-12-26_release_1_1.rst)) and Release 1.0 (commit 09d5703,
-[record](runs/2026-12-25_release.rst)) are `make signoff` runs from a fresh clone with an empty build folder, on
-earlier layouts. The layouts of commit 46792df have not had such a run: they were signed off in the working tree's
-build, and CI's clean clone rebuilt their GDS byte for byte.
+Release 1.2 ([record](runs/2026-12-27_release_1_2.rst)) is `make signoff` in a fresh clone of commit 1af8aed with an
+empty build folder, and the two whole sign-off runs made again in that clone at commits 298c333 (slice) and ba5fe94
+(top) once the rtl check's pairing of the walker's arrays and the top's bump feeds were mended; it signs off the
+layouts of commit 1af8aed. Release 1.1 (commit e18b02b, [record](runs/2026-12-26_release_1_1.rst)) and Release 1.0
+(commit 09d5703, [record](runs/2026-12-25_release.rst)) were single `make signoff` runs on earlier layouts.
 
 ## Building
 
@@ -190,7 +189,7 @@ One command rebuilds every layout and runs every check from committed files: `ma
 - The plan (the specification with floorplan, clocking and derived sizes), the interface with the outcome of
   requests that meet on one resource, integration notes, and the review table DR-1 to DR-26 in `doc/`.
 - RTL of every unit at full size: 59 SRAMs (14 per slice, 3 at the top), LANES 8.
-- Both levels: SIGNOFF PASS on the layouts of commit 46792df with every flop but the synchronisers' stages on a
+- Both levels: SIGNOFF PASS on the layouts of commit 1af8aed with every flop but the synchronisers' stages on a
   chain, nothing waived. The top's grid keeps VDD_SW one net on the die, a bump on every site, every rail within its
   limit at the top and stacked with the slice's, no router marker, and the clamps kept through the layout flow.
 - **STATUS snapshot**: `inflight` and `slice_busy` are taken a cycle late, in step with `drained` and
@@ -198,12 +197,16 @@ One command rebuilds every layout and runs every check from committed files: `ma
   status run reads STATUS back to back through dispatches from idle and checks each read as one state of the block;
   it read `00030303` on the RTL before (record
   [2026-12-27_status_and_boundary_tests](runs/2026-12-27_status_and_boundary_tests.rst)).
-- **Range boundaries**: the walker fetches the next range's lists once the current range's lists are in, while the
-  decoder still issues the current range's items, and the row reads stay in range order (commit 2a677e2). The first
-  twelve ranges of the slice bench's ranges run and the top bench's first 256-bag set fail on the RTL before and pass
-  now, at LANES 8 up to a round trip of 952 cycles and at LANES 16 at 100 and 400 (the slice) and 50 to 440 (the
-  top); at 440 the slice's first set reads a row every 8.18 cycles against 8.16
-  ([record](runs/2026-12-27_range_lookahead.rst)).
+- **Range boundaries at both widths and for short ranges**: the walker holds up to four ranges, one a track, reads
+  each range's offsets as soon as it takes it, fetches the next range's index bytes once the current range's are
+  all requested, keeps up to 16 list reads outstanding spaced at the list FIFO's drain rate, and keeps the row reads
+  in range order (commits 9ec6f61 and c4045b4). The tests that failed on the earlier walker pass: the slice's ranges
+  run at LANES 16 (three-byte set 8.10 against 8.16, 9.56 before), the top's latency run at LANES 16 (four-bag
+  descriptors of 112 and 176 rows 8.08 to 8.09, 9.26 to 10.60 before; three-byte 256-bag set 2.023 against 2.04)
+  and at LANES 8 (four-bag descriptors of 48 rows at a round trip of 400, 16.02 against 16.32, 18.53 to 18.66
+  before). At the longest round trips the tables hide, the ranges run gives 16.00 at 952 cycles at LANES 8 and
+  8.09 to 8.10 at 440 at LANES 16, with the memory in AR order and with list bursts first
+  ([record](runs/2026-12-27_four_range_walker.rst)).
 - **Channel bumps on VDD_AO**: the supply sites over the two plain channels are VDD_AO on full-height VDD_AO M9
   straps, with VDD_SW crossing the channels without a via, as the requirements and the plan give them.
 - **SRAM derates**: every corner scales the SRAMs' delays by 1.73 late and 0.54 early and their setup and hold
@@ -242,63 +245,82 @@ One command rebuilds every layout and runs every check from committed files: `ma
 Each item says what was seen and what is known of its cause. No sign-off check is open: `signoff/pending` is
 empty.
 
-- **Short ranges**: the walker fetches one range ahead, so a range whose items issue in less than about two list
-  round trips still waits at its end. At LANES 8, 48 ranges of one 16-row bag give a row every 15.92 cycles at a
-  round trip of 100 cycles, 28.49 at 200 and 53.65 at 400 (61 before), against 16
-  ([record](runs/2026-12-27_range_lookahead.rst)). The top bench's latency run now queues descriptors of four 48-row
-  bags, one a slice, at a round trip of 400 cycles, and fails on this RTL at 18.53 to 18.66 cycles a row against
-  16.32, so sign-off's bench check of the top fails until the walker is mended
-  ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
+- **Short ranges near the track bound**: four tracks keep a slice busy only while a descriptor's life stays under
+  four ranges of pooling. At LANES 8 and a round trip of 400 cycles, 48-row ranges give 16.02 cycles a row
+  (checked), 32-row ranges 16.47 to 16.61 where four tracks allow some 16.2, and 16-row ranges 26.18 to 27.15 where
+  they allow some 27.8; at 200 cycles 16-row ranges give 19.18 to 20.33 against some 18.9. The last few percent
+  above the bound were not traced ([record](runs/2026-12-27_four_range_walker.rst)).
+- **Same bags on every slice at LANES 16**: with the workload's sizes and indices given alike to all four slices,
+  the write port holds the slices back whenever they finish small bags together, and the block issues a row every
+  2.034 cycles at round trips of 100 to 400 and 2.049 at 50, against 2.04 (2.021 once no bag is under 9 rows). The
+  earlier walker gives 2.021 to 2.029 on that input, and the difference is not explained; the latency run's
+  three-byte set gives each slice its own sizes ([record](runs/2026-12-27_four_range_walker.rst)).
 - **STATUS slice_busy**: the status run checks that `slice_busy` reads 0 while `drained` or `iso_en` is 1, but that
   check did not fail on the RTL before the mend, so the registering of `slice_busy` has no test that fails without
   it; only the `inflight` part is shown by a failing test. By reasoning on the RTL, a slice's `busy` rises only some
   cycles after the dispatch that already cleared `drained`, so the earlier form may give no inconsistent word at all.
-- **LANES 16**: `make bench-lanes16` builds both benches at LANES 16. On this RTL the slice's ranges run fails on
-  its three-byte set (9.56 cycles a row at a round trip of 400 against 8.16), and the top's latency run (2.046
-  against 2.04 on its three-byte 256-bag set, 9.26 to 10.60 on four-bag descriptors against 8.16) and backpressure
-  run (2.24 against 2.12) fail on the same range boundaries. The symmetry run is left out, since at this width its
-  bags of 6 to 8 rows let the write port hold the slices back, which the run rules out. Gate-level runs at LANES 16
-  were not made ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
+- **LANES 16**: `make bench-lanes16` builds both benches at LANES 16 and runs every run but the top's symmetry run,
+  all of which pass; the symmetry run's bags of 6 to 8 rows let the write port hold the slices back at that width,
+  which the run rules out. Gate-level runs at LANES 16 were not made
+  ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
 - **SRAM views**: the SRAMs have typical views only, so every figure marked (est.) rests on the derates above and
-  not on characterised SS and FF views. The derated slice adds some 3,300 hold cells in front of its SRAMs
-  ([record](runs/2026-12-27_sram_derates.rst)).
-- **Clock tree and hold**: 2,382 hold cells remain at the top (6.6% of its cells). On the earlier layouts some 1,650
-  of them sat on the read-data inputs, one a pin, and they were not counted on this one: such an input's budget of
-  0 ps minimum input delay, with the 5% derates on both sides of some 300 ps of clock latency at FF, the 8 ps
-  uncertainty and the flop's hold time, asks more than the port buffer and the clamp give
-  ([record](runs/2026-12-26_sge_top_hold_repair.rst)). The router's extraction reads the top's clock tree some 8 to
-  9 ps faster than sign-off's (mean `clk` arrival 520.4 against 529.4 ps at SS), which the flow covers with a
-  margin at the registers that take the slices' results; the two extractions were not matched, and the worst hold
-  at sign-off is +5.4 ps ([record](runs/2026-12-26_extraction_compare.rst)).
-- **VDD_AO drop**: with the channel columns on VDD_AO the top's VDD_AO drop rose from 0.75% to 1.11%, at a buffer in
-  the north strip above `u_slice2`; the same layout also moved the read-port registers there, and the two changes
-  were not separated.
+  not on characterised SS and FF views. The derates add hold cells in front of the slice's SRAMs: the slice's hold
+  repair after its clock tree put in 7,016 buffers on this layout ([record](runs/2026-12-27_sram_derates.rst)).
+- **Clock tree and hold**: 2,170 hold cells remain at the top (6.1% of its 35,462 cells). On earlier layouts most
+  of them sat on the read-data inputs, one a pin, and they were not counted on this one: such an input's budget of 0 ps minimum input delay, with the 5% derates on both sides of some
+  330 ps of clock latency at FF, the 8 ps uncertainty and the flop's hold time, asks more than the port buffer and
+  the clamp give ([record](runs/2026-12-26_sge_top_hold_repair.rst)). The router's extraction and sign-off's differ
+  on the top's tree (mean `clk` arrival 565.1 ps at SS by the hand-off's reading of the router's extraction, against
+  575.2 ps in sign-off's port skew check); the flow covers it with a margin at the registers that take the slices'
+  results and, since this layout, with 5 ps of setup kept in hand after detailed routing. The worst hold at
+  sign-off is +6.6 ps ([record](runs/2026-12-26_extraction_compare.rst)).
+- **VDD_AO drop**: the top's VDD_AO drop is 0.92% on this layout (1.11% on the layouts of commit 46792df and 0.75%
+  before the channel columns went to VDD_AO); the causes of those changes were not separated.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
-  their clock at idle, so the top's own cells idle at 53.4% of their own full-gather power (12.32 against
-  23.07 mW, `make idle-power-block` on the layouts of commit 46792df). The whole block's run takes about half an
-  hour and is not in CI (its failing cases are).
+  their clock at idle, so the top's own cells idle at 53.2% of their own full-gather power (12.15 against
+  22.85 mW, `make idle-power-block` in Release 1.2). The whole block's run takes some 40 minutes and is not in CI
+  (its failing cases are).
 - **Random starts in the RTL bench**: from Verilator's random start with seed 1 (`+verilator+rand+reset+2`) the
   top bench stops at 1 ns on the RTL's assertion `a_no_overflow` in `u_slice3`, which fires at the instant `rst_n`
   first falls, before its disable acts; seed 2 reports `arvalid not 0 in reset`, since the simulator models an
   asynchronous reset by its falling edge and a synchroniser that starts at 0 gives none. Sign-off's gate-level
   runs (three random starts and all ones) pass ([record](runs/2026-12-26_mutants.rst)).
+- **Slice mutant 100 not caught**: the mutant that loads the fetch's `ar_range` in every cycle but the plan's tags
+  a list read with the other list's range when both lists can be read in the read's handshake cycle and belong to
+  different ranges. That shows only if the read has an error response or its range fails before its beats drain. A
+  run of short ranges with list read errors, and two longer variants, did not produce the mistag, and no test kills
+  it ([record](runs/2026-12-27_four_range_walker.rst)).
 - **Mutant tests that rest on timing**: the trains run reaches the write buffer's limit only with the rows paced
   against the reader's 16 cycles a row, and the symmetry run catches another order of list reads only with the
   first 24 bags of each range at 16 rows; a change of the slice's timing may call for new spacing.
-- **Scan muxes rebuilt by repair**: timing repair rebuilt 7 of 662 scan muxes in the slice and 42 of 738 at the top
-  under other names; they still shift, and the flush follows them, but the muxes are not held as dont_touch.
+- **Range table arrays under retimed**: `u_walker.range_table_base` and `u_walker.range_off_addr` are arrays of
+  vectors whose low index is not 0. Sign-off's rtl check numbers their bits from 0 in the RTL while synthesis keeps
+  the declared index, so it failed 400 registers; they are listed under `[[retimed]]` in `signoff/sge_slice.toml`,
+  `make equiv-slice` proves the routed slice equal to the RTL, and the rtl check's random runs stand for what they
+  feed. Declaring the arrays from bit 0 would let the check pair them itself.
+- **Scan muxes rebuilt by repair**: timing repair rebuilt 120 of 725 scan muxes in the slice and none of 738 at the
+  top under other names; they still shift, and the flush follows them, but the muxes are not held as dont_touch.
 - **Scan limits of the checks**: the SCOAP figures come from the synthesised netlists and leave out the muxes' own
   gates. No ATPG has been run. In the flush's failing case the slices already reset before the top's chains start
   shifting, so that case alone does not show a reset that comes only while the top shifts
   ([record](runs/2026-12-26_scan_flush_block.rst)). A capture can't reset a slice, because its reset is held off in
   `scan_mode`.
-- **No release run of these layouts**: `make signoff` from a fresh clone (4 h 20 min for Release 1.1) was not run
-  on commit 46792df or later; the layouts were signed off in the working tree's build.
+- **Release 1.2 in two parts**: the fresh clone's `make signoff` at commit 1af8aed passed 10 of its 13 steps; the
+  slice's whole run failed only its rtl check (the arrays above), the top's run was stopped once that left its
+  levels check no slice run to rest on, and the stacked IR step had no top run to read. The two whole runs and
+  `make stacked-ir` passed afterwards in the same clone and build on the same GDS, so no single `make signoff` of
+  one commit has passed every step on these layouts ([record](runs/2026-12-27_release_1_2.rst)).
+- **Top mutants without a test**: of the top run's survivors, 98 is argued in the plan's section Equivalent
+  mutants; 17 (bit 13 of `u_slice0`'s offset read address stuck at 0), 105 (`meta[entry].kind != ITEM_ROW`
+  inverted in `u_slice2.u_table`'s `retire_ok`) and 108 (`u_slice1`'s `offset_stop` stuck at 0, which lets a failed
+  range's offset reads go on) are not argued, and no test kills them: no bench run reads an offset list of
+  `u_slice0` with address bit 13 set, and no check counts a failed range's list reads.
 
 ## RTL changes after the freeze
 
 The RTL was frozen at commit e34d3a8 ("Top: eight scan chains in the clk domain").
 Each later change names its reason in its commit: the reset synchronisers as the kit's set/reset flops (commits
 7700a0d and 227848c, gate-level runs from random starts), the slices' reset held off in `scan_mode` (commit
-9b703ec, DR-26), the STATUS snapshot (commit 0f8cc24, the status run) and the walker's lookahead (commit 2a677e2,
-the ranges run and the latency run).
+9b703ec, DR-26), the STATUS snapshot (commit 0f8cc24, the status run), the walker's lookahead (commit 2a677e2, the
+ranges run and the latency run), and the walker that holds four ranges (commits 9ec6f61, c4045b4 and 0ba41c9, the
+LANES 16 and short-range runs and the netlist reset test).
