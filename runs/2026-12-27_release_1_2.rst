@@ -67,6 +67,8 @@ In the slice's run the rtl check reads::
 Both GDS files are byte for byte those of the working tree's build (sha256 ``0f6b6350f5916486...`` for the slice,
 ``4a42f9bb483db7d0...`` for the top).
 No single ``make signoff`` of one commit gave SIGNOFF PASS at every step on these layouts.
+CI on a clean clone of commit 7b73505 (the layouts' inputs of 1af8aed with the slice's ``[[retimed]]`` entry and the
+new bump feeds) passed 36 of 36 stages in 25 min with the same GDS bytes.
 
 Figures
 -------

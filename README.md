@@ -28,6 +28,8 @@ gave SIGNOFF PASS at every step: the release is that run and the two whole runs 
 These layouts carry the walker that holds four ranges, one a track, and fetches each range's lists as early as
 its buffers allow. Both GDS files are byte for byte those of the working tree's build (sha256 `0f6b6350...` for
 the slice, `4a42f9bb...` for the top).
+CI (`bash .ci/run` on a clean clone of commit 7b73505 with an empty HOME) passed 36 of 36 stages in 25 min and
+rebuilt both GDS files byte for byte; the commits after it change documents and records only.
 Figures that time a path through an SRAM or count SRAM power rest on the SRAMs' typical-only views, derated as the
 plan's Clocks and modes section gives, and are estimates.
 Open engineering items, none of them a sign-off check, are listed under "Open".
