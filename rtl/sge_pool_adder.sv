@@ -31,6 +31,11 @@ module sge_pool_adder import sge_pkg::*; #(
   // Range ends are taken only below this many queued jobs, since a run of ranges without bags has no other bound
   localparam int TOKEN_LIMIT = 8;
 
+  // Bags that the result buffer holds. At LANES_P = 16 a bag leaves the read port free for exactly the eight reads of
+  // its drain, so a bag waiting for the chain must not hold up the drain of the next: the buffer holds two.
+  localparam int RESULT_BAGS = LANES_P == 8 ? 1 : 2;
+  localparam int ENTRY_W = 3 + $clog2(RESULT_BAGS);
+
   // Stages whose write lands after the next cycle: input, two data delays and the first four adder stages
   localparam int PENDING = 7;
 
@@ -432,26 +437,27 @@ module sge_pool_adder import sge_pkg::*; #(
   assign pending_address[5] = {stage_add_slot[2], stage_add_word[2]};
   assign pending_address[6] = {stage_add_slot[3], stage_add_word[3]};
 
-  logic             reserve_valid;
-  logic [2:0]       reserve_entry;
-  logic             reserve_zero;
-  logic [7:0]       entry_reserved;
-  logic             meta_push;
-  logic             meta_token;
-  logic             meta_zero;
-  logic             meta_err;
-  logic             meta_list_err;
-  logic [TRK_W-1:0] meta_trk;
-  logic [BAG_W-1:0] meta_bag;
-  logic             meta_full;
-  logic             meta_empty;
-  logic             fill_valid;
-  logic [2:0]       fill_entry;
-  logic             drain_busy;
-  logic             result_busy;
+  logic                     reserve_valid;
+  logic [ENTRY_W-1:0]       reserve_entry;
+  logic                     reserve_zero;
+  logic [8*RESULT_BAGS-1:0] entry_reserved;
+  logic                     meta_push;
+  logic                     meta_token;
+  logic                     meta_zero;
+  logic                     meta_err;
+  logic                     meta_list_err;
+  logic [TRK_W-1:0]         meta_trk;
+  logic [BAG_W-1:0]         meta_bag;
+  logic                     meta_full;
+  logic                     meta_empty;
+  logic                     fill_valid;
+  logic [ENTRY_W-1:0]       fill_entry;
+  logic                     drain_busy;
+  logic                     result_busy;
 
   sge_pool_drain #(
-    .PENDING(PENDING)
+    .PENDING(PENDING),
+    .BAGS(RESULT_BAGS)
   ) u_drain (
     .clk(clk),
     .rst_n(rst_n),
@@ -487,7 +493,9 @@ module sge_pool_adder import sge_pkg::*; #(
     .busy(drain_busy)
   );
 
-  sge_pool_result u_result (
+  sge_pool_result #(
+    .BAGS(RESULT_BAGS)
+  ) u_result (
     .clk(clk),
     .rst_n(rst_n),
     .reserve_valid(reserve_valid),

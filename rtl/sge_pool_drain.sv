@@ -1,9 +1,12 @@
 // Drain engine of the pooling adder. Finished bags, empty bags and range tokens queue in finishing order.
 // A finished bag's eight accumulator words are read in read-port cycles that accumulation leaves free, each into the
 // result buffer entry of the same number, once that entry is free and no write to the word is left in the pipeline.
-// An empty bag marks its entries as zero without reads, and a token waits until every earlier bag has left.
+// An empty bag marks its entries as zero without reads, and a token waits until every earlier bag has left. With
+// BAGS = 2 the result buffer holds two bags, and the entry of a word is {bag, word}, the bag alternating.
 module sge_pool_drain import sge_pkg::*; #(
-  parameter int PENDING = 7
+  parameter int PENDING = 7,
+  parameter int BAGS = 1,
+  localparam int ENTRY_W = 3 + $clog2(BAGS)
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -29,11 +32,11 @@ module sge_pool_drain import sge_pkg::*; #(
   output logic [SLOTS-1:0]             slot_release,
 
   // Result buffer
-  input  logic [7:0]                   entry_reserved,
+  input  logic [8*BAGS-1:0]            entry_reserved,
   input  logic                         meta_full,
   input  logic                         meta_empty,
   output logic                         reserve_valid,
-  output logic [2:0]                   reserve_entry,
+  output logic [ENTRY_W-1:0]           reserve_entry,
   output logic                         reserve_zero,
   output logic                         meta_push,
   output logic                         meta_token,
@@ -43,7 +46,7 @@ module sge_pool_drain import sge_pkg::*; #(
   output logic [TRK_W-1:0]             meta_trk,
   output logic [BAG_W-1:0]             meta_bag,
   output logic                         fill_valid,
-  output logic [2:0]                   fill_entry,
+  output logic [ENTRY_W-1:0]           fill_entry,
 
   output logic                         busy
 );
@@ -120,7 +123,36 @@ module sge_pool_drain import sge_pkg::*; #(
     end
   end
 
-  assign entry_free = !entry_reserved[word];
+  // Result buffer entry of the head job's next word and of the proposed read
+  logic [ENTRY_W-1:0] entry;
+  logic [ENTRY_W-1:0] proposal_entry;
+
+  if (BAGS == 1) begin : g_one_bag
+    assign entry = word;
+    assign proposal_entry = proposal_word;
+  end else begin : g_two_bags
+    logic fill_bag;
+    logic proposal_bag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_bag <= 1'b0;
+        proposal_bag <= 1'b0;
+      end else begin
+        if (step && last_word) begin
+          fill_bag <= !fill_bag;
+        end
+        if (bag_step) begin
+          proposal_bag <= fill_bag;
+        end
+      end
+    end
+
+    assign entry = {fill_bag, word};
+    assign proposal_entry = {proposal_bag, proposal_word};
+  end
+
+  assign entry_free = !entry_reserved[entry];
   assign meta_room = (word != 3'd0) || !meta_full;
   assign last_word = word == 3'd7;
 
@@ -153,7 +185,7 @@ module sge_pool_drain import sge_pkg::*; #(
 
   // Result buffer entry and bag record
   assign reserve_valid = step;
-  assign reserve_entry = word;
+  assign reserve_entry = entry;
   assign reserve_zero = empty_step;
 
   assign meta_push = (step && (word == 3'd0)) || token_step;
@@ -181,7 +213,7 @@ module sge_pool_drain import sge_pkg::*; #(
 
   // Read data reaches the buffer two cycles after the read
   logic       fill_first_valid;
-  logic [2:0] fill_first_entry;
+  logic [ENTRY_W-1:0] fill_first_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +226,7 @@ module sge_pool_drain import sge_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    fill_first_entry <= proposal_word;
+    fill_first_entry <= proposal_entry;
     fill_entry <= fill_first_entry;
   end
 

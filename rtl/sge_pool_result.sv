@@ -1,16 +1,20 @@
-// Result buffer of the pooling adder: eight entries of 512 bits, entry j holding result beats 2j and 2j+1 of a bag.
-// The drain engine reserves entries in order, and an entry is freed when its second beat leaves, so the next bag fills
-// behind the one being sent. A bag is offered only when all eight of its entries are full, then sends beats 0 to 15.
-// Bag records (and range tokens) wait in a two-entry queue in sending order.
-module sge_pool_result import sge_pkg::*; (
-  input  logic             clk,
-  input  logic             rst_n,
+// Result buffer of the pooling adder: BAGS bags of eight entries of 512 bits, entry j of a bag holding its result
+// beats 2j and 2j+1. The drain engine reserves entries in order, a bag's eight in turn, and an entry is freed when its
+// second beat leaves, so the next bag fills behind the one being sent. A bag is offered only when all eight of its
+// entries are full, then sends beats 0 to 15. Bag records (and range tokens) wait in a queue of 2 x BAGS in sending
+// order. With BAGS = 2 the drain can fill a whole bag while the one before waits for the chain.
+module sge_pool_result import sge_pkg::*; #(
+  parameter int BAGS = 1,
+  localparam int ENTRY_W = 3 + $clog2(BAGS)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
 
   // Reservations from the drain engine
-  input  logic             reserve_valid,
-  input  logic [2:0]       reserve_entry,
-  input  logic             reserve_zero,
-  output logic [7:0]       entry_reserved,
+  input  logic               reserve_valid,
+  input  logic [ENTRY_W-1:0] reserve_entry,
+  input  logic               reserve_zero,
+  output logic [8*BAGS-1:0]  entry_reserved,
 
   // Bag records
   input  logic             meta_push,
@@ -24,9 +28,9 @@ module sge_pool_result import sge_pkg::*; (
   output logic             meta_empty,
 
   // Accumulator words read by the drain engine
-  input  logic             fill_valid,
-  input  logic [2:0]       fill_entry,
-  input  logic [511:0]     fill_data,
+  input  logic               fill_valid,
+  input  logic [ENTRY_W-1:0] fill_entry,
+  input  logic [511:0]       fill_data,
 
   output logic             res_valid,
   input  logic             res_ready,
@@ -58,7 +62,7 @@ module sge_pool_result import sge_pkg::*; (
 
   sge_fifo #(
     .WIDTH($bits(meta_t)),
-    .DEPTH(2)
+    .DEPTH(2 * BAGS)
   ) u_meta (
     .clk(clk),
     .rst_n(rst_n),
@@ -72,14 +76,35 @@ module sge_pool_result import sge_pkg::*; (
   );
 
   // Entry state
-  logic [511:0] entry [8];
-  logic [7:0]   entry_full;
-  logic [3:0]   send_beat;
-  logic         send;
-  logic         release_entry;
+  logic [511:0]       entry [8*BAGS];
+  logic [8*BAGS-1:0]  entry_full;
+  logic [3:0]         send_beat;
+  logic               send;
+  logic               release_entry;
+  logic [ENTRY_W-1:0] send_entry;
+  logic               bag_full;
 
   assign send = res_valid && res_ready;
   assign release_entry = send && !head.token && send_beat[0];
+
+  // The bag being sent, and whether all its entries are full
+  if (BAGS == 1) begin : g_one_bag
+    assign send_entry = send_beat[3:1];
+    assign bag_full = &entry_full;
+  end else begin : g_two_bags
+    logic send_bag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        send_bag <= 1'b0;
+      end else if (send && !head.token && (send_beat == 4'd15)) begin
+        send_bag <= !send_bag;
+      end
+    end
+
+    assign send_entry = {send_bag, send_beat[3:1]};
+    assign bag_full = &entry_full[8 * send_bag +: 8];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,8 +121,8 @@ module sge_pool_result import sge_pkg::*; (
         entry_full[fill_entry] <= 1'b1;
       end
       if (release_entry) begin
-        entry_reserved[send_beat[3:1]] <= 1'b0;
-        entry_full[send_beat[3:1]] <= 1'b0;
+        entry_reserved[send_entry] <= 1'b0;
+        entry_full[send_entry] <= 1'b0;
       end
     end
   end
@@ -119,7 +144,7 @@ module sge_pool_result import sge_pkg::*; (
   end
 
   assign meta_pop = send && (head.token || (send_beat == 4'd15));
-  assign res_valid = !meta_empty && (head.token || (send_beat != 4'd0) || (&entry_full));
+  assign res_valid = !meta_empty && (head.token || (send_beat != 4'd0) || bag_full);
 
   assign res.token = head.token;
   assign res.err = head.err;
@@ -127,9 +152,9 @@ module sge_pool_result import sge_pkg::*; (
   assign res.bag = head.bag;
   assign res.beat = send_beat;
   // A token's data bit 0 tells a list error from a row error.
-  assign res.data = head.token ? DATA_W'(head.list_err) : head.zero ? '0 : entry[send_beat[3:1]][256 * send_beat[0] +: 256];
+  assign res.data = head.token ? DATA_W'(head.list_err) : head.zero ? '0 : entry[send_entry][256 * send_beat[0] +: 256];
 
-  assign busy = !meta_empty || (entry_reserved != 8'd0);
+  assign busy = !meta_empty || (entry_reserved != '0);
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) reserve_valid |-> !entry_reserved[reserve_entry]);
