@@ -108,13 +108,12 @@ $(STAMPS)/bench-%.passed: $(STAMPS)/bench-%.sha256
 	@touch $@
 
 # Both benches at LANES 16, a legal width that synthesis and sign-off do not build: the rates across range
-# boundaries first, with the memory in AR order and with list bursts first, then every other run. The symmetry run
-# is left out: it needs a write port that never holds the slices back, and at this width its bags of 6 to 8 rows
-# come about as fast as the write port takes them.
+# boundaries first, with the memory in AR order and with list bursts first, then every other run.
 .PHONY: bench-lanes16
 
 LANES16_SLICE_RUNS := ranges,round_trip=100 ranges ranges,list_first workload errors chain latency stalls trains
-LANES16_TOP_RUNS := latency workload bags outer_only inner_first backpressure errors registers power resets status
+LANES16_TOP_RUNS := latency workload bags outer_only inner_first backpressure errors registers power resets status \
+  symmetry
 
 bench-lanes16:
 	$(call bench_at_lanes,16,$(BUILD)/bench_lanes16,$(LANES16_SLICE_RUNS),$(LANES16_TOP_RUNS))

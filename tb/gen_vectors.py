@@ -18,7 +18,7 @@ IMAGE_BASE = 0x00_4000_0000
 IMAGE_WORDS = 8192
 IMAGE_END = IMAGE_BASE + IMAGE_WORDS * 32
 CFG_WORDS = 2048
-EXP_BAGS = 2048
+EXP_BAGS = 4096
 CFG_DESC = 128
 CFG_READ_ERR = 16
 CFG_WRITE_ERR = 48
@@ -539,6 +539,16 @@ def top_latency():
     for group, rows, count in ((3, 48, 20), (4, 32, 20), (5, 16, 20), (6, 112, 16), (7, 176, 16)):
         for _ in range(count):
             run.descriptor([wide_bag(run.rng, rows) for _ in range(4)], group=group)
+
+    # Group 8: the plan's workload in three descriptors of 256 bags, every slice the same 64 sizes in its own order
+    for _ in range(3):
+        sizes = plan_sizes(run.rng, 64)
+        bags = []
+        for _ in range(4):
+            order = list(sizes)
+            run.rng.shuffle(order)
+            bags += [wide_bag(run.rng, size) for size in order]
+        run.descriptor(bags, group=8)
     return run
 
 
@@ -589,6 +599,17 @@ def range_sizes(rng, bags, mean):
         if 4 <= sizes[slot] + step <= 27:
             sizes[slot] += step
     rng.shuffle(sizes)
+    return sizes
+
+
+def plan_sizes(rng, bags):
+    """Bag sizes of the plan's workload: 4% each of 0, 1 and 64 rows, the rest spread evenly over 4 to 27."""
+    special = round(0.04 * bags)
+    sizes = [0] * special + [1] * special + [64] * special
+    spread = list(range(4, 28))
+    while len(sizes) < bags:
+        rng.shuffle(spread)
+        sizes += spread[:bags - len(sizes)]
     return sizes
 
 

@@ -853,6 +853,7 @@ module sge_slice_tb;
     endcase
 
     wait_cycles(20);
+    $display("read port: longest fall of rready with a beat waiting %0d cycles", u_mem.r_fall_max);
     if (failures + u_mem.failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -32,6 +32,9 @@ module sge_tb_axi_mem
 
   localparam int SLOTS = 160;
 
+  // Longest fall of rready with a beat waiting that the interface allows (interface, List reads)
+  localparam int R_FALL_LIMIT = 37;
+
   // Image and error table
   logic [255:0] image [IMAGE_WORDS];
   logic [63:0]  cfg [CFG_WORDS];
@@ -76,6 +79,8 @@ module sge_tb_axi_mem
   int           held_ars;
   int           even_run;
   int           even_run_max;
+  int           r_fall;
+  int           r_fall_max;
 
   longint       next_seq;
   int           current;
@@ -135,6 +140,8 @@ module sge_tb_axi_mem
     r_idle_cycles = 0;
     even_run = 0;
     even_run_max = 0;
+    r_fall = 0;
+    r_fall_max = 0;
     train_bursts = 0;
     finish_gap = 0;
     finish_spread = 0;
@@ -397,6 +404,13 @@ module sge_tb_axi_mem
       // Complete the R beat taken at this edge
       if (rvalid && !rready) begin
         r_stall_cycles++;
+        r_fall++;
+        r_fall_max = r_fall > r_fall_max ? r_fall : r_fall_max;
+        if (r_fall == R_FALL_LIMIT + 1) begin
+          fail($sformatf("rready low for more than %0d cycles with a beat waiting", R_FALL_LIMIT));
+        end
+      end else begin
+        r_fall = 0;
       end
       if (!rvalid && bursts_open > 0) begin
         r_idle_cycles++;

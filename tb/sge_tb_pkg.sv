@@ -7,7 +7,7 @@ package sge_tb_pkg;
 
   // Vector files
   localparam int CFG_WORDS = 2048;
-  localparam int EXP_BAGS = 2048;
+  localparam int EXP_BAGS = 4096;
   localparam int CFG_DESC = 128;
   localparam int CFG_READ_ERR = 16;
   localparam int CFG_WRITE_ERR = 48;

@@ -671,8 +671,9 @@ module sge_top_tb;
     return real'(high_cycle - low_cycle) / real'(high_rows - low_rows);
   endfunction
 
-  // Row reads issued at the four ports between 20% and 80% of a set
+  // Row reads issued at the four ports between issue_from and 100 - issue_from percent of a set
   bit     counting_issue;
+  int     issue_from = 20;
   int     issue_rows;
   int     issued;
   longint issue_low_cycle;
@@ -686,11 +687,11 @@ module sge_top_tb;
                 int'(axr1_arvalid === 1'b1 && axr1_arready === 1'b1 && axr1_arid[6] === 1'b0) +
                 int'(axr2_arvalid === 1'b1 && axr2_arready === 1'b1 && axr2_arid[6] === 1'b0) +
                 int'(axr3_arvalid === 1'b1 && axr3_arready === 1'b1 && axr3_arid[6] === 1'b0);
-      if (issue_low_cycle < 0 && issued >= issue_rows / 5) begin
+      if (issue_low_cycle < 0 && issued >= issue_rows * issue_from / 100) begin
         issue_low_cycle = cycle;
         issue_low = issued;
       end
-      if (issue_high_cycle < 0 && issued >= issue_rows * 4 / 5) begin
+      if (issue_high_cycle < 0 && issued >= issue_rows * (100 - issue_from) / 100) begin
         issue_high_cycle = cycle;
         issue_high = issued;
       end
@@ -1597,7 +1598,7 @@ module sge_top_tb;
   endtask
 
   // The workload in three descriptors of 256 bags, queued and then dispatched, at the round trip already set
-  task automatic gather_wide(input int group, input string why);
+  task automatic gather_wide(input int group, input logic [39:0] out_offset, input string why);
     int  count;
     int  rows;
     int  first;
@@ -1611,7 +1612,7 @@ module sge_top_tb;
     rows_before = rows_done();
     list_before = list_beats_read();
     apb_write(REG_CTRL, 32'h0);
-    push_group(group, 40'h0, count, rows);
+    push_group(group, out_offset, count, rows);
     issue_start(rows);
     apb_write(REG_CTRL, 32'h1);
     wait_done(done_expected, 100.0, why);
@@ -1685,6 +1686,7 @@ module sge_top_tb;
   // Round trips of 50, 200 and 400 cycles, and one 160 cycles beyond what 64 entries hide (600 at LANES 16)
   task automatic run_latency();
     int  settings [4];
+    int  spread [11];
     int  count;
     int  rows;
     int  first;
@@ -1695,6 +1697,7 @@ module sge_top_tb;
 
     watchdog_us = 250.0;
     settings = '{50, 200, 400, 64 * 128 / LANES - 72 + 160};
+    spread = '{50, 94, 153, 197, 220, 262, 309, 312, 353, 400, 440};
     interleave = 0;
     power_up();
     full = 32.0 / real'(LANES);
@@ -1732,9 +1735,20 @@ module sge_top_tb;
     if ($value$plusargs("round_trip=%d", latency)) begin
       $display("round trip %0d cycles from the command line", latency);
     end
-    gather_wide(1, "descriptors of 256 bags");
+    gather_wide(1, 40'h0, "descriptors of 256 bags");
     if (LANES >= 16) begin
-      gather_wide(2, "descriptors of 256 bags, three-byte indices");
+      gather_wide(2, 40'h0, "descriptors of 256 bags, three-byte indices");
+
+      // The workload with every slice given the same bag sizes, each in its own order, at a spread of round trips.
+      // A bag leaves the accumulator's read port free for the eight cycles that its drain needs, and no more.
+      // The rate is taken between 15% and 85% of the rows.
+      watchdog_us += 40.0 * $size(spread);
+      issue_from = 15;
+      foreach (spread[k]) begin
+        latency = spread[k];
+        gather_wide(8, 40'(k) << 32, "descriptors of 256 bags, the same sizes on every slice");
+      end
+      issue_from = 20;
     end
 
     // Short ranges back to back with four descriptors in flight, every slice at its own rate. At LANES 8
@@ -2251,6 +2265,8 @@ module sge_top_tb;
     endcase
 
     wait_cycles(20);
+    $display("read ports 0 to 3: longest fall of rready with a beat waiting %0d, %0d, %0d and %0d cycles",
+             u_mem0.r_fall_max, u_mem1.r_fall_max, u_mem2.r_fall_max, u_mem3.r_fall_max);
     if (total_failures() == 0) begin
       $display("BENCH PASS");
     end else begin
