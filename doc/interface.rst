@@ -202,10 +202,22 @@ A list read fetches part of a range's offset list or index list.
   beat, so a beat that holds both offsets and index bytes is read twice.
 * At most 16 list reads are outstanding on one port.
   While their beats fit the free space of the slice's 8-beat list FIFO, list reads may follow each other at once.
-  Beyond that a list read follows the one before it by at least four cycles for each beat of the one before, the
-  rate at which the FIFO drains into the list RAMs.
-* ``rready`` falls for a list beat while the list FIFO is full.
+  Beyond that a list read follows the one before it by at least four cycles for each beat of the one before.
+  Four cycles a beat is the FIFO's fastest drain: it writes a beat into its list RAM as four 64-bit words, one a
+  cycle, and the list reader's reads of that RAM go first, so a beat takes longer while the offset parser or the
+  index decoder reads.
+* ``rready`` falls for a list beat while the list FIFO is full, and rises two cycles after the FIFO's oldest beat
+  has its last word written.
   With the spacing above that happens only if the memory returns list bursts closer together than they were issued.
+  Row beats behind the held list beat wait with it.
+* A fall of ``rready`` lasts at most 37 cycles.
+  In a fall the oldest beat needs four write cycles, and every other cycle of the fall is a read of the same RAM.
+  The reader keeps at most two words ahead of its consumer and reads only words already written, so it reads at
+  most two words more than its consumer takes, and two more each time it starts one of the at most four lists in
+  the RAM. The offset parser takes at most one word every two cycles and the index decoder at most one every eight
+  (and a first word of a list at once), which bounds a fall at 37 cycles for a beat of offsets and 21 for a beat of
+  index bytes.
+  The benches fail any fall longer than 37 cycles; the longest in their runs is given in the README.
 * All list reads of a port share one ID, so they return in the order of issue.
 
 A list read with an error response ends the range with a list error.
