@@ -89,16 +89,17 @@ First review
      - Serious
      - At LANES 8 macro m holds lane m, two chunks a word, written by halves through ``wmask``.
      - Every bench run at LANES 8 and at LANES 16
-     - Passes at LANES 8 in every bench run, and at LANES 16 in every run of ``make bench-lanes16``, which leaves out
-       the top's symmetry run (record 2026-12-27_four_range_walker)
+     - Passes at LANES 8 in every bench run, and at LANES 16 in every run of ``make bench-lanes16`` (record
+       2026-12-27_lanes16_drain)
    * - DR-10
      - At LANES 16 rows alone fill the read port, so list beats cost rate.
      - Lesser
      - The goal allows 2%. The Performance section gives the index size that fits.
      - ``+test=workload`` (``FIGURE cycles_per_row``, ``FIGURE lanes``)
      - Passes: 0.985 at LANES 8 in returned rows (pooling is bounded at 1.00); at LANES 16 the workload run gives
-       2.01 cycles a row and the latency run's 256-bag sets 2.020 and 2.023 (1.01), ``make bench-lanes16`` at commit
-       30a15c1 (record 2026-12-27_four_range_walker)
+       2.01 cycles a row, the latency run's 256-bag sets 2.020 and 2.023, and its set with the same bag sizes on
+       every slice 2.021 at each of eleven round trips from 50 to 440 cycles (1.01), ``make bench-lanes16`` (record
+       2026-12-27_lanes16_drain)
    * - DR-11
      - The kit's SRAM models OR each write into the old word, one model is missing and one has the wrong ports.
      - Lesser
@@ -183,8 +184,12 @@ Second review
        of the first row are lost, slots stay in use and the adder stalls at the next bag.
      - Serious. Held: a bag needs 8 free read cycles and a first row gives exactly 8.
      - A 16-beat result buffer, which holds a whole bag. A bag asks for the chain only when all 16 beats are in it.
-     - ``+test=workload`` with both slices of each chain loaded
-     - Passes
+       At LANES 16, where a bag leaves exactly the 8 free read cycles that its drain needs, the buffer holds two
+       bags, so the drain reads a bag while the one before waits for the chain.
+     - ``+test=workload`` with both slices of each chain loaded; at LANES 16 ``+test=latency`` with the same bag
+       sizes on every slice at eleven round trips
+     - Passes; at LANES 16 2.021 cycles a row at every round trip, where the one-bag buffer gave 2.036 to 2.041
+       (record 2026-12-27_lanes16_drain)
    * - DR-21
      - A list read error stops a range in the middle of a bag, and the partly pooled bag keeps its slot. After eight
        such errors no slot is free, and ``busy`` never falls, so a POWER_DOWN never ends.

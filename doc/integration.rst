@@ -281,8 +281,7 @@ Scan muxes                       Timing repair rebuilds some scan muxes under ot
 Scan checks                      The top's flush runs on the whole block with the slices' own chains. SCOAP leaves
                                  out the muxes' own gates, and no ATPG has been run
 Slice reset in capture           Held off in ``scan_mode`` (DR-26), so a capture cannot reset a slice
-LANES 16                         Every bench run passes at LANES 16 but the top's symmetry run, which that width
-                                 leaves out; no gate-level run was made at LANES 16
+LANES 16                         Every bench run passes at LANES 16; no gate-level run was made at LANES 16
 ===============================  ===================================================================================
 
 ``signoff/pending`` is empty: no sign-off check of either level is waived.

@@ -90,8 +90,8 @@ This section follows one descriptor of six bags through the block.
    The reassembly buffer stores them by entry and beat.
 6. The table reads complete rows out in item order, one beat a cycle, into the pool adder.
    The adder adds each row's 128 elements into the bag's accumulator slot, ``LANES`` elements a cycle.
-7. When a bag's last row is written back, the drain engine reads the slot into a 16-beat result buffer in cycles when
-   the accumulator read port is free.
+7. When a bag's last row is written back, the drain engine reads the slot into the result buffer in cycles when the
+   accumulator read port is free. The buffer holds one bag (16 beats) at LANES 8 and two at LANES 16.
    The complete bag then goes onto the chain as 16 beats of eight FP32 sums.
 8. The chains carry the bags to the output stage, which writes each as one 16-beat burst to
    ``out_base + 512 * bag``.
@@ -633,6 +633,12 @@ The write port takes one beat a cycle and a bag needs 16.
 At LANES 16 the block finishes a bag of R rows every 2R cycles, so cut-through keeps full rate for bags of 8 rows or
 more.
 The workload uses bags of 16 rows on average and covers bags of 0, 1 and 64 rows.
+
+At LANES 16 every row beat but those of a bag's first row reads the accumulator, so a bag leaves the accumulator's
+read port free for exactly the 8 cycles that its drain needs, and a free cycle that the drain does not use is lost.
+A bag waits for the chain while the other slice of its chain or the other chain has the write port, so the result
+buffer holds two bags at LANES 16: the drain fills one while the other waits to be sent.
+At LANES 8 a first row leaves 16 free cycles for the 8 reads, and the buffer holds one bag.
 It comes in three descriptors of 80 bags, so each slice takes three ranges of 20 bags and range boundaries fall
 inside the measurement.
 
@@ -674,7 +680,9 @@ of four 16-row bags takes 1,782, far over 1,024, so 16-row ranges can't run fast
 The top testbench's latency run gathers the workload in three descriptors of 256 bags at a fixed round trip of 800
 cycles at LANES 8 and 400 at LANES 16, and the block must issue a row every ``1.02 x 32 / LANES`` cycles at most
 between 20% and 80% of the rows (4.08 at LANES 8).
-At LANES 16 a second such set follows, with indices mostly of three bytes.
+At LANES 16 a second such set follows, with indices mostly of three bytes, and then a third, in which every slice
+takes the same 64 bag sizes in its own order (4% each of 0, 1 and 64 rows, the rest spread over 4 to 27), at eleven
+round trips from 50 to 440 cycles, each measured between 15% and 85% of the rows.
 The run then queues descriptors of four bags, one a slice: 20 of 48-row bags at 400 cycles at LANES 8, and 16 of
 112-row bags at 200 cycles and 16 of 176-row bags at 400 at LANES 16.
 Every port must issue a row every ``1.02 x 128 / LANES`` cycles at most between 20% and 80% of its own rows.
@@ -1113,6 +1121,9 @@ Inner and outer slices differ in when their command arrives and in the outer sli
 inner one, and results can reach a slice's reads only once all eight of its accumulator slots are in use.
 Every bag has 6 rows or more, 96 cycles of a slice at LANES 8, so the four slices together finish at most one bag
 every 24 cycles on average, while the write port takes one every 16, and the slots never fill.
+At LANES 16 the four slices finish a bag about every 14 cycles, faster than the write port takes them, so the slots
+do fill there and the argument above does not hold; ``make bench-lanes16`` runs the symmetry run as well, and it
+passes.
 
 Two top mutants passed every other run and fail this one (record 2026-12-26_symmetry_run).
 With ``u_slice0`` clocked on the falling edge, each memory round trip of that slice is one cycle shorter, so its
