@@ -33,7 +33,7 @@ module sge_tb_axi_mem
   localparam int SLOTS = 160;
 
   // Longest fall of rready with a beat waiting that the interface allows (interface, List reads)
-  localparam int R_FALL_LIMIT = 37;
+  localparam int R_FALL_LIMIT = 12;
 
   // Image and error table
   logic [255:0] image [IMAGE_WORDS];
