@@ -210,14 +210,12 @@ A list read fetches part of a range's offset list or index list.
   has its last word written.
   With the spacing above that happens only if the memory returns list bursts closer together than they were issued.
   Row beats behind the held list beat wait with it.
-* A fall of ``rready`` lasts at most 37 cycles.
-  In a fall the oldest beat needs four write cycles, and every other cycle of the fall is a read of the same RAM.
-  The reader keeps at most two words ahead of its consumer and reads only words already written, so it reads at
-  most two words more than its consumer takes, and two more each time it starts one of the at most four lists in
-  the RAM. The offset parser takes at most one word every two cycles and the index decoder at most one every eight
-  (and a first word of a list at once), which bounds a fall at 37 cycles for a beat of offsets and 21 for a beat of
-  index bytes.
-  The benches fail any fall longer than 37 cycles; the longest in their runs is given in the README.
+* A fall of ``rready`` lasts at most 12 cycles.
+  In a fall the oldest beat waits for at most four write cycles, and a cycle in which the reader starts a list is
+  one of them, since the reader does not read in that cycle.
+  Between two write cycles the reader reads at most two words, because it keeps at most two words ahead of its
+  consumer and neither the offset parser nor the index decoder takes a word in two cycles in a row.
+  The benches fail any fall longer than 12 cycles; the longest in their runs is given in the README.
 * All list reads of a port share one ID, so they return in the order of issue.
 
 A list read with an error response ends the range with a list error.

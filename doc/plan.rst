@@ -1178,14 +1178,14 @@ Empty bag marks entry 2 full
 Mutant: in ``u_adder.u_result``, bit 2 of the write ``entry_full[reserve_entry] <= 1'b1`` stuck at 1, so every
 reservation of an empty bag also sets ``entry_full[2]``.
 
-``entry_full`` reaches the ports only through ``&entry_full``, which gates ``res_valid`` while ``send_beat`` is 0
-and the head record is a bag.
+At LANES 8 ``entry_full`` reaches the ports only through ``bag_full``, the AND of its eight bits, which gates
+``res_valid`` while ``send_beat`` is 0 and the head record is a bag.
 The drain engine reserves a bag's entries in order 0 to 7, and entry ``k`` only while it is free.
 A bag frees entry ``k`` when its beat ``2k + 1`` is sent, and it starts sending only with all eight entries full.
 So the mutant differs only while entry 2 is free and the empty bag has not yet reserved it.
 In that window the bag ahead is either still sending, past beat 5, so ``send_beat`` is not 0 and ``entry_full``
 is not read, or it has finished and freed entry 7, which the empty bag has not reserved yet.
-Then ``&entry_full`` is 0 in both designs.
+Then ``bag_full`` is 0 in both designs.
 The empty bag's own reservation of entry 2 then sets the bit anyway, and a release of entry 2 in the same cycle
 as the mutant's write still clears it, because the release is the later assignment.
 

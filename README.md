@@ -49,7 +49,8 @@ Figures marked (est.) rest on the SRAMs' typical-only views.
 | Die area, sge_slice | at most 34,865 um2 | 33,912 um2 (126.360 x 268.380 um) | Release 1.2, slice run (goals) |
 | Die area, sge_top | at most 163,003 um2 | 159,278 um2 (564.408 x 282.204 um) | Release 1.2, top run (goals) |
 | Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill; pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, Release 1.2 top run |
-| Block rate across range boundaries | 4.08 cycles a row at LANES 8; 2.04 at LANES 16 | 4.000, the workload in three 256-bag descriptors at a round trip of 800 cycles; 2.020 and 2.023 at LANES 16 and 400 cycles (2.046 before on the three-byte set) | `+test=latency` of sge_top_tb, Release 1.2 top run; `make bench-lanes16` ([record](runs/2026-12-27_four_range_walker.rst)) |
+| Block rate across range boundaries | 4.08 cycles a row at LANES 8; 2.04 at LANES 16 | 4.000, the workload in three 256-bag descriptors at a round trip of 800 cycles; 2.020 and 2.023 at LANES 16 and 400 cycles (2.046 before on the three-byte set); with the same bag sizes on every slice 2.021 at each of eleven round trips from 50 to 440 cycles (2.036 to 2.041 with the one-bag result buffer) | `+test=latency` of sge_top_tb, Release 1.2 top run; `make bench-lanes16` at commit 11622b4 ([record](runs/2026-12-27_four_range_walker.rst), [record](runs/2026-12-27_lanes16_drain.rst)) |
+| Fall of `rready` with a beat waiting | at most 12 cycles (interface, List reads) | 3 cycles at most in every bench run at both widths | `make bench` and `make bench-lanes16` at commit 11622b4 ([record](runs/2026-12-27_lanes16_drain.rst)) |
 | Slice throughput | 16 cycles per row at LANES 8, 8 at LANES 16 | 16.00; both sets of the ranges run 16.00 at a round trip of 400 cycles (goal 16.32); at LANES 16 8.09 and 8.10 (goal 8.16, 9.56 before); four-bag descriptors of 48 rows at 400 cycles 16.02 on every port (18.53 to 18.66 before) | Release 1.2 slice run (bench_cycles_per_row, `+test=ranges`), `+test=latency` of the top, `make bench-lanes16` |
 | STATUS, one state per read | every read | pass: 44 reads through dispatches from idle, none with `inflight` and `drained` together (`00030303` before) | `+test=status` of sge_top_tb, Release 1.2 top run |
 | Cells per slice | about 70,000 | 73,621 synthesised, 91,462 standard cells routed | Release 1.2 slice run (synth_cells), `make measure` |
@@ -142,7 +143,7 @@ The Murphi protocol models need the Debian package rumur.
 |---|---|
 | `make test` | What CI runs, in the phases and side-by-side lanes of `TEST_SCHEDULE` in the Makefile (`make stages-bad`: the runner's failing cases): the memories' views, model tests, both benches, both benches at LANES 16, coverage and mutants of both levels, `--early` on both synthesised and both placed levels, both levels through detailed routing and GDS, the routed check (router markers, wiring faults, slack against the pending list) and its failing cases, equivalence of both routed levels and the placed top, the layout measurements, the clamp check, isolation test, scan flush and reset test on the routed netlists, the SRAM derates against the kit's spread, and each project check's failing cases (36 stages) |
 | `make bench`, `make mutants` | Both benches on the RTL; coverage and mutants of both levels |
-| `make bench-lanes16` | Both benches built at LANES 16 in both simulators: the rates across range boundaries, then every other run but the symmetry run |
+| `make bench-lanes16` | Both benches built at LANES 16 in both simulators: the rates across range boundaries, then every other run |
 | `make synth-slice`, `make synth-top` | Synthesis at the slow corner |
 | `make place-slice`, `make place-top` | Outline, floorplan, grid, scan, placement |
 | `make gds-slice`, `make gds-top` | Clock tree, routing, finish and GDS; the slice's timing views, one session a corner |
@@ -209,6 +210,12 @@ One command rebuilds every layout and runs every check from committed files: `ma
   before). At the longest round trips the tables hide, the ranges run gives 16.00 at 952 cycles at LANES 8 and
   8.09 to 8.10 at 440 at LANES 16, with the memory in AR order and with list bursts first
   ([record](runs/2026-12-27_four_range_walker.rst)).
+- **Drain at LANES 16**: there a bag leaves the accumulator's read port free for exactly the eight reads of its
+  drain, so the result buffer holds two bags and the drain fills one while the other waits for the chain (commit
+  096a7ff). The latency run's set with the same bag sizes on every slice gives 2.021 cycles a row at each of eleven
+  round trips from 50 to 440 cycles; with the one-bag buffer it gave 2.036 to 2.041 and failed at nine of them, and
+  the symmetry run failed at LANES 16 too. LANES 8 keeps one bag, and both synthesised netlists are byte for byte
+  those of the layouts of commit 1af8aed ([record](runs/2026-12-27_lanes16_drain.rst)).
 - **Channel bumps on VDD_AO**: the supply sites over the two plain channels are VDD_AO on full-height VDD_AO M9
   straps, with VDD_SW crossing the channels without a via, as the requirements and the plan give them.
 - **SRAM derates**: every corner scales the SRAMs' delays by 1.73 late and 0.54 early and their setup and hold
@@ -252,19 +259,12 @@ empty.
   (checked), 32-row ranges 16.47 to 16.61 where four tracks allow some 16.2, and 16-row ranges 26.18 to 27.15 where
   they allow some 27.8; at 200 cycles 16-row ranges give 19.18 to 20.33 against some 18.9. The last few percent
   above the bound were not traced ([record](runs/2026-12-27_four_range_walker.rst)).
-- **Same bags on every slice at LANES 16**: with the workload's sizes and indices given alike to all four slices,
-  the write port holds the slices back whenever they finish small bags together, and the block issues a row every
-  2.034 cycles at round trips of 100 to 400 and 2.049 at 50, against 2.04 (2.021 once no bag is under 9 rows). The
-  earlier walker gives 2.021 to 2.029 on that input, and the difference is not explained; the latency run's
-  three-byte set gives each slice its own sizes ([record](runs/2026-12-27_four_range_walker.rst)).
 - **STATUS slice_busy**: the status run checks that `slice_busy` reads 0 while `drained` or `iso_en` is 1, but that
   check did not fail on the RTL before the mend, so the registering of `slice_busy` has no test that fails without
   it; only the `inflight` part is shown by a failing test. By reasoning on the RTL, a slice's `busy` rises only some
   cycles after the dispatch that already cleared `drained`, so the earlier form may give no inconsistent word at all.
-- **LANES 16**: `make bench-lanes16` builds both benches at LANES 16 and runs every run but the top's symmetry run,
-  all of which pass; the symmetry run's bags of 6 to 8 rows let the write port hold the slices back at that width,
-  which the run rules out. Gate-level runs at LANES 16 were not made
-  ([record](runs/2026-12-27_lanes16_and_short_range_tests.rst)).
+- **LANES 16**: `make bench-lanes16` builds both benches at LANES 16 and runs every run, all of which pass. LANES 16
+  has no layout, so its two-bag result buffer has no gate-level run ([record](runs/2026-12-27_lanes16_drain.rst)).
 - **SRAM views**: the SRAMs have typical views only, so every figure marked (est.) rests on the derates above and
   not on characterised SS and FF views. The derates add hold cells in front of the slice's SRAMs: the slice's hold
   repair after its clock tree put in 7,016 buffers on this layout ([record](runs/2026-12-27_sram_derates.rst)).
