@@ -9,8 +9,9 @@ to the control processor, ``rail_good`` from the VDD_SW regulator, and the scan 
 The plan derives the outline, the clocking and the budgets, and the Interface section gives every port and register.
 This page collects what the chip needs to place, power, time and test the block.
 
-Both levels passed sign-off on the layouts of commit 1af8aed (Release 1.2, record 2026-12-27_release_1_2), and the
-hand-off views come from those layouts.
+Both levels passed sign-off on the layouts of commit 1af8aed (Release 1.3, record 2026-12-27_release_1_3, which
+rebuilt them byte for byte at commit 5232fc6), and the hand-off views come from those layouts. The figures below
+that name Release 1.2 came from the same layouts and were the same in Release 1.3.
 
 Pins
 ----

@@ -1165,9 +1165,9 @@ a different value at any port in any cycle.
 Sign-off proves many equivalences itself and draws a new mutant in their place.
 The mutants below were left undecided by its proof within its time limit, so they stay survivors, and the argument
 is given here.
-In the runs of Release 1.2 they are slice survivors 11, 91, 97 and 109 and top survivor 98; the lookahead error of
+In the runs of Release 1.3 they are slice survivors 11, 91, 97 and 109 and top survivor 98; the lookahead error of
 the next entry and the index-complete terms survived earlier draws and were not drawn there.
-The other survivors of those runs, slice 100 and top 17, 105 and 108, are not equivalent or not argued, and the
+The other survivors of those runs, slice 100 and top 15, 18, 105 and 108, are not equivalent or not argued, and the
 README lists them as open.
 Each assumes what the interface promises of its partners: every R beat belongs to an outstanding burst, and a
 burst has exactly ``arlen + 1`` beats.

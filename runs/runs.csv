@@ -75,3 +75,5 @@ run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27_sge_top_signoff,51aec12,sge_top,signoff,15.4,0.0,5.4,0,0,5371.5,SIGNOFF PASS 29 checks on the layouts of 46792df; status run added; mutants 30 of 30 and 17 of 20
 2026-12-27_release_1_2,1af8aed,sge_slice,signoff,38.1,0.0,10.1,0,0,14157.0,make signoff in a fresh clone; rtl failed on the walker's arrays; SIGNOFF PASS 28 checks at 298c333 in the same build; mutants 29 of 30 and 16 of 20
 2026-12-27_release_1_2,1af8aed,sge_top,signoff,21.0,0.0,6.6,0,0,5284.1,SIGNOFF PASS 29 checks at ba5fe94 in the release's build; bump feeds regenerated for the die of 564.408 um; mutants 29 of 30 and 17 of 20
+2026-12-27_release_1_3,5232fc6,sge_slice,signoff,38.1,0.0,10.1,0,0,14157.0,make signoff in a fresh clone passed 13 of 13 steps; layouts of 1af8aed rebuilt byte for byte; mutants 29 of 30 and 16 of 20
+2026-12-27_release_1_3,5232fc6,sge_top,signoff,21.0,0.0,6.6,0,0,5284.1,make signoff in a fresh clone passed 13 of 13 steps; SIGNOFF PASS 29 checks; mutants 28 of 30 and 17 of 20

@@ -14,21 +14,17 @@ The plan, which is the specification with its floorplan and clocking, is [doc/pl
 
 ![The top level after routing](doc/images/sge_top_routed.png)
 
-**Both levels are signed off** on the layouts of commit 1af8aed (Release 1.2,
-[record](runs/2026-12-27_release_1_2.rst)). `make signoff` in a fresh clone of commit 1af8aed with an empty build
-folder rebuilt both levels and the hand-off views and passed every project check that needs no sign-off run, and
-the slice's whole sign-off passed every check but `rtl`, which paired two of the walker's range arrays off by their
-low index.
-With those arrays listed under `[[retimed]]` (commit 298c333) and the top's bump feeds drawn for the new die
-(commit ba5fe94), the two whole sign-off runs were made again in the same clone and build, on the same GDS:
-`signoff run signoff/sge_slice.toml --record` gave SIGNOFF PASS (28 checks, lock included) and
-`signoff run signoff/sge_top.toml --record` gave SIGNOFF PASS (29 checks, lock and levels included), with
-nothing in `signoff/pending`; `make stacked-ir` then passed on both runs. So no single `make signoff` of one commit
-gave SIGNOFF PASS at every step: the release is that run and the two whole runs after it.
+**Both levels are signed off** on the layouts of commit 1af8aed, as Release 1.3
+([record](runs/2026-12-27_release_1_3.rst)). `make signoff` in a fresh clone of commit 5232fc6 with an empty build
+folder passed all 13 of its steps: it rebuilt both levels from synthesis to GDS and the hand-off views, gave
+SIGNOFF PASS in both whole sign-off runs (28 checks for the slice and 29 for the top, the lock included and the
+top's levels check resting on the slice's run, nothing in `signoff/pending`) and passed every project check it runs.
+Commit 5232fc6 carries the two-bag result buffer at LANES 16, which leaves both synthesised netlists at LANES 8
+byte for byte those of commit 1af8aed, so the rebuild gave the same layouts: both GDS files are byte for byte those
+of Release 1.2 and of the working tree's build (sha256 `0f6b6350...` for the slice, `4a42f9bb...` for the top).
 These layouts carry the walker that holds four ranges, one a track, and fetches each range's lists as early as
-its buffers allow. Both GDS files are byte for byte those of the working tree's build (sha256 `0f6b6350...` for
-the slice, `4a42f9bb...` for the top).
-CI (`bash .ci/run` on a clean clone of commit 7b73505 with an empty HOME) passed 36 of 36 stages in 25 min and
+its buffers allow.
+CI (`bash .ci/run` on a clean clone of commit 5232fc6 with an empty HOME) passed 36 of 36 stages in 30 min and
 rebuilt both GDS files byte for byte; the commits after it change documents and records only.
 Figures that time a path through an SRAM or count SRAM power rest on the SRAMs' typical-only views, derated as the
 plan's Clocks and modes section gives, and are estimates.
@@ -43,53 +39,53 @@ Figures marked (est.) rest on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +38.1 ps (SS), hold +10.1 ps, every mode and corner (est.) | Release 1.2, slice run (layout of commit 1af8aed) |
-| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +21.0 ps (SS), hold +6.6 ps (FF), 72 of 72 items (est.) | Release 1.2, top run (layouts of commit 1af8aed) |
+| Core clock, slow corner, sge_slice | 909 ps, slack not negative | setup +38.1 ps (SS), hold +10.1 ps, every mode and corner (est.) | Release 1.3, slice run (layout of commit 1af8aed) |
+| Core clock, slow corner, sge_top | 909 ps, slack not negative | setup +21.0 ps (SS), hold +6.6 ps (FF), 72 of 72 items (est.) | Release 1.3, top run (layouts of commit 1af8aed) |
 | SRAM-launched and SRAM-captured paths, SS and FF | slack not negative | slice: launched setup +297.6 ps (SS), hold +92.6 ps (SS); captured setup +104.7 ps (SS), hold +17.7 ps (FF); top: launched setup +63.6 ps (SS), hold +111.4 ps (FF); captured setup +78.4 ps (SS), hold +8.6 ps (FF) (est.) | `make sram-paths` on the layouts of commit 1af8aed ([record](runs/2026-12-27_sram_derates.rst) for the method) |
-| Die area, sge_slice | at most 34,865 um2 | 33,912 um2 (126.360 x 268.380 um) | Release 1.2, slice run (goals) |
-| Die area, sge_top | at most 163,003 um2 | 159,278 um2 (564.408 x 282.204 um) | Release 1.2, top run (goals) |
-| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill; pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, Release 1.2 top run |
-| Block rate across range boundaries | 4.08 cycles a row at LANES 8; 2.04 at LANES 16 | 4.000, the workload in three 256-bag descriptors at a round trip of 800 cycles; 2.020 and 2.023 at LANES 16 and 400 cycles (2.046 before on the three-byte set); with the same bag sizes on every slice 2.021 at each of eleven round trips from 50 to 440 cycles (2.036 to 2.041 with the one-bag result buffer) | `+test=latency` of sge_top_tb, Release 1.2 top run; `make bench-lanes16` at commit 11622b4 ([record](runs/2026-12-27_four_range_walker.rst), [record](runs/2026-12-27_lanes16_drain.rst)) |
+| Die area, sge_slice | at most 34,865 um2 | 33,912 um2 (126.360 x 268.380 um) | Release 1.3, slice run (goals) |
+| Die area, sge_top | at most 163,003 um2 | 159,278 um2 (564.408 x 282.204 um) | Release 1.3, top run (goals) |
+| Block throughput (goal row_rate_vs_plan) | at most 1.02 | 0.985 (3.94 cycles per row at LANES 8) in row bursts returned, which run ahead of pooling while the request tables fill; pooling itself is bounded at 4.00 cycles a row (1.00) | `+test=workload` of sge_top_tb, Release 1.3 top run |
+| Block rate across range boundaries | 4.08 cycles a row at LANES 8; 2.04 at LANES 16 | 4.000, the workload in three 256-bag descriptors at a round trip of 800 cycles; 2.020 and 2.023 at LANES 16 and 400 cycles (2.046 before on the three-byte set); with the same bag sizes on every slice 2.021 at each of eleven round trips from 50 to 440 cycles (2.036 to 2.041 with the one-bag result buffer) | `+test=latency` of sge_top_tb, Release 1.3 top run; `make bench-lanes16` at commit 11622b4 ([record](runs/2026-12-27_four_range_walker.rst), [record](runs/2026-12-27_lanes16_drain.rst)) |
 | Fall of `rready` with a beat waiting | at most 12 cycles (interface, List reads) | 3 cycles at most in every bench run at both widths | `make bench` and `make bench-lanes16` at commit 11622b4 ([record](runs/2026-12-27_lanes16_drain.rst)) |
-| Slice throughput | 16 cycles per row at LANES 8, 8 at LANES 16 | 16.00; both sets of the ranges run 16.00 at a round trip of 400 cycles (goal 16.32); at LANES 16 8.09 and 8.10 (goal 8.16, 9.56 before); four-bag descriptors of 48 rows at 400 cycles 16.02 on every port (18.53 to 18.66 before) | Release 1.2 slice run (bench_cycles_per_row, `+test=ranges`), `+test=latency` of the top, `make bench-lanes16` |
-| STATUS, one state per read | every read | pass: 44 reads through dispatches from idle, none with `inflight` and `drained` together (`00030303` before) | `+test=status` of sge_top_tb, Release 1.2 top run |
-| Cells per slice | about 70,000 | 73,621 synthesised, 91,462 standard cells routed | Release 1.2 slice run (synth_cells), `make measure` |
-| Cells at the top | about 30,000 | 26,268 synthesised, 35,462 standard cells routed (2,170 of them hold cells) | Release 1.2 top run (synth_cells), `make measure` and `make clock-report` on the layouts of commit 1af8aed |
-| Utilisation, slice | at least 63% | 67.82% | `make measure` in Release 1.2 |
-| Utilisation, top region | at least 62% | 63.05% (the region includes the outer columns) | `make measure` in Release 1.2 |
-| Outline ratio | 2:1 | 2.0000:1 | `make measure` in Release 1.2 |
-| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` in Release 1.2 |
-| SLVT share, all levels | at most 35% of cells | 2.98% (11,946 of 401,310 standard cells) | `make measure` in Release 1.2 |
-| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +8.4 ps, hold +29.2 ps; FF hold +8.6 ps; shift SS hold +25.5 ps, FF +8.6 ps; no failing endpoint; budgets from the top's own registers (est.) | `make flat-timing` in Release 1.2 |
-| IR drop, slice (own share) | 0.6% | VDD_SW 0.41%, VSS 0.40% (est.) | Release 1.2 slice run |
-| IR drop, top | 2.4% | VDD_AO 0.92%, VDD_SW 1.06%, VSS 1.10% (est.) | Release 1.2 top run |
-| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.46% to 1.47%, VSS 1.11% to 1.20% (est.) | `make stacked-ir` on the Release 1.2 runs |
+| Slice throughput | 16 cycles per row at LANES 8, 8 at LANES 16 | 16.00; both sets of the ranges run 16.00 at a round trip of 400 cycles (goal 16.32); at LANES 16 8.09 and 8.10 (goal 8.16, 9.56 before); four-bag descriptors of 48 rows at 400 cycles 16.02 on every port (18.53 to 18.66 before) | Release 1.3 slice run (bench_cycles_per_row, `+test=ranges`), `+test=latency` of the top, `make bench-lanes16` |
+| STATUS, one state per read | every read | pass: 44 reads through dispatches from idle, none with `inflight` and `drained` together (`00030303` before) | `+test=status` of sge_top_tb, Release 1.3 top run |
+| Cells per slice | about 70,000 | 73,621 synthesised, 91,462 standard cells routed | Release 1.3 slice run (synth_cells), `make measure` |
+| Cells at the top | about 30,000 | 26,268 synthesised, 35,462 standard cells routed (2,170 of them hold cells) | Release 1.3 top run (synth_cells), `make measure` and `make clock-report` on the layouts of commit 1af8aed |
+| Utilisation, slice | at least 63% | 67.82% | `make measure` in Release 1.3 |
+| Utilisation, top region | at least 62% | 63.05% (the region includes the outer columns) | `make measure` in Release 1.3 |
+| Outline ratio | 2:1 | 2.0000:1 | `make measure` in Release 1.3 |
+| Plain channels | at most 12 um, no cells | 11.976 um each, no cells | `make measure` in Release 1.3 |
+| SLVT share, all levels | at most 35% of cells | 2.98% (11,946 of 401,310 standard cells) | `make measure` in Release 1.3 |
+| Flat timing, top with four slices (func, iso, shift) | slack not negative | func and iso SS setup +8.4 ps, hold +29.2 ps; FF hold +8.6 ps; shift SS hold +25.5 ps, FF +8.6 ps; no failing endpoint; budgets from the top's own registers (est.) | `make flat-timing` in Release 1.3 |
+| IR drop, slice (own share) | 0.6% | VDD_SW 0.41%, VSS 0.40% (est.) | Release 1.3 slice run |
+| IR drop, top | 2.4% | VDD_AO 0.92%, VDD_SW 1.06%, VSS 1.10% (est.) | Release 1.3 top run |
+| Stacked IR drop per rail and slice | 2.4% | VDD_SW 1.46% to 1.47%, VSS 1.11% to 1.20% (est.) | `make stacked-ir` in Release 1.3 |
 | Supply bumps | VDD_SW with VSS over the slices, VDD_AO with VSS elsewhere | 13 VDD_AO (north row, spine, both channel columns), 20 VDD_SW, 33 VSS | `make power-sources` on the layouts of commit 1af8aed ([doc/power_grid.rst](doc/power_grid.rst)) |
-| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | Release 1.2 runs |
-| Mutants, slice | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | Release 1.2 slice run |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | Release 1.2 top run |
-| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` in Release 1.2; `clamps-netlist-bad` in CI |
-| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` in Release 1.2 |
-| Idle standard-cell power | at most 15% of full gather | whole block 5.4% (12.35 mW against 230.8 mW) | `make idle-power-block` in Release 1.2 (method in [record](runs/2026-12-25_idle_power_block.rst)) |
-| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 16 of 1,293 to 1,304; top 8 clk chains of 946 to 949 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan` on the layouts of commit 1af8aed, `make scan-flush NETLIST_STAGE=final` in Release 1.2 |
+| Coverage, both levels | 90% of lines and branches | pass (sign-off coverage check) | Release 1.3 runs |
+| Mutants, slice | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | Release 1.3 slice run |
+| Mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | Release 1.3 top run |
+| Every crossing matches a clamp in the UPF | all | final top netlist: 912 clamped bits, 0 failures; fails with one clamp taken out | `make clamps-netlist NETLIST_STAGE=final` in Release 1.3; `clamps-netlist-bad` in CI |
+| Four-state isolation test | every top register and output known | pass on the final top netlist from 4 seeds | `make iso-netlist NETLIST_STAGE=final` in Release 1.3 |
+| Idle standard-cell power | at most 15% of full gather | whole block 5.4% (12.35 mW against 230.8 mW) | `make idle-power-block` in Release 1.3 (method in [record](runs/2026-12-25_idle_power_block.rst)) |
+| Scan chains | 16 a slice of at most 1,400 flops, within 2%; every flop but synchroniser stages | slice 16 of 1,293 to 1,304; top 8 clk chains of 946 to 949 and 1 pclk chain of 81; off the chains only the synchronisers' stages, 2 a slice and 12 at the top | `make check-floorplan` on the layouts of commit 1af8aed, `make scan-flush NETLIST_STAGE=final` in Release 1.3 |
 | Test points (SCOAP) | where the measures call for them | none called for: no point at or over 100 behind a flop off the chains, a clamp enable or a root clock gate | `make scoap` on the synthesised netlists and placed mux lists of commit 1af8aed ([doc/testability.rst](doc/testability.rst)) |
-| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | Release 1.2 top run |
+| Slew, capacitance and fanout, sge_top | Liberty's and the SDC's | pass, 19 of 19 items | Release 1.3 top run |
 
 LANES is 8: the plan sets it to the value whose slice synthesis comes nearest 70,000 cells.
 
 ## Sign-off of the top
 
-The whole run of Release 1.2 at commit ba5fe94 on the layouts of commit 1af8aed
-([record](runs/2026-12-27_release_1_2.rst)):
+The whole run of Release 1.3 at commit 5232fc6 on the layouts of commit 1af8aed
+([record](runs/2026-12-27_release_1_3.rst)):
 
 ```
-PASS  electrical   19 of 19 items passed, 396 s
-PASS  slack        72 of 72 items passed, 405 s
-PASS  crossings    11 of 11 items passed, 413 s
-PASS  rtl          6 of 6 items passed, 440 s
-PASS  gatesim      24 of 24 items passed, 842 s
-PASS  clocks       24 of 24 items passed, 1120 s
-PASS  mutants      2 of 2 items passed, 2057 s
+PASS  electrical   19 of 19 items passed, 367 s
+PASS  slack        72 of 72 items passed, 384 s
+PASS  crossings    11 of 11 items passed, 393 s
+PASS  rtl          6 of 6 items passed, 407 s
+PASS  gatesim      24 of 24 items passed, 786 s
+PASS  clocks       24 of 24 items passed, 1065 s
+PASS  mutants      2 of 2 items passed, 2034 s
 PASS  levels       1 of 1 items passed, 0 s
 figures: ... power_mw=470.43 period_ns=0.909 setup_slack_ns=0.021011 hold_slack_ns=0.006635 ... row_rate_vs_plan=0.985
 SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -102,10 +98,10 @@ its worst hold at +10.1 ps.
 
 ## Power
 
-- sge_slice, `+test=workload` at TT: 108.4 mW (est.), with its 14 SRAMs at the specification's figures (Release 1.2
+- sge_slice, `+test=workload` at TT: 108.4 mW (est.), with its 14 SRAMs at the specification's figures (Release 1.3
   slice run).
-- sge_top with four slices at their own run's power: 470.4 mW (est., Release 1.2 top run).
-- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` in Release 1.2):
+- sge_top with four slices at their own run's power: 470.4 mW (est., Release 1.3 top run).
+- Idle power of the whole block, top and four slices in one netlist run (`make idle-power-block` in Release 1.3):
   12.35 mW at idle against 230.8 mW at full gather, 5.4% against 15%. At idle the slices are gated off and the
   top's own cells draw 98.4% of the power, the clock network 27.2%. The top's own cells idle at 53.2% of their own
   full-gather power (12.15 against 22.85 mW, DR-15).
@@ -116,8 +112,8 @@ its worst hold at +10.1 ps.
 abstract, Liberty at the slow, typical and fast corners, the routed netlist, SPEF at each corner, an SDC for each
 mode and corner with its included files inlined and its port budgets' reference registers named (sourcing nothing
 outside the hand-off, checked by `scripts/check_handoff_sdc.py`), and `MANIFEST.txt` with each file's sha256, the
-commit, the layout run and each reference register's clock latency. None of them is committed. In Release 1.2
-(commit 1af8aed) it gave 6 slice and 9 top SDC files, each standing alone, and a clock latency of 563.8, 406.0 and
+commit, the layout run and each reference register's clock latency. None of them is committed. In Release 1.3
+(commit 5232fc6) it gave 6 slice and 9 top SDC files, each standing alone, and a clock latency of 563.8, 406.0 and
 314.6 ps for `clk` and 163.4, 114.0 and 85.8 ps for `pclk` at SS, TT and FF, which the chip's tree must meet at the
 AXI4 and APB partners. Chip integration is described in
 [doc/integration.rst](doc/integration.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and
@@ -125,10 +121,11 @@ the power grid in [doc/power_grid.rst](doc/power_grid.rst).
 
 ## Releases
 
-Release 1.2 ([record](runs/2026-12-27_release_1_2.rst)) is `make signoff` in a fresh clone of commit 1af8aed with an
-empty build folder, and the two whole sign-off runs made again in that clone at commits 298c333 (slice) and ba5fe94
-(top) once the rtl check's pairing of the walker's arrays and the top's bump feeds were mended; it signs off the
-layouts of commit 1af8aed. Release 1.1 (commit e18b02b, [record](runs/2026-12-26_release_1_1.rst)) and Release 1.0
+Release 1.3 ([record](runs/2026-12-27_release_1_3.rst)) is `make signoff` in a fresh clone of commit 5232fc6 with an
+empty build folder, all 13 steps passing; it signs off the layouts of commit 1af8aed, which that commit rebuilds
+byte for byte. Release 1.2 ([record](runs/2026-12-27_release_1_2.rst)) was `make signoff` in a fresh clone of commit
+1af8aed and the two whole sign-off runs made again in that clone at commits 298c333 (slice) and ba5fe94 (top).
+Release 1.1 (commit e18b02b, [record](runs/2026-12-26_release_1_1.rst)) and Release 1.0
 (commit 09d5703, [record](runs/2026-12-25_release.rst)) were single `make signoff` runs on earlier layouts.
 
 ## Building
@@ -242,9 +239,9 @@ One command rebuilds every layout and runs every check from committed files: `ma
   them against the pending list and proves both routed levels and the placed top equal to the RTL.
 - Clamp check and four-state isolation test on the routed top, scan flush and four-state reset test on the routed
   netlists of both levels, each with its failing case.
-- **Mutant survivors**: slice 29 of 30 and 18 of 20, top 30 of 30 and 17 of 20. The six left (slice 11, 99 and 109,
-  top 97, 98 and 109) are argued in the plan's section Equivalent mutants to change no output; sign-off's own proof
-  did not decide them in its time.
+- **Mutant survivors**: of the Release 1.3 runs' survivors (the table gives the counts), slice 11, 91, 97 and 109
+  and top 98 are argued in the plan's section Equivalent mutants to change no output, since sign-off's own proof
+  did not decide them in its time; the others are listed under Open.
 - **Layout reproducibility**: the GDS carries no timestamps, so a rebuild from a clean checkout gives the GDS that
   sign-off judged; the layout scripts reach the router's own commands only through `tools/router_hooks.tcl` and,
   for the top's hold repair, `tools/router_hold.tcl`.
@@ -280,7 +277,7 @@ empty.
   before the channel columns went to VDD_AO); the causes of those changes were not separated.
 - **Idle power of the top's own cells (DR-15)**: the whole block meets the target, but the top's own registers keep
   their clock at idle, so the top's own cells idle at 53.2% of their own full-gather power (12.15 against
-  22.85 mW, `make idle-power-block` in Release 1.2). The whole block's run takes some 40 minutes and is not in CI
+  22.85 mW, `make idle-power-block` in Release 1.3). The whole block's run takes some 40 minutes and is not in CI
   (its failing cases are).
 - **Random starts in the RTL bench**: from Verilator's random start with seed 1 (`+verilator+rand+reset+2`) the
   top bench stops at 1 ns on the RTL's assertion `a_no_overflow` in `u_slice3`, which fires at the instant `rst_n`
@@ -307,16 +304,15 @@ empty.
   shifting, so that case alone does not show a reset that comes only while the top shifts
   ([record](runs/2026-12-26_scan_flush_block.rst)). A capture can't reset a slice, because its reset is held off in
   `scan_mode`.
-- **Release 1.2 in two parts**: the fresh clone's `make signoff` at commit 1af8aed passed 10 of its 13 steps; the
-  slice's whole run failed only its rtl check (the arrays above), the top's run was stopped once that left its
-  levels check no slice run to rest on, and the stacked IR step had no top run to read. The two whole runs and
-  `make stacked-ir` passed afterwards in the same clone and build on the same GDS, so no single `make signoff` of
-  one commit has passed every step on these layouts ([record](runs/2026-12-27_release_1_2.rst)).
 - **Top mutants without a test**: of the top run's survivors, 98 is argued in the plan's section Equivalent
-  mutants; 17 (bit 13 of `u_slice0`'s offset read address stuck at 0), 105 (`meta[entry].kind != ITEM_ROW`
-  inverted in `u_slice2.u_table`'s `retire_ok`) and 108 (`u_slice1`'s `offset_stop` stuck at 0, which lets a failed
-  range's offset reads go on) are not argued, and no test kills them: no bench run reads an offset list of
-  `u_slice0` with address bit 13 set, and no check counts a failed range's list reads.
+  mutants; 15 (`!meta_empty` stuck at 0 in `u_slice1`'s result buffer `busy`), 18 (bit 13 of `u_slice0`'s list read
+  address stuck at 0 where the fetch plans a read), 105 (`meta[entry].kind != ITEM_ROW` inverted in
+  `u_slice2.u_table`'s `retire_ok`) and 108 (`u_slice1`'s `offset_stop` stuck at 0, which lets a failed range's
+  offset reads go on) are not argued, and no test kills them. Mutant 15 makes `STATUS.slice_busy[1]` read 0 while
+  the slice holds only a range token that its chain has not taken; `drained` stays low through `inflight`, and no
+  bench run compares a STATUS read in that window with a reference. No bench run reads a list of `u_slice0` with
+  address bit 13 set, and no check counts a failed range's list reads. Mutants 15 and 18 came into the draw with the
+  text of the two-bag result buffer ([record](runs/2026-12-27_release_1_3.rst)).
 
 ## RTL changes after the freeze
 
@@ -324,5 +320,6 @@ The RTL was frozen at commit e34d3a8 ("Top: eight scan chains in the clk domain"
 Each later change names its reason in its commit: the reset synchronisers as the kit's set/reset flops (commits
 7700a0d and 227848c, gate-level runs from random starts), the slices' reset held off in `scan_mode` (commit
 9b703ec, DR-26), the STATUS snapshot (commit 0f8cc24, the status run), the walker's lookahead (commit 2a677e2, the
-ranges run and the latency run), and the walker that holds four ranges (commits 9ec6f61, c4045b4 and 0ba41c9, the
-LANES 16 and short-range runs and the netlist reset test).
+ranges run and the latency run), the walker that holds four ranges (commits 9ec6f61, c4045b4 and 0ba41c9, the
+LANES 16 and short-range runs and the netlist reset test), and the two-bag result buffer at LANES 16 (commit 096a7ff,
+the LANES 16 latency run, with both netlists at LANES 8 unchanged).
